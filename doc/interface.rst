@@ -183,7 +183,8 @@ nothing and counts a slot error.
 An interpolate-then-sample request has exactly two components, s at ``slot``
 and t at ``slot + 1``. Its count and position fields are ignored. Its results
 go to the sample builder and the texels come back to registers ``dest`` and
-``dest + 1``.
+``dest + 1``. Inside the core the t component carries the texture index in its
+destination field.
 
 A pixel's position in the tile is ``x = 2 * quad_x + (p mod 2)``,
 ``y = 2 * quad_y + (p div 2)``, and the plane is evaluated at the pixel centre

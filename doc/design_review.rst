@@ -1,0 +1,190 @@
+Lenticular-ISR design review
+============================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Every finding
+below was shown with a failing case, and the plan and the interface document
+were changed to fix it. Findings R1 to R11 come from that review. S1 to S4 come
+from a second reading of the plan against the allocation rules, and their fixes
+are now part of the interface document's Allocation and ordering and Resets
+sections.
+
+Bench runs are named by their testbench selection (``test=NAME``). A run that
+belongs to layout not yet done is marked pending.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Four sub-cores stream quads of eight components with a reciprocal loop
+       of ten cycles. With a window of two requests the next quad cannot enter
+       until the last attribute of the quad two back has gone, so the core
+       reaches 15.06 pixel-components per cycle instead of 16.
+     - The window holds four requests, which covers a loop of up to 23 cycles
+       (plan, Throughput).
+     - ``test=workload``, which must report at least 16.0
+   * - R2
+     - high
+     - Two sub-cores dispatch positions in the same cycle. Both reach the
+       two-pixel reciprocal together, one w is lost or late, and its
+       attributes are released at the predicted time with a wrong w.
+     - At most one position in any two consecutive cycles, and the ready time
+       is counted from the dispatch.
+     - ``test=wrules`` (positions from every sub-core in adjacent cycles),
+       ``test=workload``
+   * - R3
+     - high
+     - All 32 tickets are out and the texture unit holds its returns. Samples
+       are still dispatched, reach the sample builder eleven cycles later
+       with no ticket, and are lost, since nothing after dispatch can wait.
+     - A ticket credit is taken at dispatch, and no sample is dispatched
+       without one.
+     - ``test=sample`` (credits exhausted while the texture model withholds
+       returns)
+   * - R4
+     - high
+     - After reset a sub-core sends the position and seven attributes of quad
+       0. The rotation offers an attribute's bank first, the scoreboard shows
+       no w, and the attribute uses whatever the w table holds. After a quad
+       ID is reused it reads the previous quad's w with no error.
+     - Attributes wait for a ready w and for older positions of their quad.
+       A position waits while an older request holds any component of its
+       quad.
+     - ``test=wrules`` (position and attributes in one request, quad ID reuse
+       with older attributes in flight)
+   * - R5
+     - medium
+     - s and t of a sample are to be dispatched in one cycle to adjacent banks.
+       Under load two adjacent banks are never free together, so samples
+       starve, and one sub-core would dispatch two components in a cycle.
+     - s and t go to banks ``b`` and ``b + 1`` in consecutive cycles, bank
+       ``b + 1`` is kept free for the second cycle, and the sample builder
+       holds s for one cycle.
+     - ``test=sample`` (samples within full interpolation traffic, sample rate
+       checked)
+   * - R6
+     - medium
+     - A sub-core dispatches to bank 0 in cycle ``t`` and to bank 1 in
+       ``t + 1``. Ten cycles later both banks return a half for that sub-core
+       in the same cycle, and with one lane per sub-core one half is lost. The
+       spine's wire count also left out these lanes and the texture buses.
+     - Two return lanes per sub-core, for first and second halves, also read by
+       the sample builder. The spine is sized from its east half (1,427
+       signals, 79.92 um in the plan).
+     - ``test=workload``, and the congestion report of the first top-level
+       global route (pending)
+   * - R7
+     - medium
+     - ``rst_n`` is held for its minimum length with 32 texture requests
+       outstanding, far less than a texture round trip. The tickets are
+       cleared, ticket 5 is issued again, and the old return for ticket 5
+       writes stale texels.
+     - ``rst_n`` is the shader core's reset, and the sub-cores, triangle setup
+       and the texture unit are reset with it.
+     - ``test=reset_core`` (32 requests outstanding)
+   * - R8
+     - medium
+     - A ring access arrives in the first ring cycle after ``ring_rst_n``
+       rises while a two-stage synchronizer still holds the node in reset.
+       The ring has no ready, so the access is lost, and nodes of the chain
+       leave reset up to a cycle apart.
+     - ``ring_rst_n`` is synchronous to ``ring_clk`` and common to the chain,
+       and is used without a synchronizer, so every node takes the first
+       access.
+     - ``test=reset_ring`` (access in the first ring cycle after reset),
+       ``test=reset_core`` for the core side
+   * - R9
+     - medium
+     - The IR split gave 1% to a partition and 2% to the top. A partition's
+       own drop is about 0.2%, while the top's, with bumps 50 um apart, lies
+       between 1.3% and 2.7% depending on how a bump is modelled, so the top
+       can fail its share while the total meets 3%.
+     - 0.5% inside a partition and 2.5% in the top, with the bump model fixed
+       (50 um per rail, rails offset by half a pitch, source points on the M9
+       straps under a 16 um pad).
+     - the ``ir`` check at both levels (pending)
+   * - R10
+     - medium
+     - A correctly rounded reciprocal needs a Newton step and a 24 by 24
+       remainder product, about 10,000 cells in six or seven stages, which
+       lengthens the reciprocal loop and breaks the 4,000-cell estimate.
+     - w is faithfully rounded by a fixed table and a quadratic that the
+       model copies bit for bit, about 6,000 cells in three stages.
+     - the model comparison in every bench run, and the first synthesis count
+       (pending)
+   * - R11
+     - low
+     - Bank chains hold about 1,400 flip-flops, while two top ``clk`` chains
+       would hold about 2,300 each, so the top sets a shift 65% longer.
+     - Four ``clk`` chains in the top, 37 chains in all.
+     - the scan shift simulation (pending)
+   * - S1
+     - high
+     - A request holds a position and attributes of a quad whose ID was used
+       before. The rotation offers an attribute's bank first, and since no
+       older request holds the position, the attribute goes. The scoreboard
+       still shows the previous use as ready, so the attribute reads the old
+       w without an error, or an undefined w after reset.
+     - A component that needs w waits while its own request or an older one
+       holds an undispatched position of its quad.
+     - ``test=wrules``
+   * - S2
+     - high
+     - A request with only a position of quad 3 is dispatched and leaves the
+       window. A new request reuses quad 3 with its own position, which is
+       eligible while the first w is still pending. The quad turns ready ten
+       cycles after the first position, and an attribute of the new request
+       reads the first w.
+     - A position is not eligible while its quad's w is pending.
+     - ``test=wrules``
+   * - S3
+     - medium
+     - One sub-core's position needs a bank that comes free only in cycles
+       right after another sub-core's position. The spacing of one position per
+       two cycles blocks it at every chance, and under steady traffic it waits
+       without bound.
+     - After 16 cycles held only by its bank or the spacing, the oldest waiting
+       position gets the position slot and its bank reserved.
+     - ``test=wrules``
+   * - S4
+     - medium
+     - The core is reset alone while the ring holds CONTROL with bit 8 set. The
+       core returns to the default and counts errors again, while the ring
+       still reads bit 8 set, and nothing corrects either side until the next
+       write.
+     - After either reset ends the ring side sends every control value again
+       by a continuous handshake, and the core uses the defaults until they
+       arrive.
+     - ``test=ring``, ``test=reset_both``
+
+Suspected but not shown
+-----------------------
+
+These points were raised without a failing case and are left to the design
+and the layout runs:
+
+- The minimum port budgets come from a hand estimate of the nearest hop
+  (25 ps at the inputs). The near banks may have little hold margin at FF,
+  which flat timing at FF will show.
+- The 844 north port wires cross ``u_bank1``, the centre channel and
+  ``u_bank2`` on M7 and take half of its tracks in a 108 um band, which may
+  crowd the top's M7 straps over those partitions.
+- 250 ps of insertion inside a partition with clock gates and two SRAMs may be
+  tight.
+- A texel return that waits for its register-file port could hold the texture
+  port for the other sub-cores if the return buffer of four fills with returns
+  for one sub-core.
+- At six banks the rotation, which counts cycles modulo 8, no longer lines up
+  with the banks, and samples whose two banks have opposite phase may starve
+  under load.
+- A sample's s can lose its first bank to another sub-core in the cycle before
+  its own sub-core's turn whenever its second bank is busy then, and no bound
+  on that wait has been shown. The reservation for waiting positions does not
+  cover samples.

@@ -1,0 +1,975 @@
+Lenticular-ISR plan
+===================
+
+Lenticular-ISR builds the interpolation and texture-sample requests of one
+shader core in a tile-based GPU. Four sub-cores issue requests for pixel
+quads. Eight identical bank partitions (``lisr_bank``, placed as ``u_bank0``
+to ``u_bank7``) hold the tile's plane equations, evaluate one component at two
+pixels per cycle each and multiply it by the pixel's w, so the core produces
+16 pixel-components per cycle. The top level (``lisr_top``) lies in a
+horizontal spine between the two rows of banks and holds the crossbars, the
+reciprocal for all banks, the sample builder, the merge and the control ring. The
+process is ASAP7 and the core clock ``clk`` runs at 850 MHz (1.176 ns) at the
+SS corner, 0.63 V and 100 C. What is seen at the ports and registers is
+specified in the Lenticular-ISR interface document. This document says how the
+design is built and sized. Its areas, lengths and delays rest on cell
+estimates and on the abstract SRAM model, and they are estimates until the
+first synthesis and layout replace them.
+
+Units and data flow
+-------------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+     - planned cells
+   * - request crossbar
+     - top
+     - issue queues, allocator, w scoreboard, ticket credits, dispatch to the
+       banks
+     - 3,500
+   * - return crossbar
+     - top
+     - eight bank result buses onto two return lanes per sub-core, read by
+       the merge, the sample builder and the reciprocal
+     - 3,500
+   * - reciprocal
+     - top
+     - w from 1/w for two pixels per cycle, broadcast to every bank
+     - 6,000
+   * - sample builder
+     - top
+     - pairs s and t, forms the FP16 derivatives, holds the 32-entry ticket
+       table, sends the texture request
+     - 3,000
+   * - merge
+     - top
+     - joins result halves into quad writes, buffers texel returns, drives
+       the four register-file ports
+     - 2,500
+   * - ring
+     - top
+     - ring node, control and status registers, crossings to ``clk``
+     - 1,000
+   * - setup router and reset tree
+     - top
+     - setup writes to the addressed bank, synchronized reset to every bank
+     - 500
+   * - bank
+     - partition
+     - SRAM read, parity and tag check, plane evaluation, w table, w multiply
+     - 26,000
+
+The top's units add up to 20,000 cells. The spine's long wires need about
+7,000 repeaters more (see Spine in the floorplan section), which the table does
+not count.
+
+Request path
+~~~~~~~~~~~~
+
+Each sub-core's issue port feeds an issue queue of four requests at the spine
+centre. The allocator looks at all four requests of every queue, picks at most
+one component per sub-core and per bank in each cycle, and loads the chosen
+components into one dispatch register per bank. A component is addressed to
+bank ``s mod NUM_BANKS`` at entry ``s div NUM_BANKS`` of its slot ``s``, so the
+components of one request fall on consecutive banks. The dispatch register
+drives the bank's ``req_*`` ports across one spine hop.
+
+Result path
+~~~~~~~~~~~
+
+A bank returns each component as two halves in consecutive cycles, pixels 0
+and 1 and then pixels 2 and 3, on its ``res_*`` ports. Because a sub-core gets
+at most one component per cycle and every bank has the same latency, the
+return crossbar needs no arbitration. It routes each half by its sub-core field
+onto one of two lanes for that sub-core, one for first halves and one for
+second halves. Two components of a sub-core dispatched in consecutive cycles
+overlap by exactly one cycle, one on each lane. The merge joins the halves into
+one register-file write, and the sample builder and the reciprocal read the
+same lanes.
+
+Reciprocal loop
+~~~~~~~~~~~~~~~
+
+A position component is written to the register file without a multiplication,
+and its two halves also enter the reciprocal from the lanes. The reciprocal
+turns 1/w into w for two pixels per cycle and broadcasts each half to every
+bank on the ``w_*`` ports, where it is written into the bank's w table at the
+quad's entry. The w table holds four FP32 values for each of the 32 quads.
+
+Sample path
+~~~~~~~~~~~
+
+An interpolate-then-sample request takes a ticket credit when its s component
+is dispatched. Its t component follows one cycle later on the next bank. The
+sample builder holds s for one cycle, forms the derivatives when t arrives,
+writes the destination, mask and quad into the ticket table, and sends one
+336-bit request through the output register at the east end of the spine.
+
+Texel returns
+~~~~~~~~~~~~~
+
+A texel return is taken into the input register at the east end and moved to
+the merge's return buffer of four returns. The ticket table gives its sub-core,
+registers, mask and quad. The merge writes it as two register-file writes in
+cycles in which no interpolated result uses that port, and frees the ticket
+after the second write. ``texret_ready`` is taken from the buffer's count,
+including a return still on its way from the east end, and never from the
+incoming data.
+
+Setup path
+~~~~~~~~~~
+
+A setup write is taken into an input register at the west end and moved to the
+setup router's register at the spine centre, which splits the slot into bank
+and entry and drives the addressed bank's ``setup_*`` ports. The bank keeps the
+entry in its holding register and writes it in the next cycle in which its SRAM
+is not read.
+
+Pipeline and latency
+--------------------
+
+A request transferred on its issue port in cycle ``n`` is written to the
+register file in cycle ``n + 14`` through the following registers. Every bank
+has the same stages, so the latency does not depend on the bank. The spine hop
+in ``n + 2`` and the return hop in ``n + 11`` are set by the corner banks and
+fit in one cycle (see the port budgets).
+
+.. list-table:: Interpolation latency
+   :header-rows: 1
+
+   * - cycle
+     - work in the cycle
+     - register loaded at the end of the cycle
+     - place
+   * - n
+     - transfer on ``issueN``
+     - issue queue
+     - spine centre
+   * - n + 1
+     - allocation
+     - dispatch register
+     - spine centre
+   * - n + 2
+     - spine hop, ``req_valid`` high
+     - bank input register
+     - bank
+   * - n + 3
+     - SRAM read
+     - SRAM output
+     - bank
+   * - n + 4
+     - SRAM data out
+     - SRAM data register
+     - bank
+   * - n + 5
+     - products ``a * (2x + 1)`` and ``b * (2y + 1)``, parity and tag check
+     - evaluation register 1
+     - bank
+   * - n + 6
+     - sum and halving
+     - evaluation register 2
+     - bank
+   * - n + 7
+     - sum with c
+     - evaluation register 3
+     - bank
+   * - n + 8
+     - w table read
+     - w register
+     - bank
+   * - n + 9
+     - multiplication by w
+     - product register
+     - bank
+   * - n + 10
+     - rounding
+     - bank output register, pixels 0 and 1
+     - bank
+   * - n + 11
+     - return hop, first half at ``res_valid``
+     - first-half lane
+     - spine centre
+   * - n + 12
+     - second half at ``res_valid``
+     - second-half lane, first half into the merge register
+     - spine centre
+   * - n + 13
+     - merge
+     - register-file write register
+     - spine centre
+   * - n + 14
+     - ``rfwriteN_valid`` high
+     -
+     -
+
+From ``n + 5`` on, the second half follows the first by one cycle in every bank
+stage. The SRAM is read once for each component, and the SRAM data register
+holds the entry for both halves, so every second SRAM cycle is free for a setup
+write. Seen from the bank's ports, ``req_valid`` in cycle ``m`` gives the first
+half at ``res_valid`` in ``m + 9``, as the interface document's Bank partition
+ports section states.
+
+Reciprocal loop
+~~~~~~~~~~~~~~~
+
+.. list-table:: Position to w
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - p
+     - position component at its bank's ``req_valid``
+   * - m = p + 9
+     - first half of the position at ``res_valid``, loaded into the lane
+   * - m + 1 to m + 3
+     - three reciprocal stages
+   * - m + 4
+     - broadcast register loaded
+   * - m + 5
+     - first half of w at every bank's ``w_valid`` (second half in m + 6)
+
+A bank uses a broadcast whose first half is at ``w_valid`` in cycle ``k`` for
+every component at ``req_valid`` in ``k - 4`` or later. With ``k = m + 5 = p +
+14`` this is every component at ``req_valid`` in ``p + 10`` or later. All banks
+sit the same number of cycles from the dispatch register, so an attribute can
+be dispatched ten cycles after its position, and the w scoreboard marks the
+quad ready ten cycles after the position's dispatch. The reciprocal must fit in
+three stages. A fourth stage would lengthen this distance to eleven cycles.
+
+Sample latency
+~~~~~~~~~~~~~~
+
+For a sample accepted in cycle ``n`` on an idle core, s is dispatched in
+``n + 1`` to bank ``b`` and t in ``n + 2`` to bank ``b + 1``. The halves of s
+reach the lanes at the ends of ``n + 11`` and ``n + 12``, and those of t at the
+ends of ``n + 12`` and ``n + 13``. The last difference, ``t2 - t0``, is
+subtracted in ``n + 14``, and it is rounded to FP16 in ``n + 15`` on its way to
+the texture request register at the east end. ``texreq_valid`` is high in
+``n + 16``.
+
+Setup visibility
+~~~~~~~~~~~~~~~~
+
+The interface document promises that a component whose request is accepted
+eight or more cycles after a setup write reads the new entry. This follows from
+the router and the bank contract. The bank accepts at most one held write at a
+time and writes it within two cycles, because its SRAM is read at most every
+second cycle. The router sees the bank's ``setup_ready`` through a register,
+and that copy is one cycle old, so in the cycle after sending a write to a bank
+the router ignores it and sends nothing to that bank. The bank empties its
+holding register by the end of the second cycle after the transfer, its
+``setup_ready`` is high in the third and the router's copy in the fourth, so a
+write to a bank that has just taken one is sent at most four cycles later.
+
+In the worst case a write ``N`` is accepted in cycle ``s`` while the centre
+register holds a write ``P`` to the same bank, and that bank took another write
+in cycle ``s``::
+
+   P leaves the centre register     s + 4
+   N accepted by the bank           s_b = s + 4 + 4 = s + 8
+   first req_valid reading N        s_b + 2 = s + 10
+   request accepted on issue port   (s + 10) - 2 = s + 8
+
+A request accepted earlier can read either entry, which the interface allows.
+
+Allocation
+----------
+
+The allocator works on the four requests of each sub-core's issue queue, which
+are its window. The rules on eligibility are given in the interface document's
+Allocation and ordering section. This section explains how they are met and why
+each one is needed.
+
+Rotation and bank offers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank evaluates a component over two cycles, so it takes a new one at most
+every second cycle. A free bank ``b`` is offered first to sub-core
+``((t - b) / 2) mod 4`` in cycles where ``t - b`` is even. In a given cycle
+the four banks of that parity go to four different sub-cores, and sub-core
+``p`` meets banks ``t - 2p``, ``t + 1 - 2p`` and so on in consecutive cycles.
+The components of one request lie on consecutive banks, so once the first
+component of a request is dispatched the rest follow in consecutive cycles
+without conflict.
+
+A bank that its first sub-core does not take, and a free bank in a cycle where
+``t - b`` is odd, goes to the sub-cores in rotation order starting with
+``((t - b + 1) div 2) mod 4``. In a cycle where ``t - b`` is odd this is the
+sub-core whose turn comes next, so a sub-core is first in line for a bank in
+its own cycle and in the cycle before it. The interface leaves this order free,
+and the testbench must not rely on it.
+
+Each sub-core dispatches at most one component per cycle, its oldest eligible
+component among the banks offered to it. Because the result halves of a
+component take two consecutive cycles on fixed lanes, this keeps the register
+file at one write per port per cycle.
+
+Starvation bound
+~~~~~~~~~~~~~~~~
+
+The oldest eligible component of a sub-core is dispatched within eight cycles
+unless one of the rules below holds it. Within eight cycles its sub-core is
+first in line for its bank in two consecutive cycles. In the first of them the
+bank is either free or was taken in the cycle before, and then it is free in
+the second.
+
+Three rules can hold a component longer: the spacing of positions, the second
+bank of a sample, and texel writes. A texel write holds its sub-core for a
+bounded time (see below). A position can wait without end when its bank comes
+free only in cycles just after another sub-core's position, so after a position
+has been held for 16 cycles by its bank or by the spacing alone, the allocator
+reserves the position slot and the bank for it. No bound has been shown for a
+sample's s, which the Lenticular-ISR design review lists as suspected.
+
+Positions
+~~~~~~~~~
+
+At most one position is dispatched in any two consecutive cycles. The
+reciprocal takes two cycles for each quad, one half per cycle, so two positions
+in adjacent cycles would meet in it in one cycle and one w would be lost. The
+w-ready time is counted from the dispatch because nothing can stall after
+dispatch.
+
+Samples and ticket credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The s component of a sample is eligible only with a free ticket credit and
+only when bank ``b + 1`` will be free in the next cycle, in which t is
+dispatched. In the rotation, a sub-core that meets bank ``b`` in cycle ``t``
+meets ``b + 1`` in ``t + 1`` and is first in line for it in ``t``, so keeping
+``b + 1`` free costs nothing in the usual case. A credit is taken at dispatch
+because everything after dispatch runs at fixed latency and cannot wait for a
+ticket. A credit is returned after the second register-file write of the
+sample's texels. The sample's halves use its sub-core's two lanes, which no
+register-file write of that sub-core needs in those cycles, and at most one
+sample starts per cycle, so the sample builder sends at most one request per
+cycle.
+
+Texel write holds
+~~~~~~~~~~~~~~~~~
+
+A texel write needs a cycle in which no interpolated result uses its port.
+While one waits, the allocator withholds one dispatch of that sub-core, which
+leaves the port free 13 cycles later (dispatch in ``n + 1``, write in
+``n + 14``). Each of the two writes of a return withholds one dispatch, so a
+return is written at most 15 cycles after it reaches the head of the buffer.
+The buffer holds four returns so that a sub-core waiting for its port does not
+stop returns for the others at ``texret_ready``.
+
+The w scoreboard
+~~~~~~~~~~~~~~~~
+
+The scoreboard holds no w, pending or ready for each of the 32 quads. A
+position's dispatch sets pending, and a counter in the quad's entry makes it
+ready ten cycles later. Core reset sets every quad to no w. Each rule of the
+interface document has a case that fails without it:
+
+- An attribute waits while its own request or an older one holds an
+  undispatched position of its quad. The rotation can offer an attribute's bank
+  before its position's, and the attribute would then read the previous w of a
+  reused quad ID, or an undefined w after reset.
+- An attribute waits until w is ready, since the w table is written only when
+  the broadcast arrives.
+- A position waits while its quad's w is pending. Otherwise a second position
+  of a reused ID could be dispatched before the first w arrives, the quad would
+  be marked ready by the first, and a later attribute would read the first w.
+- A position waits while an older request holds any component of its quad, so
+  a reused ID never replaces a w that older attributes still need.
+- A component whose quad has no w is dispatched and counts a w error, so a
+  faulty sub-core cannot stop the core.
+
+Throughput
+~~~~~~~~~~
+
+Each bank takes one component every two cycles and evaluates two pixels in
+each cycle, so with every bank busy::
+
+   8 banks x 2 pixel-components per cycle = 16 pixel-components per cycle
+
+The sustained workload issues, from every sub-core, quads of eight components
+(a position and seven attributes on slots 0 to 7) that all write the register
+file. Sub-core ``p`` meets bank 0 in cycles ``8k + 2p``. It dispatches one
+component per cycle, so one quad takes eight cycles, and the four sub-cores
+send their positions in cycles ``8k``, ``8k + 2``, ``8k + 4`` and ``8k + 6``,
+which is exactly one position every two cycles.
+
+Counting the cycles of sub-core ``p`` from ``2p``, its positions go out at
+``8m`` and it meets bank ``j`` in cycles ``8i + j``. Attribute ``j`` of quad
+``m`` is eligible from ``8m + 10`` and is dispatched in the first cycle ``8m +
+j + 8i`` at or after that, so quad ``m`` dispatches attributes 2 to 7 in ``8m +
+10`` to ``8m + 15`` and attribute 1 in ``8m + 17``. The request then leaves the
+queue, its slot is refilled in the next cycle and the new request can be
+allocated in the cycle after. With a loop of ``L`` cycles and a window of ``W``
+requests, request ``m + W`` must be in the window by its position cycle ``8(m +
+W)``::
+
+   8m + L + 7 + 2 <= 8(m + W)     so    L <= 8W - 9
+
+   W = 2    L <= 7     fails the 10-cycle loop
+   W = 3    L <= 15
+   W = 4    L <= 23    13 cycles to spare
+
+With a window of four every bank takes a component in each of its cycles, so
+the core sustains 16.0 pixel-components per cycle. A quad ID is reused after
+eight quads of a sub-core, 64 cycles later, when its w has long been ready, so
+the position rules never hold this workload.
+
+Arithmetic
+----------
+
+The interface document's Arithmetic section fixes every operation and rounding.
+The order serves the hardware. The pixel centre ``x + 0.5`` becomes the odd
+integer ``2x + 1`` (1 to 63), so each product is an FP32 value times an exact
+6-bit integer, and the factor 0.5 is an exponent decrement. Pixels 0 and 1 of
+a half share y, so a bank needs two ``a`` multipliers and one ``b`` multiplier.
+The two products are formed in one stage, their sum is halved in the second
+and c is added in the third, which gives the three evaluation stages. The
+multiplication by w comes last, so a position component leaves the same
+pipeline before that step and is written as the plain plane value.
+
+.. include:: reciprocal.rst
+
+Plane-equation entries and parity
+---------------------------------
+
+An entry is 128 bits in two ``fakeram_256x64`` macros: coefficients a and b in
+the first, and c, the tag and the parity in the second. Triangle setup
+supplies the parity with the entry, so a fault anywhere between setup and the
+read (setup router, holding register, SRAM write, storage, read path) is seen
+when the entry is read. Parity bit ``k`` covers payload bits ``k``, ``k + 16``
+and so on, so the 16 groups interleave. Any error confined to 16 adjacent bits
+flips at most one bit of each group and is always caught, as is any odd number
+of errors in one group. Two errors 16 bits apart in one group are not caught.
+The tag check catches a read of an entry that triangle setup has not yet
+rewritten for the current primitive. A fault of either kind is counted and the
+component is still written, so the pipeline never changes its timing on an
+error.
+
+Resets
+------
+
+``rst_n`` is the shader core's reset. ASAP7 has no scan flip-flop with an
+asynchronous reset, so ``rst_n`` passes a two-stage synchronizer in the top and
+is then used synchronously through a pipelined tree: a register per bank at
+the spine centre, the bank's ``rst`` input register and the bank's own fan-out
+register. The top's units take the reset from a register beside the per-bank
+registers, so they leave reset two cycles before the banks' fan-out registers.
+A request accepted in the first cycle after reset reaches its bank's input
+register at the end of the second cycle after that, when the bank has left
+reset. Pipeline stages may take their valid bit from the stage before without a
+reset of their own, so the reset also covers the drain of the deepest pipeline.
+
+The minimum length of 64 ``clk`` cycles covers, in ``clk`` cycles::
+
+   entry    1 sampling + 2 synchronizer + 3 tree                 =  6
+   drain    issue to texture request                              = 16
+   crossing (3 ring cycles + 1 for phase) x 10 ns / 1.176 ns     = 35  (34.01 rounded up)
+   length   6 + max(16, 35)                                       = 41  <= 64
+
+The crossing term is the handshake between the ring and the core. If the core
+resets during a transfer, its side must hold its acknowledgement low until the
+ring side has seen it through its own two-stage synchronizer and answered,
+which takes three ring cycles, plus one for the phase between the clocks.
+
+``ring_rst_n`` is synchronous to ``ring_clk`` and common to the whole ring
+chain, so it needs no synchronizer and every node leaves reset in the same ring
+cycle. It drives the ring unit's registers directly, and its port budget of
+4 ns leaves 6 ns for that fan-out. The minimum of four ring cycles covers::
+
+   node pipeline (ring_in to ring_out)                  2 ring cycles
+   crossing handshake, ring side synchronizer + answer   3 ring cycles
+   length   0 + max(2, 3)                               = 3  <= 4
+
+On the core side the ring's request is seen through a two-stage synchronizer in
+two ``clk`` cycles (2.4 ns), within the first ring cycle.
+
+Control values cross from the ring to the core by a continuous handshake in
+which every edge of the request carries a word. The ring side sends the whole
+CONTROL value again as soon as the previous transfer completes, and the core
+uses the register defaults until the first transfer after its reset arrives.
+After a reset of either domain the two sides therefore agree again within one
+or two transfers. A transfer takes three ring cycles, so a write to CONTROL
+waits at most for the transfer in flight and then its own (six ring cycles)
+plus two ``clk`` cycles, within the eight ring cycles that the interface
+allows. The status counters cross the other way in the same manner.
+
+Clocks, scan and clock gating
+-----------------------------
+
+``clk`` enters at the middle of the south edge, rises through the centre
+channel to the middle of the spine, and is carried by a balanced trunk to the
+eight partition clock pins (one at the middle of each partition's spine edge)
+and to the top's registers. The upper and lower banks of a column share a tap.
+SRAM clock pins hang on the register tree, not on a macro tree of their own.
+The top's registers are delayed to the mean arrival at the partitions'
+registers, so both levels form one balanced tree.
+
+.. list-table:: Clock insertion and skew budget (ps)
+   :header-rows: 1
+
+   * - share
+     - insertion
+     - skew
+   * - top trunk, clock port to partition clock pin
+     - 300
+     - 20 between partition pins
+   * - inside a partition
+     - 250
+     - registers within 25 of the partition's mean
+   * - top's own registers
+     - matched to the partitions' mean
+     - within 25 of the overall mean
+   * - margin
+     - 45
+     - 30
+   * - specification's limit
+     - 595
+     - 100
+
+The longest trunk path runs from the south pin to the spine middle (137.16 um),
+to the column tap of ``u_bank0`` (158.11 um) and up to its pin (39.96 um),
+335.2 um in all. With BUFx12f every 112 um on M5 (19.3 ohm/um from the
+extraction rules, not the platform's clock-wire estimate of 51 ohm/um) the
+Liberty tables give 76.6 ps a stage at SS, 230 ps for the three stages. Three
+branch levels add about 10 ps each, so the trunk comes to about 260 ps of its
+300 ps share. The skew column adds up to 70 ps in the worst pair (a partition
+register 25 ps late, a register of another partition 25 ps early, and the
+partition pins 20 ps apart), which leaves 30 ps of the 100 ps limit.
+
+Scan uses SDFH flip-flops, which replace the synthesized flip-flops and are
+stitched by script, with 37 chains in all. Each bank has four chains of about
+1,400 flip-flops (chains ``4b`` to ``4b + 3``), the top has four ``clk`` chains
+of about 1,150 and one ``ring_clk`` chain. No chain mixes clocks and no chain
+ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so
+the stitching takes QN to the next scan input and a chain of odd length
+delivers its input inverted. The longest chain shifts in about 1,400 cycles,
+14 us at the 100 MHz shift clock. The scan ports stand in the RTL with
+``scan_out`` driven low, so the partition's LEF and RTL agree.
+
+Clock gates are ICG cells behind the wrapper ``lisr_clock_gate``, with the test
+enable on ``scan_en``, so every gated register shifts. The w table is gated by
+quad and half (64 gates of 64 flip-flops), and the pipeline stages and output
+registers are gated by their valid bits.
+
+Floorplan
+---------
+
+Two rows of four partitions face the horizontal spine. ``u_bank0`` to
+``u_bank3`` form the upper row, west to east, at R0, and ``u_bank4`` to
+``u_bank7`` the lower row below them at MX, so every partition's pins face the
+spine. Partitions route on M1 to M6 with signal pins on M5. The top routes on
+M1 to M7, over the partitions on M7 only. M8 and M9 carry power.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is sized from the planned cell count at the specification's
+utilization of 54%, with the two macros counted in. The flip-flops are counted
+from the four scan chains and the other cells at an assumed mean area. The
+figures below are an estimate, to be replaced by the first synthesis count::
+
+   flip-flops    5,600 SDFHx1 x 0.3645 um2                     = 2,041.2 um2
+   other cells   20,400 x 0.070 um2 (assumed mix)              = 1,428.0 um2
+   cells         26,000, mean 0.1334 um2                       = 3,469.2 um2
+   macros        2 x 16.72 um x 42.0 um                        = 1,404.5 um2
+   outline       (3,469.2 + 1,404.5) um2 / 0.54                = 9,025.3 um2   (95.00 um square)
+   width         55 x 1.728 um                                 =   95.04 um
+   height        176 x 0.54 um                                 =   95.04 um
+   utilization   4,873.7 um2 / 9,032.6 um2                     =   53.96 %
+
+The assumed mean of the other cells comes from the kit's cell areas: two-input
+gates of 0.058 to 0.073 um2, complex and exclusive-or gates of 0.131 um2, full
+adders of 0.204 um2 and buffers of 0.073 to 0.102 um2. The width is a multiple
+of 1.728 um, the smallest length on the 0.054 um site grid and the 0.048 um M5
+and 0.064 um M7 track grids, so every placed copy keeps its pins and sites on
+the top's grids. The height is a multiple of two rows, so a mirrored copy
+keeps the power rails in order.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+In the partition's own frame the spine edge is the south edge. The two macros
+stand at the two far corners with their 42 um pin edges facing the middle of
+the partition: the west one at (0, 51.84) at MY and the east one at
+(78.30, 51.84) at R0. Their lower edge sits on a 2.16 um grid, which puts their
+M4 pins on the M4 tracks and the macros on rows. A halo of 4.32 um on the pin
+side leaves room for the hold buffers of the SRAM inputs, and 2.16 um elsewhere.
+Data flows from the request and setup pins on the spine edge to the SRAMs,
+back through the evaluator and the w multiplier, and out of the result pins on
+the same edge. The w table sits between the spine edge and the multiplier.
+
+The 361 signal and clock pins lie on the spine edge on M5, every third track
+(0.144 um), over 51.98 um centred on the edge, from x = 21.53 to 73.51 um.
+``clk`` is at the middle of the edge (x = 47.52 um). West of it lie the setup
+and request pins, east of it the w, result, status and scan pins.
+
+Spine
+~~~~~
+
+The spine height is set by the horizontal wiring in its east half, not by cell
+area. Counted from the interface document's port widths, that half carries::
+
+   bank buses    4 x (req 53 + res 86 + err 2 + rst 1 + setup valid and ready 2)   = 576
+   w broadcast   71
+   setup bus     entry 8 + data 128                                                 = 136
+   texture       texreq 337 + texret 274                                            = 611
+   scan          4 x 8 + scan_en 1                                                  =  33
+   total                                                                            = 1,427
+
+The horizontal routing layers above the cells are M4 (0.048 um pitch) and M6
+(0.064 um pitch) in the kit's technology LEF. The long buses may take half the
+tracks, which leaves the other half for the M6 straps of the spine's own
+grid, the centre units' wiring, the clock trunk and the router's detours::
+
+   track supply   1 / 0.048 um + 1 / 0.064 um  = 20.83 + 15.63   = 36.46 tracks/um
+   height at 50 % 1,427 / (0.5 x 36.46 tracks/um)                = 78.28 um
+   chosen         148 rows x 0.54 um                             = 79.92 um
+   use            1,427 / (79.92 um x 36.46 tracks/um)           = 49.0 %
+
+The top's 20,000 cells (about 2,750 um2 with 4,600 flip-flops) and the
+repeaters (about 710 um2) take about a tenth of the spine's 33,420 um2, so cell
+area does not set the height. The first top-level global route must confirm the
+height before RTL freeze. Carrying the destination fields in a delay line at
+the centre instead of through the banks, which the fixed latency allows, would
+narrow every bank bus if the route fails.
+
+The repeater count is estimated from BUFx4 every 73 um of routed wire (the
+spacing that the port budgets use)::
+
+   bank buses      8 x 144 wires x 2 repeaters (3 at corner banks, 1 at inner)  = 2,304
+   w and setup     207 wires x about 10 repeaters (trees to eight banks)         = 2,070
+   texture         611 wires x 3 repeaters (centre to east end)                  = 1,833
+   setup port      141 wires x 3 repeaters (west end to centre)                  =   423
+   scan            65 wires x 5 repeaters                                        =   325
+   total                                                                         = 6,955
+
+Channels and die
+~~~~~~~~~~~~~~~~
+
+The channels between partitions of one row are 10.368 um wide (6 x 1.728 um),
+within the specification's 12 um. They hold no cells of their own except the
+clock trunk's buffers in the centre channel. A margin of 3.456 um (2 x 1.728 um)
+on the west and east edges and 2.16 um (4 rows) on the north and south edges
+keeps the partitions on grid::
+
+   width    3.456 + 4 x 95.04 + 3 x 10.368 + 3.456 um   = 418.176 um   (242 x 1.728 um)
+   height   2.16 + 95.04 + 79.92 + 95.04 + 2.16 um      = 274.32 um    (508 x 0.54 um)
+   area     418.176 um x 274.32 um                       = 0.1147 mm2
+
+.. list-table:: Partition placements (lower left corner of the placed outline, um)
+   :header-rows: 1
+
+   * - instance
+     - x
+     - y
+     - orientation
+   * - ``u_bank0``
+     - 3.456
+     - 177.12
+     - R0
+   * - ``u_bank1``
+     - 108.864
+     - 177.12
+     - R0
+   * - ``u_bank2``
+     - 214.272
+     - 177.12
+     - R0
+   * - ``u_bank3``
+     - 319.680
+     - 177.12
+     - R0
+   * - ``u_bank4``
+     - 3.456
+     - 2.16
+     - MX
+   * - ``u_bank5``
+     - 108.864
+     - 2.16
+     - MX
+   * - ``u_bank6``
+     - 214.272
+     - 2.16
+     - MX
+   * - ``u_bank7``
+     - 319.680
+     - 2.16
+     - MX
+
+The spine runs from y = 97.20 to 177.12 um, with its middle at 137.16 um, and
+the die centre is at x = 209.088 um. The top's units sit at the spine centre,
+the sample builder beside the merge. The texture port registers are at the
+east end, the setup input register at the west end, and the ring node at the
+centre near the south clock pin.
+
+Top-level pins
+~~~~~~~~~~~~~~
+
+.. list-table:: Pins of the top by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - north
+     - ``issue0`` to ``issue3`` (``_valid``, ``_ready``, ``_data``),
+       ``rfwrite0`` to ``rfwrite3`` (``_valid``, ``_data``)
+     - 844
+     - M7, every second track, 108.0 um centred on the die, grouped by
+       sub-core (211 pins, 27.0 um each), sub-core 0 at the west
+   * - east
+     - ``texreq_valid``, ``texreq_data``, ``texret_valid``, ``texret_ready``,
+       ``texret_data``
+     - 611
+     - M4 and M6 alternating, every third track, within 59 um centred on the
+       spine
+   * - west
+     - ``setup_valid``, ``setup_ready``, ``setup_slot``, ``setup_data``
+     - 141
+     - M4, every third track, 20.3 um centred on the spine
+   * - south
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 145
+     - M7, every second track, 18.6 um centred on the die, ``clk`` at the
+       middle
+
+The north and south port wires run straight down or up in M7 to the spine.
+Over the upper row the north band crosses ``u_bank1``, the centre channel and
+``u_bank2`` and uses half of the M7 tracks in its 108 um, so the top's M7
+straps over those partitions must leave every second track free there.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition has M1 and M2 rails and M5 and M6 straps, and its supply pins are
+its M6 straps. M5 straps cross the SRAMs' M4 supply pins. The top adds M7
+straps over everything, joining the partitions' M6 to M8, and M8 and M9 straps
+above. Power enters through bumps on a 50 um grid for each rail, the two rails'
+grids offset by half a pitch in both directions, which gives about 40 bumps
+per rail on this die. Each bump is modelled as the source points on the M9
+straps under its 16 um pad, so each rail's M9 straps are at most 16 um apart.
+
+The specification's 3% static drop per rail is split as 0.5% inside a partition
+and 2.5% in the top, with each SRAM counted at 2.5 mW. A partition's own drop is
+small because its straps are short and fed from the top's M7 at every strap.
+Most of the drop lies in the thin M9 between bumps, which is the top's share.
+
+Port budgets
+------------
+
+Every ``lisr_bank`` port is registered inside the partition, and every net
+that reaches it comes from, or goes to, a register in the top. One budget holds
+for all eight placements. The maximum delays come from the longest hop (a
+corner bank) at the slow corner, and the minimum delays from the shortest hop
+(an inner bank) at the fast corner. Delays are counted from the mean clock
+arrival at the partition's registers, and ``clk`` is 1,176 ps in the func mode
+and 10,000 ps in the shift mode.
+
+.. list-table:: Partition port budgets (ps)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - direction
+     - mode
+     - max
+     - min
+   * - req
+     - ``req_valid``, ``req_data``
+     - input
+     - func
+     - 550
+     - 25
+   * - w
+     - ``w_valid``, ``w_quad``, ``w_half``, ``w_data``
+     - input
+     - func
+     - 580
+     - 25
+   * - setup
+     - ``setup_valid``, ``setup_entry``, ``setup_data``
+     - input
+     - func
+     - 550
+     - 25
+   * - setup
+     - ``setup_ready``
+     - output
+     - func
+     - 480
+     - -25
+   * - res
+     - ``res_valid``, ``res_data``
+     - output
+     - func
+     - 480
+     - -25
+   * - err
+     - ``err_parity``, ``err_tag``
+     - output
+     - func
+     - 480
+     - -25
+   * - rst
+     - ``rst``
+     - input
+     - func
+     - 550
+     - 25
+   * - scan
+     - ``scan_in``, ``scan_en``
+     - input
+     - shift
+     - 4,600
+     - 0
+   * - scan
+     - ``scan_out``
+     - output
+     - shift
+     - 4,600
+     - 0
+
+In the func mode ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out``
+take the req and res budgets.
+
+Derivation
+~~~~~~~~~~
+
+The hop lengths follow from the floorplan. The top's registers for a bank may
+sit up to 20 um from the die centre::
+
+   corner   pin 184.1 um from the centre in x, 20 um register spread, 39.96 um in y   = 244.1 um on the top's side
+            plus up to 15 um inside the partition                                     = about 260 um
+   nearest  pin 26.7 um from the centre in x, less 20 um, 39.96 um in y               =  46.7 um on the top's side
+            from the centre register, plus up to 15 um inside the partition            = about 80 um
+
+A routed wire is taken as 1.2 times the Manhattan length. Delays come from the
+kit's RVT Liberty tables at SS and FF and the extraction rules' M4 wire
+(20.3 ohm/um, 0.189 fF/um), with the Elmore delay of the wire in full at SS and
+at 0.69 of it at FF::
+
+   BUFx4 stage, 73.2 um at SS              79.6 + 11.0 ps     = 90.6 ps   (output slew 66 ps)
+   BUFx4 stage, 46.7 um at FF              29.9 + 3.3 ps      = 33.1 ps
+   SDFHx1 clock to QN                      106 ps at SS (3 fF), 47 ps at FF (2 fF)
+   SDFHx1 setup at SS                      40 ps (70 ps data slew)
+   SDFHx1 hold at FF                       5.3 ps
+
+The top's register may be clocked up to 50 ps from the partition's mean
+arrival, either way. This offset covers the top's registers (25 ps from the
+overall mean) and the partition's mean (10 ps from it, half the trunk's spread),
+with 15 ps to spare. Delays on the top's side take the 5% derate of sign-off,
+late at SS and early at FF::
+
+   corner route      1.2 x 244.1 um = 292.9 um, 4 stages of 73.2 um       = 362.4 ps
+   input max         50 + 1.05 x (106 + 362.4)                             = 541.8 ps   -> 550
+   output max        50 + 1.05 x 362.4 + 40                                = 470.5 ps   -> 480
+   w input max       one more stage for the eight branches, 5 x 78.8 ps
+                     50 + 1.05 x (106 + 394.0)                             = 575.0 ps   -> 580
+   input min         -50 + 0.95 x (47 + 33.1)                              =  26.1 ps   -> 25
+   output min        0.95 x 33.1 - 5.3 - 50                                = -23.9 ps   -> -25
+
+Maximum delays are rounded up and minimum delays down, so that either side
+meets the other's worst case. With an input budget of 550 ps a partition keeps
+1,176 - 35 - 550 = 591 ps from its input pin to its first register, and with an
+output budget of 480 ps it has 661 ps from its clock to its output pin. Both are
+far more than a registered port needs, so the spine hop fits in one cycle with
+margin. The top must keep its side of the nearest hop at least one buffer
+stage long, which flat timing at FF checks.
+
+The scan ports reach the south edge directly. The longest path runs from the
+south pins to a corner bank of the upper row (361.2 um, 433.5 um routed, five
+BUFx4 stages of 102.5 ps at SS) and the shortest to an inner bank of the lower
+row (123.9 um, two stages of 40 ps at FF). The top's shift-mode port delay is
+4,000 ps::
+
+   scan max     4,000 + 50 + 1.05 x 512.4                = 4,588 ps   -> 4,600
+   scan min     0 - 50 + 0.95 x 79.9                     =    26 ps   -> 0
+
+Top-level port delays
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's port delays are the specification's limits, counted from the mean
+clock arrival at the top's registers. The east and west ports are registered at
+the ends of the spine. The north ports are registered at the spine centre after
+an unbuffered M7 wire of 137 um across the upper row, and the south ports after
+a wire of the same length across the lower row.
+
+.. list-table:: Top-level port delays (ps)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - max
+     - min
+   * - ``issueN_valid``, ``issueN_data``
+     - input
+     - ``clk``
+     - 530
+     - 0
+   * - ``issueN_ready``
+     - output
+     - ``clk``
+     - 530
+     - 0
+   * - ``rfwriteN_valid``, ``rfwriteN_data``
+     - output
+     - ``clk``
+     - 470
+     - 0
+   * - ``texreq_valid``, ``texreq_data``
+     - output
+     - ``clk``
+     - 640
+     - 0
+   * - ``texret_valid``, ``texret_data``
+     - input
+     - ``clk``
+     - 640
+     - 0
+   * - ``texret_ready``
+     - output
+     - ``clk``
+     - 640
+     - 0
+   * - ``setup_valid``, ``setup_slot``, ``setup_data``
+     - input
+     - ``clk``
+     - 590
+     - 0
+   * - ``setup_ready``
+     - output
+     - ``clk``
+     - 590
+     - 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``
+     - input
+     - ``ring_clk``
+     - 4,000
+     - 0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - output
+     - ``ring_clk``
+     - 4,000
+     - 0
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - ``clk``
+     - 470
+     - 0
+   * - every port in the shift mode
+     - both
+     - ``clk``, ``ring_clk``
+     - 4,000
+     - 0
+
+The ring ports take 40% of the 10 ns ring period. The tightest top port is an
+issue input. Its wire of 137 um across the upper row adds about 100 ps to the
+530 ps budget, against 1,176 - 35 - 40 = 1,101 ps available.
