@@ -1,0 +1,52 @@
+module lisr_w_scoreboard (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        position_valid,
+  input  logic [4:0]  position_quad,
+  output logic [31:0] quad_pending,
+  output logic [31:0] quad_has_w
+);
+
+  import lisr_pkg::*;
+
+  localparam int STAGES = W_READY_DISTANCE - 1;
+
+  logic [STAGES-1:0]      line_valid;
+  logic [STAGES-1:0][4:0] line_quad;
+  logic                   arrive_valid;
+  logic [4:0]             arrive_quad;
+
+  // one position every second cycle at most, so a delay line replaces a timer per quad
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[STAGES-2:0], position_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_quad <= {line_quad[STAGES-2:0], position_quad};
+  end
+
+  assign arrive_valid = line_valid[STAGES-1];
+  assign arrive_quad = line_quad[STAGES-1];
+
+  // quad states
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_pending <= '0;
+      quad_has_w <= '0;
+    end else begin
+      for (int q = 0; q < 32; q++) begin
+        if (position_valid && position_quad == 5'(q)) begin
+          quad_pending[q] <= 1'b1;
+        end else if (arrive_valid && arrive_quad == 5'(q)) begin
+          quad_pending[q] <= 1'b0;
+          quad_has_w[q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
