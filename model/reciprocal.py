@@ -145,6 +145,18 @@ def check(table=None):
     return int(np.count_nonzero(~faithful))
 
 
+def largest_error():
+    """Largest |sum - 2 / 1.m| before the final truncation, in units of 2^-24."""
+    mantissa = np.arange(1, 1 << 23, dtype=np.int64)
+    index = mantissa >> REMAINDER_BITS
+    remainder = (mantissa & 0xFFFF) ^ 0xFFFF
+    inner = _slope_sum(np.array(SLOPE)[index], np.array(CURVATURE)[index], remainder)
+    total = ((np.array(OFFSET)[index] + (1 << OFFSET_FRACTION)) << (SUM_FRACTION - OFFSET_FRACTION)) + _product(inner, remainder)
+    exact = 2.0 ** (SUM_FRACTION + 24) / ((1 << 23) + mantissa)
+    half = 2.0 ** (SUM_FRACTION - 24)
+    return float(np.abs(total - half - exact).max() / half)
+
+
 def write_rtl(path):
     command = "python3 model/reciprocal.py --rtl " + path
     lines = []
@@ -194,7 +206,8 @@ def main():
     if failures:
         print("FAIL reciprocal: %d of %d mantissas not faithful" % (failures, (1 << 23) - 1))
         return 1
-    print("PASS reciprocal: all %d nonzero mantissas faithful" % ((1 << 23) - 1))
+    print("PASS reciprocal: all %d nonzero mantissas faithful, largest error before truncation %.3f x 2^-24"
+          % ((1 << 23) - 1, largest_error()))
     return 0
 
 
