@@ -1,0 +1,59 @@
+source [file dirname [info script]]/../scripts/libraries.tcl
+source [file dirname [info script]]/../scripts/scan.tcl
+source [file dirname [info script]]/../scripts/checks.tcl
+
+read_db $::env(BANK_DIR)/3_pdn.odb
+set block [ord::get_db_block]
+read_slow_libraries
+read_sdc constraints/lisr_bank.func.sdc
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# constraint checks
+check_unconstrained
+
+# scan swap
+scan_swap $block scan_en
+
+# global placement
+global_placement -timing_driven -density 0.66
+write_db $::env(BANK_DIR)/4_1_global_place.odb
+
+# scan stitch
+scan_stitch $block 4 scan_in scan_out
+
+# repair
+# case analysis holds scan_en, and repair would leave its 5,400 loads unbuffered, so it is freed for this step only
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros $block
+check_supply $block
+check_unconstrained
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# threshold-voltage mix
+set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} { dict incr flavours $flavour }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+  puts [format "cells %-2s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+write_db $::env(BANK_DIR)/4_place.odb

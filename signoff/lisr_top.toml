@@ -1,0 +1,53 @@
+include = "signoff/lisr_top.limits.toml"
+design = "designs/lisr_top.json"
+
+[files]
+synth = "build/lisr_top/1_2_yosys.v"
+odb = "build/lisr_top/6_final.odb"
+gds = "build/lisr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lisr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lisr_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after global placement"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "lisr_bank"
+lef = "build/lisr_bank/lisr_bank.lef"
+gds = "build/lisr_bank/6_final.gds"
+lib = { slow = "build/lisr_bank/lisr_bank_slow.lib", typical = "build/lisr_bank/lisr_bank_typical.lib", fast = "build/lisr_bank/lisr_bank_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and synchronized at both edges before any register uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are scan flops, so the reset reaches them through their scan mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_control_crossing.request", "u_ring.u_control_crossing.acknowledge", "u_ring.u_counter_crossing.request", "u_ring.u_counter_crossing.acknowledge"]
+reason = "four-phase request and acknowledge between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_control_crossing.held_data", "u_ring.u_counter_crossing.held_data"]
+reason = "the word is held from the request edge until its acknowledge returns, and is captured only on a synchronized request"
