@@ -1,0 +1,35 @@
+module lisr_fp_mul (
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  output logic [31:0] product
+);
+
+  logic [47:0] significand;
+  logic [9:0]  exponent;
+  logic        sign;
+  logic        nan;
+  logic        inf;
+  logic        zero;
+
+  lisr_fp_mul_product u_product (
+    .a        (a),
+    .b        (b),
+    .product  (significand),
+    .exponent (exponent),
+    .sign     (sign),
+    .nan      (nan),
+    .inf      (inf),
+    .zero     (zero)
+  );
+
+  lisr_fp_mul_round u_round (
+    .product  (significand),
+    .exponent (exponent),
+    .sign     (sign),
+    .nan      (nan),
+    .inf      (inf),
+    .zero     (zero),
+    .result   (product)
+  );
+
+endmodule
