@@ -362,9 +362,11 @@ lower component index).
 - At most one position component is dispatched in any two consecutive cycles.
 - The s component of a sample needs a free ticket credit, and bank
   ``b + 1`` (the t component's bank) must be free in the next cycle. The t
-  component is dispatched in the cycle after s, to bank ``b + 1``.
+  component is dispatched in the cycle after s, to bank ``b + 1``. At most one
+  s component is dispatched in a cycle.
 - While the merge waits to write a texel return for a sub-core, the allocator
   withholds dispatches for that sub-core, one cycle for each write that waits.
+  A t component is dispatched all the same, since it writes no register.
 - If the oldest position component of a sub-core has been eligible but for its
   bank or the position spacing for 16 cycles, no other sub-core dispatches a
   position or uses that bank until it has been dispatched.
@@ -390,9 +392,9 @@ Latency
 
 On an idle core, a one-component request whose quad's w is ready and that is
 accepted on its issue port in cycle ``n`` is written on the register-file port
-in cycle ``n + 14``, whichever bank it reads. A sample request accepted in
+in cycle ``n + 15``, whichever bank it reads. A sample request accepted in
 cycle ``n`` on an idle core with a free credit sends its texture request in
-cycle ``n + 16``.
+cycle ``n + 18``.
 
 Resets
 ------
@@ -400,7 +402,8 @@ Resets
 ``rst_n`` is the shader core's reset. It clears the issue queues, the
 allocator, the w scoreboard, the ticket credits and table, the bank pipelines,
 the reciprocal and the merge. The sub-cores, triangle setup and the texture unit
-are reset with it, so no texture request or accepted transfer outlives it. The
+are reset with it, so no texture request or accepted transfer outlives it. A
+setup write accepted in the 16 cycles before ``rst_n`` falls can be lost. The
 plane-equation entries and the w tables keep their contents. ``rst_n`` must be
 held low for at least 64 ``clk`` cycles while both clocks run. It is
 synchronized in two stages at both edges, so the core enters and leaves reset
@@ -633,13 +636,14 @@ ends, with one spine hop between the top's registers and the bank's.
      - value of the upper pixel of the half
 
 A component at ``req_valid`` in cycle ``n`` gives its first half at
-``res_valid`` in cycle ``n + 9`` and its second half in cycle ``n + 10``. The
+``res_valid`` in cycle ``n + 10`` and its second half in cycle ``n + 11``. The
 bank reads its SRAMs once for each component, in cycle ``n + 1``, and writes a
 held setup entry in the next cycle without a read. A setup write accepted in
 cycle ``s`` is read by every component at ``req_valid`` in cycle ``s + 2`` or
 later. A w broadcast whose first half is at ``w_valid`` in cycle ``k`` and
 second half in ``k + 1`` is used by every component at ``req_valid`` in cycle
-``k - 4`` or later and by none before. The position component passes its
-value without a multiplication. While ``rst`` is high the bank drives
-``res_valid``, ``err_parity``, ``err_tag`` and ``setup_ready`` low and takes no
-transfer.
+``k - 5`` or later and by none before. The position component passes its
+value without a multiplication. Every output is driven from a register. From
+the cycle after ``rst`` is first high until the cycle after it falls, the bank
+drives ``res_valid``, ``err_parity``, ``err_tag`` and ``setup_ready`` low and
+takes no transfer, and a setup write still held is dropped.

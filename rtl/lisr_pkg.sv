@@ -50,9 +50,10 @@ package lisr_pkg;
   localparam int W_DATA_W   = 64;
 
   // pipeline contracts
-  localparam int BANK_LATENCY     = 9;
+  localparam int BANK_LATENCY     = 10;
   localparam int RECIP_LATENCY    = 5;
   localparam int W_READY_DISTANCE = 10;
+  localparam int HOLD_DISTANCE    = 14;
   localparam int TICKETS          = 32;
   localparam int QUEUE_DEPTH      = 4;
 
