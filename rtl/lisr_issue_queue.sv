@@ -10,7 +10,8 @@ module lisr_issue_queue (
   output logic [3:0]           entry_valid,
   output logic [3:0][62:0]     entry_data,
   output logic [3:0][7:0]      entry_remaining,
-  output logic [3:0][3:0]      entry_older
+  output logic [3:0][3:0]      entry_older,
+  output logic [3:0]           entry_write
 );
 
   import lisr_pkg::*;
@@ -26,6 +27,7 @@ module lisr_issue_queue (
   // free entry and handshake
   assign issue_ready = ~rst & ~(&entry_valid);
   assign accept = issue_valid & issue_ready;
+  assign entry_write = write_entry;
 
   always_comb begin
     free_entry = ~entry_valid;

@@ -17,24 +17,26 @@ module lisr_request_xbar #(
 
   import lisr_pkg::*;
 
-  logic [3:0][3:0]              entry_valid;
-  logic [3:0][3:0][62:0]        entry_data;
-  logic [3:0][3:0][7:0]         entry_remaining;
-  logic [3:0][3:0][3:0]         entry_older;
-  logic [31:0]                  quad_pending;
-  logic [31:0]                  quad_has_w;
-  logic                         credit_available;
-  logic [3:0]                   take_valid;
-  logic [3:0][3:0]              take_entry;
-  logic [3:0][7:0]              take_component;
-  logic [3:0][NUM_BANKS-1:0]    take_bank;
-  logic [3:0]                   take_drop;
-  logic                         position_taken;
-  logic [4:0]                   position_quad;
-  logic                         sample_taken;
-  logic [3:0][BREQ_W-1:0]       payload;
-  logic [3:0]                   w_error;
-  logic [NUM_BANKS-1:0]         bank_take;
+  logic [3:0][3:0]                  entry_valid;
+  logic [3:0][3:0][62:0]            entry_data;
+  logic [3:0][3:0][7:0]             entry_remaining;
+  logic [3:0][3:0][3:0]             entry_older;
+  logic [3:0][3:0]                  entry_write;
+  logic [3:0][4:0]                  write_quad;
+  logic [31:0]                      quad_pending;
+  logic [31:0]                      quad_has_w;
+  logic                             arrive_valid;
+  logic [4:0]                       arrive_quad;
+  logic                             credit_available;
+  logic [3:0][3:0]                  take_entry;
+  logic [3:0][7:0]                  take_component;
+  logic [3:0]                       take_drop;
+  logic [NUM_BANKS-1:0]             bank_take;
+  logic [NUM_BANKS-1:0][BREQ_W-1:0] bank_payload;
+  logic [3:0]                       w_error;
+  logic                             position_taken;
+  logic [4:0]                       position_quad;
+  logic                             sample_taken;
 
   // issue queues
   for (genvar p = 0; p < 4; p++) begin : g_queue
@@ -50,8 +52,11 @@ module lisr_request_xbar #(
       .entry_valid     (entry_valid[p]),
       .entry_data      (entry_data[p]),
       .entry_remaining (entry_remaining[p]),
-      .entry_older     (entry_older[p])
+      .entry_older     (entry_older[p]),
+      .entry_write     (entry_write[p])
     );
+
+    assign write_quad[p] = issue_data[64*p + ISSUE_QUAD +: 5];
   end
 
   lisr_allocator #(
@@ -63,15 +68,21 @@ module lisr_request_xbar #(
     .entry_data       (entry_data),
     .entry_remaining  (entry_remaining),
     .entry_older      (entry_older),
+    .entry_write      (entry_write),
+    .write_quad       (write_quad),
     .quad_pending     (quad_pending),
+    .quad_has_w       (quad_has_w),
+    .arrive_valid     (arrive_valid),
+    .arrive_quad      (arrive_quad),
     .bank_busy        (disp_valid),
     .credit_available (credit_available),
     .hold_req         (hold_req),
-    .take_valid       (take_valid),
     .take_entry       (take_entry),
     .take_component   (take_component),
-    .take_bank        (take_bank),
     .take_drop        (take_drop),
+    .bank_take        (bank_take),
+    .bank_payload     (bank_payload),
+    .w_error          (w_error),
     .position_taken   (position_taken),
     .position_quad    (position_quad),
     .sample_taken     (sample_taken)
@@ -83,7 +94,9 @@ module lisr_request_xbar #(
     .position_valid (position_taken),
     .position_quad  (position_quad),
     .quad_pending   (quad_pending),
-    .quad_has_w     (quad_has_w)
+    .quad_has_w     (quad_has_w),
+    .arrive_valid   (arrive_valid),
+    .arrive_quad    (arrive_quad)
   );
 
   lisr_ticket_credits u_credits (
@@ -94,58 +107,7 @@ module lisr_request_xbar #(
     .available (credit_available)
   );
 
-  // component fields of every core
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      logic [62:0] request;
-      logic [2:0]  index;
-      logic [10:0] slot;
-      logic [1:0]  kind;
-      logic [6:0]  dest;
-      request = '0;
-      for (int r = 0; r < 4; r++) begin
-        request = request | (entry_data[p][r] & {63{take_entry[p][r]}});
-      end
-      index = '0;
-      for (int k = 0; k < 8; k++) begin
-        index = index | (take_component[p][k] ? 3'(k) : 3'd0);
-      end
-      slot = request[ISSUE_SLOT +: 11] + 11'(index);
-      if (request[ISSUE_OP]) begin
-        kind = (index == 3'd0) ? KIND_SAMPLE_S : KIND_SAMPLE_T;
-      end else if (request[ISSUE_POS] && index == 3'd0) begin
-        kind = KIND_POSITION;
-      end else begin
-        kind = KIND_ATTR;
-      end
-      dest = request[ISSUE_DEST +: 7] + 7'(index);
-      if (kind == KIND_SAMPLE_T) begin
-        dest = request[ISSUE_TEXTURE +: 7];
-      end
-      payload[p] = '0;
-      payload[p][BREQ_ENTRY +: 8] = 8'(int'(slot) / NUM_BANKS);
-      payload[p][BREQ_QX +: 4] = request[ISSUE_QX +: 4];
-      payload[p][BREQ_QY +: 4] = request[ISSUE_QY +: 4];
-      payload[p][BREQ_QUAD +: 5] = request[ISSUE_QUAD +: 5];
-      payload[p][BREQ_CORE +: 2] = 2'(p);
-      payload[p][BREQ_DEST +: 7] = dest;
-      payload[p][BREQ_MASK +: 4] = request[ISSUE_MASK +: 4];
-      payload[p][BREQ_KIND +: 2] = kind;
-      payload[p][BREQ_TAG +: 16] = request[ISSUE_TAG +: 16];
-      w_error[p] = take_valid[p] & ~take_drop[p] & (kind != KIND_POSITION) & ~quad_has_w[request[ISSUE_QUAD +: 5]];
-    end
-  end
-
   // dispatch registers
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_take[b] = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        bank_take[b] = bank_take[b] | take_bank[p][b];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       disp_valid <= '0;
@@ -154,27 +116,21 @@ module lisr_request_xbar #(
     end
   end
 
+  // a free bank's word register loads in every cycle, taken or not, to keep the grant
+  // off the gate enable. the bank reads the word only with req_valid.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_dispatch
     logic              gated_clk;
-    logic [BREQ_W-1:0] component;
     logic [BREQ_W-1:0] stored;
 
     lisr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (bank_take[b]),
+      .enable      (~disp_valid[b]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    always_comb begin
-      component = '0;
-      for (int p = 0; p < 4; p++) begin
-        component = component | (payload[p] & {BREQ_W{take_bank[p][b]}});
-      end
-    end
-
     always_ff @(posedge gated_clk) begin
-      stored <= component;
+      stored <= bank_payload[b];
     end
 
     assign disp_data[BREQ_W*b +: BREQ_W] = stored;

@@ -4,7 +4,9 @@ module lisr_w_scoreboard (
   input  logic        position_valid,
   input  logic [4:0]  position_quad,
   output logic [31:0] quad_pending,
-  output logic [31:0] quad_has_w
+  output logic [31:0] quad_has_w,
+  output logic        arrive_valid,
+  output logic [4:0]  arrive_quad
 );
 
   import lisr_pkg::*;
@@ -13,8 +15,6 @@ module lisr_w_scoreboard (
 
   logic [STAGES-1:0]      line_valid;
   logic [STAGES-1:0][4:0] line_quad;
-  logic                   arrive_valid;
-  logic [4:0]             arrive_quad;
 
   // one position every second cycle at most, so a delay line replaces a timer per quad
   always_ff @(posedge clk) begin
@@ -43,9 +43,19 @@ module lisr_w_scoreboard (
           quad_pending[q] <= 1'b1;
         end else if (arrive_valid && arrive_quad == 5'(q)) begin
           quad_pending[q] <= 1'b0;
+        end
+        if (arrive_valid && arrive_quad == 5'(q)) begin
           quad_has_w[q] <= 1'b1;
         end
       end
+    end
+  end
+
+  // a position is never dispatched while its quad is pending, so it never meets its own arrival
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(position_valid && arrive_valid && position_quad == arrive_quad))
+        else $error("position of quad %0d dispatched in the cycle its w arrives", position_quad);
     end
   end
 
