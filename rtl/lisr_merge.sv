@@ -23,19 +23,22 @@ module lisr_merge (
 
   import lisr_pkg::*;
 
-  logic [3:0]         first_hit;
-  logic [3:0]         second_hit;
-  logic [3:0]         first_valid;
-  logic [63:0]        first_value [4];
-  logic [3:0]         texel_valid;
-  logic [4*144-1:0]   texel_data;
-  logic [3:0]         texel_taken;
-  logic [4*4-1:0]     pending_writes;
-  logic [3:0]         rfwrite_load;
-  logic [143:0]       rfwrite_next [4];
-  logic [11:0]        hold_pipe [4];
-  logic [3:0]         holds_ahead [4];
-  logic [3:0]         hold_next;
+  // the hold distance runs to the register-file port, and this stage loads one cycle before it
+  localparam int HOLD_STAGES = HOLD_DISTANCE - 1;
+
+  logic [3:0]             first_hit;
+  logic [3:0]             second_hit;
+  logic [3:0]             first_valid;
+  logic [63:0]            first_value [4];
+  logic [3:0]             texel_valid;
+  logic [4*144-1:0]       texel_data;
+  logic [3:0]             texel_taken;
+  logic [4*4-1:0]         pending_writes;
+  logic [3:0]             rfwrite_load;
+  logic [143:0]           rfwrite_next [4];
+  logic [HOLD_STAGES-1:0] hold_pipe [4];
+  logic [3:0]             holds_ahead [4];
+  logic [3:0]             hold_next;
 
   lisr_texret_buffer u_buffer (
     .clk            (clk),
@@ -129,12 +132,12 @@ module lisr_merge (
   end
 
   // hold requests
-  // a hold seen by the request crossbar in cycle t keeps this port's load in cycle t + 12
-  // free of results, so ask only while the waiting writes outnumber the holds in flight
+  // a hold seen by the request crossbar in cycle t keeps this port's load in cycle
+  // t + HOLD_STAGES free of results, so ask only while the waiting writes outnumber the holds in flight
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       holds_ahead[port] = 4'(hold_req[port]);
-      for (int stage = 0; stage < 11; stage++) begin
+      for (int stage = 0; stage < HOLD_STAGES - 1; stage++) begin
         holds_ahead[port] = holds_ahead[port] + 4'(hold_pipe[port][stage]);
       end
       hold_next[port] = pending_writes[4*port +: 4] - 4'(texel_taken[port]) > holds_ahead[port];
@@ -150,7 +153,7 @@ module lisr_merge (
     end else begin
       hold_req <= hold_next;
       for (int port = 0; port < 4; port++) begin
-        hold_pipe[port] <= {hold_pipe[port][10:0], hold_req[port]};
+        hold_pipe[port] <= {hold_pipe[port][HOLD_STAGES-2:0], hold_req[port]};
       end
     end
   end
@@ -160,7 +163,7 @@ module lisr_merge (
       for (int port = 0; port < 4; port++) begin
         assert (!second_hit[port] || first_valid[port])
           else $error("second half on port %0d without its first half", port);
-        assert (!hold_pipe[port][11] || !second_hit[port])
+        assert (!hold_pipe[port][HOLD_STAGES-1] || !second_hit[port])
           else $error("interpolated result on port %0d in a held slot", port);
       end
     end

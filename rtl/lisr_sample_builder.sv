@@ -19,6 +19,9 @@ module lisr_sample_builder (
 
   import lisr_pkg::*;
 
+  // aligned sum, exponent, sign, zero sign, nan and inf between the adder halves
+  localparam int ALIGNED_W = 40;
+
   logic [3:0]        s_first_hit;
   logic [3:0]        s_second_hit;
   logic [3:0]        t_first_hit;
@@ -32,40 +35,56 @@ module lisr_sample_builder (
   logic [63:0] stage1_s01;
   logic [17:0] stage1_tag;
 
-  logic        stage2_valid;
-  logic [63:0] stage2_s01;
-  logic [63:0] stage2_s23;
-  logic [63:0] stage2_t01;
-  logic [31:0] stage2_ds_dx;
-  logic [31:0] stage2_ds_dy;
-  logic [17:0] stage2_tag;
-  logic [6:0]  stage2_texture;
+  logic                 stage2_valid;
+  logic [63:0]          stage2_s01;
+  logic [63:0]          stage2_s23;
+  logic [63:0]          stage2_t01;
+  logic [ALIGNED_W-1:0] stage2_ds_dx;
+  logic [ALIGNED_W-1:0] stage2_ds_dy;
+  logic [17:0]          stage2_tag;
+  logic [6:0]           stage2_texture;
 
-  logic        stage3_valid;
-  logic [63:0] stage3_s01;
-  logic [63:0] stage3_s23;
-  logic [63:0] stage3_t01;
-  logic [63:0] stage3_t23;
-  logic [15:0] stage3_ds_dx;
-  logic [15:0] stage3_ds_dy;
-  logic [31:0] stage3_dt_dx;
-  logic [31:0] stage3_dt_dy;
-  logic [17:0] stage3_tag;
-  logic [6:0]  stage3_texture;
+  logic                 stage3_valid;
+  logic [63:0]          stage3_s01;
+  logic [63:0]          stage3_s23;
+  logic [63:0]          stage3_t01;
+  logic [63:0]          stage3_t23;
+  logic [31:0]          stage3_ds_dx;
+  logic [31:0]          stage3_ds_dy;
+  logic [ALIGNED_W-1:0] stage3_dt_dx;
+  logic [ALIGNED_W-1:0] stage3_dt_dy;
+  logic [17:0]          stage3_tag;
+  logic [6:0]           stage3_texture;
 
-  logic [31:0] ds_dx;
-  logic [31:0] ds_dy;
-  logic [31:0] dt_dx;
-  logic [31:0] dt_dy;
-  logic [15:0] ds_dx_half;
-  logic [15:0] ds_dy_half;
-  logic [15:0] dt_dx_half;
-  logic [15:0] dt_dy_half;
-  logic [4:0]  ticket;
-  logic [1:0]  ticket_core;
-  logic [6:0]  ticket_dest;
-  logic [4:0]  ticket_quad;
-  logic [3:0]  ticket_mask;
+  logic        stage4_valid;
+  logic [63:0] stage4_s01;
+  logic [63:0] stage4_s23;
+  logic [63:0] stage4_t01;
+  logic [63:0] stage4_t23;
+  logic [15:0] stage4_ds_dx;
+  logic [15:0] stage4_ds_dy;
+  logic [31:0] stage4_dt_dx;
+  logic [31:0] stage4_dt_dy;
+  logic [17:0] stage4_tag;
+  logic [6:0]  stage4_texture;
+
+  logic [ALIGNED_W-1:0] ds_dx_aligned;
+  logic [ALIGNED_W-1:0] ds_dy_aligned;
+  logic [ALIGNED_W-1:0] dt_dx_aligned;
+  logic [ALIGNED_W-1:0] dt_dy_aligned;
+  logic [31:0]          ds_dx;
+  logic [31:0]          ds_dy;
+  logic [31:0]          dt_dx;
+  logic [31:0]          dt_dy;
+  logic [15:0]          ds_dx_half;
+  logic [15:0]          ds_dy_half;
+  logic [15:0]          dt_dx_half;
+  logic [15:0]          dt_dy_half;
+  logic [4:0]           ticket;
+  logic [1:0]           ticket_core;
+  logic [6:0]           ticket_dest;
+  logic [4:0]           ticket_quad;
+  logic [3:0]           ticket_mask;
 
   // lane selection by kind
   always_comb begin
@@ -91,12 +110,14 @@ module lisr_sample_builder (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
       texreq_valid <= 1'b0;
     end else begin
       stage1_valid <= |s_first_hit;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
-      texreq_valid <= stage3_valid;
+      stage4_valid <= stage3_valid;
+      texreq_valid <= stage4_valid;
     end
   end
 
@@ -115,17 +136,27 @@ module lisr_sample_builder (
     stage1_tag <= {s_first[BRES_CORE +: 2], s_first[BRES_DEST +: 7], s_first[BRES_QUAD +: 5], s_first[BRES_MASK +: 4]};
   end
 
-  // s differences
-  lisr_fp_add u_ds_dx (
-    .a   (stage1_s01[63:32]),
-    .b   ({~stage1_s01[31], stage1_s01[30:0]}),
-    .sum (ds_dx)
+  // s differences, alignment
+  lisr_fp_add_align u_ds_dx_align (
+    .a         (stage1_s01[63:32]),
+    .b         ({~stage1_s01[31], stage1_s01[30:0]}),
+    .sum       (ds_dx_aligned[27:0]),
+    .exponent  (ds_dx_aligned[35:28]),
+    .sign      (ds_dx_aligned[36]),
+    .zero_sign (ds_dx_aligned[37]),
+    .nan       (ds_dx_aligned[38]),
+    .inf       (ds_dx_aligned[39])
   );
 
-  lisr_fp_add u_ds_dy (
-    .a   (s_second[BRES_VALUE +: 32]),
-    .b   ({~stage1_s01[31], stage1_s01[30:0]}),
-    .sum (ds_dy)
+  lisr_fp_add_align u_ds_dy_align (
+    .a         (s_second[BRES_VALUE +: 32]),
+    .b         ({~stage1_s01[31], stage1_s01[30:0]}),
+    .sum       (ds_dy_aligned[27:0]),
+    .exponent  (ds_dy_aligned[35:28]),
+    .sign      (ds_dy_aligned[36]),
+    .zero_sign (ds_dy_aligned[37]),
+    .nan       (ds_dy_aligned[38]),
+    .inf       (ds_dy_aligned[39])
   );
 
   logic stage2_clk;
@@ -141,33 +172,54 @@ module lisr_sample_builder (
     stage2_s01 <= stage1_s01;
     stage2_s23 <= s_second[BRES_VALUE +: 64];
     stage2_t01 <= t_first[BRES_VALUE +: 64];
-    stage2_ds_dx <= ds_dx;
-    stage2_ds_dy <= ds_dy;
+    stage2_ds_dx <= ds_dx_aligned;
+    stage2_ds_dy <= ds_dy_aligned;
     stage2_tag <= stage1_tag;
     stage2_texture <= t_first[BRES_DEST +: 7];
   end
 
-  // t differences, s conversion
-  lisr_fp_add u_dt_dx (
-    .a   (stage2_t01[63:32]),
-    .b   ({~stage2_t01[31], stage2_t01[30:0]}),
-    .sum (dt_dx)
+  // s differences, rounding
+  lisr_fp_add_round u_ds_dx_round (
+    .sum       (stage2_ds_dx[27:0]),
+    .exponent  (stage2_ds_dx[35:28]),
+    .sign      (stage2_ds_dx[36]),
+    .zero_sign (stage2_ds_dx[37]),
+    .nan       (stage2_ds_dx[38]),
+    .inf       (stage2_ds_dx[39]),
+    .result    (ds_dx)
   );
 
-  lisr_fp_add u_dt_dy (
-    .a   (t_second[BRES_VALUE +: 32]),
-    .b   ({~stage2_t01[31], stage2_t01[30:0]}),
-    .sum (dt_dy)
+  lisr_fp_add_round u_ds_dy_round (
+    .sum       (stage2_ds_dy[27:0]),
+    .exponent  (stage2_ds_dy[35:28]),
+    .sign      (stage2_ds_dy[36]),
+    .zero_sign (stage2_ds_dy[37]),
+    .nan       (stage2_ds_dy[38]),
+    .inf       (stage2_ds_dy[39]),
+    .result    (ds_dy)
   );
 
-  lisr_fp16_convert u_ds_dx_half (
-    .value (stage2_ds_dx),
-    .half  (ds_dx_half)
+  // t differences, alignment
+  lisr_fp_add_align u_dt_dx_align (
+    .a         (stage2_t01[63:32]),
+    .b         ({~stage2_t01[31], stage2_t01[30:0]}),
+    .sum       (dt_dx_aligned[27:0]),
+    .exponent  (dt_dx_aligned[35:28]),
+    .sign      (dt_dx_aligned[36]),
+    .zero_sign (dt_dx_aligned[37]),
+    .nan       (dt_dx_aligned[38]),
+    .inf       (dt_dx_aligned[39])
   );
 
-  lisr_fp16_convert u_ds_dy_half (
-    .value (stage2_ds_dy),
-    .half  (ds_dy_half)
+  lisr_fp_add_align u_dt_dy_align (
+    .a         (t_second[BRES_VALUE +: 32]),
+    .b         ({~stage2_t01[31], stage2_t01[30:0]}),
+    .sum       (dt_dy_aligned[27:0]),
+    .exponent  (dt_dy_aligned[35:28]),
+    .sign      (dt_dy_aligned[36]),
+    .zero_sign (dt_dy_aligned[37]),
+    .nan       (dt_dy_aligned[38]),
+    .inf       (dt_dy_aligned[39])
   );
 
   logic stage3_clk;
@@ -184,34 +236,88 @@ module lisr_sample_builder (
     stage3_s23 <= stage2_s23;
     stage3_t01 <= stage2_t01;
     stage3_t23 <= t_second[BRES_VALUE +: 64];
-    stage3_ds_dx <= ds_dx_half;
-    stage3_ds_dy <= ds_dy_half;
-    stage3_dt_dx <= dt_dx;
-    stage3_dt_dy <= dt_dy;
+    stage3_ds_dx <= ds_dx;
+    stage3_ds_dy <= ds_dy;
+    stage3_dt_dx <= dt_dx_aligned;
+    stage3_dt_dy <= dt_dy_aligned;
     stage3_tag <= stage2_tag;
     stage3_texture <= stage2_texture;
   end
 
+  // s conversion
+  lisr_fp16_convert u_ds_dx_half (
+    .value (stage3_ds_dx),
+    .half  (ds_dx_half)
+  );
+
+  lisr_fp16_convert u_ds_dy_half (
+    .value (stage3_ds_dy),
+    .half  (ds_dy_half)
+  );
+
+  // t differences, rounding
+  lisr_fp_add_round u_dt_dx_round (
+    .sum       (stage3_dt_dx[27:0]),
+    .exponent  (stage3_dt_dx[35:28]),
+    .sign      (stage3_dt_dx[36]),
+    .zero_sign (stage3_dt_dx[37]),
+    .nan       (stage3_dt_dx[38]),
+    .inf       (stage3_dt_dx[39]),
+    .result    (dt_dx)
+  );
+
+  lisr_fp_add_round u_dt_dy_round (
+    .sum       (stage3_dt_dy[27:0]),
+    .exponent  (stage3_dt_dy[35:28]),
+    .sign      (stage3_dt_dy[36]),
+    .zero_sign (stage3_dt_dy[37]),
+    .nan       (stage3_dt_dy[38]),
+    .inf       (stage3_dt_dy[39]),
+    .result    (dt_dy)
+  );
+
+  logic stage4_clk;
+
+  lisr_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_s01 <= stage3_s01;
+    stage4_s23 <= stage3_s23;
+    stage4_t01 <= stage3_t01;
+    stage4_t23 <= stage3_t23;
+    stage4_ds_dx <= ds_dx_half;
+    stage4_ds_dy <= ds_dy_half;
+    stage4_dt_dx <= dt_dx;
+    stage4_dt_dy <= dt_dy;
+    stage4_tag <= stage3_tag;
+    stage4_texture <= stage3_texture;
+  end
+
   // t conversion
   lisr_fp16_convert u_dt_dx_half (
-    .value (stage3_dt_dx),
+    .value (stage4_dt_dx),
     .half  (dt_dx_half)
   );
 
   lisr_fp16_convert u_dt_dy_half (
-    .value (stage3_dt_dy),
+    .value (stage4_dt_dy),
     .half  (dt_dy_half)
   );
 
   // ticket allocation
-  assign {ticket_core, ticket_dest, ticket_quad, ticket_mask} = stage3_tag;
+  assign {ticket_core, ticket_dest, ticket_quad, ticket_mask} = stage4_tag;
 
   lisr_ticket_table u_tickets (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .free_ticket    (ticket),
-    .allocate       (stage3_valid),
+    .allocate       (stage4_valid),
     .allocate_core  (ticket_core),
     .allocate_dest  (ticket_dest),
     .allocate_mask  (ticket_mask),
@@ -230,7 +336,7 @@ module lisr_sample_builder (
 
   lisr_clock_gate u_texreq_gate (
     .clk         (clk),
-    .enable      (stage3_valid),
+    .enable      (stage4_valid),
     .test_enable (scan_en),
     .gated_clk   (texreq_clk)
   );
@@ -238,20 +344,20 @@ module lisr_sample_builder (
   always_ff @(posedge texreq_clk) begin
     texreq_data <= {
       ticket_mask,
-      stage3_texture,
+      stage4_texture,
       ticket,
       dt_dy_half,
-      stage3_ds_dy,
+      stage4_ds_dy,
       dt_dx_half,
-      stage3_ds_dx,
-      stage3_t23[63:32],
-      stage3_s23[63:32],
-      stage3_t23[31:0],
-      stage3_s23[31:0],
-      stage3_t01[63:32],
-      stage3_s01[63:32],
-      stage3_t01[31:0],
-      stage3_s01[31:0]
+      stage4_ds_dx,
+      stage4_t23[63:32],
+      stage4_s23[63:32],
+      stage4_t23[31:0],
+      stage4_s23[31:0],
+      stage4_t01[63:32],
+      stage4_s01[63:32],
+      stage4_t01[31:0],
+      stage4_s01[31:0]
     };
   end
 
