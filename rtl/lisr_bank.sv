@@ -34,9 +34,6 @@ module lisr_bank
   logic                setup_write;
   logic                setup_held;
   logic                setup_empty;
-  logic                result_valid;
-  logic                parity_flag;
-  logic                tag_flag;
   logic [7:0]          setup_entry_q;
   logic [ENTRY_W-1:0]  setup_data_q;
   logic                sram_ce;
@@ -48,9 +45,13 @@ module lisr_bank
   logic [19:0]         lookup_info;
   logic                parity_error;
   logic                tag_error;
-  logic                data_first;
-  logic                data_second;
-  logic [21:0]         data_info;
+  logic                entry_first;
+  logic                entry_second;
+  logic [95:0]         coefficients;
+  logic [35:0]         entry_factors;
+  logic [21:0]         entry_info;
+  logic                term_valid;
+  logic [22:0]         term_info;
   logic                sum_valid;
   logic [22:0]         sum_info;
   logic                half_valid;
@@ -92,8 +93,7 @@ module lisr_bank
   );
 
   // setup holding register
-  // outputs are masked while rst is high, so nothing is offered in the first reset cycle
-  assign setup_ready = setup_empty & ~rst;
+  assign setup_ready = setup_empty;
   assign setup_accept = setup_valid & setup_ready;
   assign setup_write = setup_pending & ~request_valid;
   assign setup_held = setup_accept | (setup_pending & ~setup_write);
@@ -189,20 +189,22 @@ module lisr_bank
     .tag_error    (tag_error)
   );
 
-  // data register, then one half per cycle
+  // entry register, held for both halves
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_first <= 1'b0;
-      data_second <= 1'b0;
+      entry_first <= 1'b0;
+      entry_second <= 1'b0;
+      term_valid <= 1'b0;
       sum_valid <= 1'b0;
       half_valid <= 1'b0;
       offset_valid <= 1'b0;
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      data_first <= lookup_valid;
-      data_second <= data_first;
-      sum_valid <= data_first | data_second;
+      entry_first <= lookup_valid;
+      entry_second <= entry_first;
+      term_valid <= entry_first | entry_second;
+      sum_valid <= term_valid;
       half_valid <= sum_valid;
       offset_valid <= half_valid;
       operand_valid <= offset_valid;
@@ -210,19 +212,28 @@ module lisr_bank
     end
   end
 
-  lisr_gated_register #(.WIDTH(22)) u_data_info (
+  lisr_gated_register #(.WIDTH(154)) u_entry (
     .clk         (clk),
     .enable      (lookup_valid),
     .test_enable (scan_en),
-    .d           ({tag_error, parity_error, lookup_info}),
-    .q           (data_info)
+    .d           ({tag_error, parity_error, lookup_info, lookup_factors, entry[95:0]}),
+    .q           ({entry_info, entry_factors, coefficients})
+  );
+
+  // stage fields, one half per cycle
+  lisr_gated_register #(.WIDTH(23)) u_term_info (
+    .clk         (clk),
+    .enable      (entry_first | entry_second),
+    .test_enable (scan_en),
+    .d           ({entry_info, entry_second}),
+    .q           (term_info)
   );
 
   lisr_gated_register #(.WIDTH(23)) u_sum_info (
     .clk         (clk),
-    .enable      (data_first | data_second),
+    .enable      (term_valid),
     .test_enable (scan_en),
-    .d           ({data_info, data_second}),
+    .d           (term_info),
     .q           (sum_info)
   );
 
@@ -262,18 +273,18 @@ module lisr_bank
   lisr_plane_eval u_plane_eval (
     .clk             (clk),
     .scan_en         (scan_en),
-    .load            (lookup_valid),
-    .first_half      (data_first),
-    .second_half     (data_second),
-    .add_valid       (sum_valid),
-    .offset_valid    (half_valid),
-    .a               (entry[31:0]),
-    .b               (entry[63:32]),
-    .c               (entry[95:64]),
-    .x_lower_factor  (lookup_factors[8:0]),
-    .x_upper_factor  (lookup_factors[17:9]),
-    .y_first_factor  (lookup_factors[26:18]),
-    .y_second_factor (lookup_factors[35:27]),
+    .first_half      (entry_first),
+    .second_half     (entry_second),
+    .term_valid      (term_valid),
+    .sum_valid       (sum_valid),
+    .half_valid      (half_valid),
+    .a               (coefficients[31:0]),
+    .b               (coefficients[63:32]),
+    .c               (coefficients[95:64]),
+    .x_lower_factor  (entry_factors[8:0]),
+    .x_upper_factor  (entry_factors[17:9]),
+    .y_first_factor  (entry_factors[26:18]),
+    .y_second_factor (entry_factors[35:27]),
     .v_lower         (v_lower),
     .v_upper         (v_upper)
   );
@@ -326,19 +337,15 @@ module lisr_bank
   // output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
-      parity_flag <= 1'b0;
-      tag_flag <= 1'b0;
+      res_valid <= 1'b0;
+      err_parity <= 1'b0;
+      err_tag <= 1'b0;
     end else begin
-      result_valid <= product_valid;
-      parity_flag <= product_valid & ~product_info[0] & product_info[21];
-      tag_flag <= product_valid & ~product_info[0] & product_info[22];
+      res_valid <= product_valid;
+      err_parity <= product_valid & ~product_info[0] & product_info[21];
+      err_tag <= product_valid & ~product_info[0] & product_info[22];
     end
   end
-
-  assign res_valid = result_valid & ~rst;
-  assign err_parity = parity_flag & ~rst;
-  assign err_tag = tag_flag & ~rst;
 
   lisr_gated_register #(.WIDTH(BRES_W)) u_result (
     .clk         (clk),

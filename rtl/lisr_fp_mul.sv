@@ -4,7 +4,8 @@ module lisr_fp_mul (
   output logic [31:0] product
 );
 
-  logic [47:0] significand;
+  logic [35:0] significand_high;
+  logic [35:0] significand_low;
   logic [9:0]  exponent;
   logic        sign;
   logic        nan;
@@ -12,24 +13,26 @@ module lisr_fp_mul (
   logic        zero;
 
   lisr_fp_mul_product u_product (
-    .a        (a),
-    .b        (b),
-    .product  (significand),
-    .exponent (exponent),
-    .sign     (sign),
-    .nan      (nan),
-    .inf      (inf),
-    .zero     (zero)
+    .a            (a),
+    .b            (b),
+    .product_high (significand_high),
+    .product_low  (significand_low),
+    .exponent     (exponent),
+    .sign         (sign),
+    .nan          (nan),
+    .inf          (inf),
+    .zero         (zero)
   );
 
   lisr_fp_mul_round u_round (
-    .product  (significand),
-    .exponent (exponent),
-    .sign     (sign),
-    .nan      (nan),
-    .inf      (inf),
-    .zero     (zero),
-    .result   (product)
+    .product_high (significand_high),
+    .product_low  (significand_low),
+    .exponent     (exponent),
+    .sign         (sign),
+    .nan          (nan),
+    .inf          (inf),
+    .zero         (zero),
+    .result       (product)
   );
 
 endmodule

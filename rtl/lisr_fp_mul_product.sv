@@ -1,7 +1,8 @@
 module lisr_fp_mul_product (
   input  logic [31:0] a,
   input  logic [31:0] b,
-  output logic [47:0] product,
+  output logic [35:0] product_high,
+  output logic [35:0] product_low,
   output logic [9:0]  exponent,
   output logic        sign,
   output logic        nan,
@@ -28,7 +29,9 @@ module lisr_fp_mul_product (
   assign a_nan = a_max & (a[22:0] != 23'd0);
   assign b_nan = b_max & (b[22:0] != 23'd0);
 
-  assign product = {1'b1, a[22:0]} * {1'b1, b[22:0]};
+  // two 24x12 partial products, added in the rounding stage to shorten this one
+  assign product_high = {1'b1, a[22:0]} * {1'b1, b[22:12]};
+  assign product_low = {1'b1, a[22:0]} * b[11:0];
   assign exponent = {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
   assign sign = a[31] ^ b[31];
   assign nan = a_nan | b_nan | (a_inf & b_zero) | (a_zero & b_inf);

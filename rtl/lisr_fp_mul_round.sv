@@ -1,5 +1,6 @@
 module lisr_fp_mul_round (
-  input  logic [47:0] product,
+  input  logic [35:0] product_high,
+  input  logic [35:0] product_low,
   input  logic [9:0]  exponent,
   input  logic        sign,
   input  logic        nan,
@@ -8,6 +9,7 @@ module lisr_fp_mul_round (
   output logic [31:0] result
 );
 
+  logic [47:0] product;
   logic [23:0] mantissa;
   logic        guard;
   logic        sticky;
@@ -16,6 +18,9 @@ module lisr_fp_mul_round (
   logic [9:0]  biased;
   logic        underflow;
   logic        overflow;
+
+  // sum of the partial products
+  assign product = {product_high, 12'd0} + {12'd0, product_low};
 
   // normalize by at most one place
   assign mantissa = product[47] ? product[47:24] : product[46:23];

@@ -1,11 +1,11 @@
 module lisr_plane_eval (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        load,
   input  logic        first_half,
   input  logic        second_half,
-  input  logic        add_valid,
-  input  logic        offset_valid,
+  input  logic        term_valid,
+  input  logic        sum_valid,
+  input  logic        half_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] c,
@@ -17,17 +17,15 @@ module lisr_plane_eval (
   output logic [31:0] v_upper
 );
 
+  logic [8:0]   y_factor;
   logic [31:0]  ax_lower;
   logic [31:0]  ax_upper;
-  logic [31:0]  by_first;
-  logic [31:0]  by_second;
-  logic [159:0] products;
+  logic [31:0]  by;
+  logic [127:0] terms;
   logic [31:0]  ax_lower_q;
   logic [31:0]  ax_upper_q;
-  logic [31:0]  by_first_q;
-  logic [31:0]  by_second_q;
-  logic [31:0]  c_products_q;
-  logic [31:0]  by;
+  logic [31:0]  by_q;
+  logic [31:0]  c_terms_q;
   logic [39:0]  sum_lower;
   logic [39:0]  sum_upper;
   logic [111:0] sums;
@@ -48,7 +46,10 @@ module lisr_plane_eval (
   logic [39:0]  v_lower_sum_q;
   logic [39:0]  v_upper_sum_q;
 
-  // a*(2x+1) and b*(2y+1) straight from the sram outputs
+  // a*(2x+1) and b*(2y+1), one half per cycle
+  // the a products are formed again in the second cycle to keep the half select out of the adder path
+  assign y_factor = second_half ? y_second_factor : y_first_factor;
+
   lisr_fp_mul_int u_ax_lower (
     .a                  (a),
     .factor_significand (x_lower_factor[5:0]),
@@ -63,37 +64,27 @@ module lisr_plane_eval (
     .product            (ax_upper)
   );
 
-  lisr_fp_mul_int u_by_first (
+  lisr_fp_mul_int u_by (
     .a                  (b),
-    .factor_significand (y_first_factor[5:0]),
-    .factor_exponent    (y_first_factor[8:6]),
-    .product            (by_first)
+    .factor_significand (y_factor[5:0]),
+    .factor_exponent    (y_factor[8:6]),
+    .product            (by)
   );
 
-  lisr_fp_mul_int u_by_second (
-    .a                  (b),
-    .factor_significand (y_second_factor[5:0]),
-    .factor_exponent    (y_second_factor[8:6]),
-    .product            (by_second)
-  );
+  assign terms = {c, by, ax_upper, ax_lower};
 
-  // data register, held for both halves
-  assign products = {c, by_second, by_first, ax_upper, ax_lower};
-
-  lisr_gated_register #(.WIDTH(160)) u_products (
+  lisr_gated_register #(.WIDTH(128)) u_terms (
     .clk         (clk),
-    .enable      (load),
+    .enable      (first_half | second_half),
     .test_enable (scan_en),
-    .d           (products),
-    .q           ({c_products_q, by_second_q, by_first_q, ax_upper_q, ax_lower_q})
+    .d           (terms),
+    .q           ({c_terms_q, by_q, ax_upper_q, ax_lower_q})
   );
 
   // ax + by, alignment
-  assign by = second_half ? by_second_q : by_first_q;
-
   lisr_fp_add_align u_sum_lower_align (
     .a         (ax_lower_q),
-    .b         (by),
+    .b         (by_q),
     .sum       (sum_lower[27:0]),
     .exponent  (sum_lower[35:28]),
     .sign      (sum_lower[36]),
@@ -104,7 +95,7 @@ module lisr_plane_eval (
 
   lisr_fp_add_align u_sum_upper_align (
     .a         (ax_upper_q),
-    .b         (by),
+    .b         (by_q),
     .sum       (sum_upper[27:0]),
     .exponent  (sum_upper[35:28]),
     .sign      (sum_upper[36]),
@@ -113,11 +104,11 @@ module lisr_plane_eval (
     .inf       (sum_upper[39])
   );
 
-  assign sums = {c_products_q, sum_upper, sum_lower};
+  assign sums = {c_terms_q, sum_upper, sum_lower};
 
   lisr_gated_register #(.WIDTH(112)) u_sums (
     .clk         (clk),
-    .enable      (first_half | second_half),
+    .enable      (term_valid),
     .test_enable (scan_en),
     .d           (sums),
     .q           ({c_sums_q, sum_upper_q, sum_lower_q})
@@ -158,7 +149,7 @@ module lisr_plane_eval (
 
   lisr_gated_register #(.WIDTH(96)) u_halves (
     .clk         (clk),
-    .enable      (add_valid),
+    .enable      (sum_valid),
     .test_enable (scan_en),
     .d           (halves),
     .q           ({c_halves_q, half_upper_q, half_lower_q})
@@ -191,7 +182,7 @@ module lisr_plane_eval (
 
   lisr_gated_register #(.WIDTH(80)) u_offsets (
     .clk         (clk),
-    .enable      (offset_valid),
+    .enable      (half_valid),
     .test_enable (scan_en),
     .d           (offsets),
     .q           ({v_upper_sum_q, v_lower_sum_q})

@@ -17,11 +17,11 @@ module lisr_w_multiply (
   logic [31:0]  v_upper_q;
   logic [31:0]  w_lower_q;
   logic [31:0]  w_upper_q;
-  logic [61:0]  product_lower;
-  logic [61:0]  product_upper;
-  logic [123:0] products;
-  logic [61:0]  product_lower_q;
-  logic [61:0]  product_upper_q;
+  logic [85:0]  product_lower;
+  logic [85:0]  product_upper;
+  logic [171:0] products;
+  logic [85:0]  product_lower_q;
+  logic [85:0]  product_upper_q;
 
   // position components multiply by exactly 1.0, which returns v unchanged
   assign factor = position ? {2{32'h3f800000}} : w;
@@ -35,32 +35,34 @@ module lisr_w_multiply (
     .q           ({w_upper_q, w_lower_q, v_upper_q, v_lower_q})
   );
 
-  // significand products
+  // significand partial products
   lisr_fp_mul_product u_lower_product (
-    .a        (v_lower_q),
-    .b        (w_lower_q),
-    .product  (product_lower[47:0]),
-    .exponent (product_lower[57:48]),
-    .sign     (product_lower[58]),
-    .nan      (product_lower[59]),
-    .inf      (product_lower[60]),
-    .zero     (product_lower[61])
+    .a            (v_lower_q),
+    .b            (w_lower_q),
+    .product_high (product_lower[71:36]),
+    .product_low  (product_lower[35:0]),
+    .exponent     (product_lower[81:72]),
+    .sign         (product_lower[82]),
+    .nan          (product_lower[83]),
+    .inf          (product_lower[84]),
+    .zero         (product_lower[85])
   );
 
   lisr_fp_mul_product u_upper_product (
-    .a        (v_upper_q),
-    .b        (w_upper_q),
-    .product  (product_upper[47:0]),
-    .exponent (product_upper[57:48]),
-    .sign     (product_upper[58]),
-    .nan      (product_upper[59]),
-    .inf      (product_upper[60]),
-    .zero     (product_upper[61])
+    .a            (v_upper_q),
+    .b            (w_upper_q),
+    .product_high (product_upper[71:36]),
+    .product_low  (product_upper[35:0]),
+    .exponent     (product_upper[81:72]),
+    .sign         (product_upper[82]),
+    .nan          (product_upper[83]),
+    .inf          (product_upper[84]),
+    .zero         (product_upper[85])
   );
 
   assign products = {product_upper, product_lower};
 
-  lisr_gated_register #(.WIDTH(124)) u_products (
+  lisr_gated_register #(.WIDTH(172)) u_products (
     .clk         (clk),
     .enable      (product_valid),
     .test_enable (scan_en),
@@ -68,25 +70,27 @@ module lisr_w_multiply (
     .q           ({product_upper_q, product_lower_q})
   );
 
-  // rounding
+  // sum of partial products and rounding
   lisr_fp_mul_round u_lower_round (
-    .product  (product_lower_q[47:0]),
-    .exponent (product_lower_q[57:48]),
-    .sign     (product_lower_q[58]),
-    .nan      (product_lower_q[59]),
-    .inf      (product_lower_q[60]),
-    .zero     (product_lower_q[61]),
-    .result   (result_lower)
+    .product_high (product_lower_q[71:36]),
+    .product_low  (product_lower_q[35:0]),
+    .exponent     (product_lower_q[81:72]),
+    .sign         (product_lower_q[82]),
+    .nan          (product_lower_q[83]),
+    .inf          (product_lower_q[84]),
+    .zero         (product_lower_q[85]),
+    .result       (result_lower)
   );
 
   lisr_fp_mul_round u_upper_round (
-    .product  (product_upper_q[47:0]),
-    .exponent (product_upper_q[57:48]),
-    .sign     (product_upper_q[58]),
-    .nan      (product_upper_q[59]),
-    .inf      (product_upper_q[60]),
-    .zero     (product_upper_q[61]),
-    .result   (result_upper)
+    .product_high (product_upper_q[71:36]),
+    .product_low  (product_upper_q[35:0]),
+    .exponent     (product_upper_q[81:72]),
+    .sign         (product_upper_q[82]),
+    .nan          (product_upper_q[83]),
+    .inf          (product_upper_q[84]),
+    .zero         (product_upper_q[85]),
+    .result       (result_upper)
   );
 
 endmodule
