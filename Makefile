@@ -42,7 +42,7 @@ $(BANK_DIR)/2_floorplan.odb: $(BANK_DIR)/1_synth.odb flow/lisr_bank/floorplan.tc
 $(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb flow/lisr_bank/pdn.tcl flow/scripts/checks.tcl
 	$(BANK_STAGE) flow/lisr_bank/pdn.tcl > $(BANK_DIR)/logs/3_pdn.log 2>&1 || (tail -20 $(BANK_DIR)/logs/3_pdn.log; false)
 
-$(BANK_DIR)/4_place.odb: $(BANK_DIR)/3_pdn.odb flow/lisr_bank/place.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc
+$(BANK_DIR)/4_place.odb: $(BANK_DIR)/3_pdn.odb flow/lisr_bank/place.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl flow/scripts/libraries.tcl flow/scripts/vt.tcl constraints/lisr_bank.func.sdc
 	$(BANK_STAGE) flow/lisr_bank/place.tcl > $(BANK_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BANK_DIR)/logs/4_place.log; false)
 
 # early sign-off and floorplan check

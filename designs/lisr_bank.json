@@ -36,6 +36,7 @@
  "bench": {
   "top": "lisr_tb",
   "files": [
+   "rtl/lisr_offer_stage.sv",
    "rtl/lisr_allocator.sv",
    "rtl/lisr_fp16_convert.sv",
    "rtl/lisr_issue_queue.sv",

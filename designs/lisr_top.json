@@ -19,6 +19,7 @@
   "rtl/lisr_w_table.sv",
   "rtl/lisr_w_multiply.sv",
   "rtl/lisr_bank.sv",
+  "rtl/lisr_offer_stage.sv",
   "rtl/lisr_allocator.sv",
   "rtl/lisr_fp16_convert.sv",
   "rtl/lisr_issue_queue.sv",

@@ -7,6 +7,7 @@ module lisr_issue_queue (
   input  logic [63:0]          issue_data,
   input  logic [3:0]           clear_entry,
   input  logic [7:0]           clear_component,
+  input  logic                 clear_last,
   output logic [3:0]           entry_valid,
   output logic [3:0][62:0]     entry_data,
   output logic [3:0][7:0]      entry_remaining,
@@ -58,7 +59,7 @@ module lisr_issue_queue (
       if (clear_entry[i]) begin
         remaining_next[i] = entry_remaining[i] & ~clear_component;
       end
-      valid_next[i] = entry_valid[i] & (remaining_next[i] != '0);
+      valid_next[i] = entry_valid[i] & ~(clear_entry[i] & clear_last);
     end
   end
 
@@ -78,6 +79,15 @@ module lisr_issue_queue (
             entry_older[j][i] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < 4; i++) begin
+        assert (valid_next[i] == (entry_valid[i] & (remaining_next[i] != '0)))
+          else $error("entry %0d freed with components left, or kept with none", i);
       end
     end
   end

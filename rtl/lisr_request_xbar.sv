@@ -30,12 +30,15 @@ module lisr_request_xbar #(
   logic                             credit_available;
   logic [3:0][3:0]                  take_entry;
   logic [3:0][7:0]                  take_component;
+  logic [3:0]                       take_last;
   logic [3:0]                       take_drop;
   logic [NUM_BANKS-1:0]             bank_take;
   logic [NUM_BANKS-1:0][BREQ_W-1:0] bank_payload;
   logic [3:0]                       w_error;
-  logic                             position_taken;
-  logic [4:0]                       position_quad;
+  logic [3:0]                       w_error_seen;
+  logic [3:0]                       slot_error_seen;
+  logic                             last_position;
+  logic [4:0]                       last_quad;
   logic                             sample_taken;
 
   // issue queues
@@ -49,6 +52,7 @@ module lisr_request_xbar #(
       .issue_data      (issue_data[64*p +: 64]),
       .clear_entry     (take_entry[p]),
       .clear_component (take_component[p]),
+      .clear_last      (take_last[p]),
       .entry_valid     (entry_valid[p]),
       .entry_data      (entry_data[p]),
       .entry_remaining (entry_remaining[p]),
@@ -79,20 +83,21 @@ module lisr_request_xbar #(
     .hold_req         (hold_req),
     .take_entry       (take_entry),
     .take_component   (take_component),
+    .take_last        (take_last),
     .take_drop        (take_drop),
     .bank_take        (bank_take),
     .bank_payload     (bank_payload),
     .w_error          (w_error),
-    .position_taken   (position_taken),
-    .position_quad    (position_quad),
+    .last_position    (last_position),
+    .last_quad        (last_quad),
     .sample_taken     (sample_taken)
   );
 
   lisr_w_scoreboard u_scoreboard (
     .clk            (clk),
     .rst            (rst),
-    .position_valid (position_taken),
-    .position_quad  (position_quad),
+    .position_valid (last_position),
+    .position_quad  (last_quad),
     .quad_pending   (quad_pending),
     .quad_has_w     (quad_has_w),
     .arrive_valid   (arrive_valid),
@@ -137,13 +142,18 @@ module lisr_request_xbar #(
   end
 
   // error counts
+  // the flags come late from the pick, so they are registered before they are counted
   always_ff @(posedge clk) begin
     if (rst) begin
+      w_error_seen <= '0;
+      slot_error_seen <= '0;
       w_error_count <= '0;
       slot_error_count <= '0;
     end else begin
-      w_error_count <= 3'(w_error[0]) + 3'(w_error[1]) + 3'(w_error[2]) + 3'(w_error[3]);
-      slot_error_count <= 3'(take_drop[0]) + 3'(take_drop[1]) + 3'(take_drop[2]) + 3'(take_drop[3]);
+      w_error_seen <= w_error;
+      slot_error_seen <= take_drop;
+      w_error_count <= 3'(w_error_seen[0]) + 3'(w_error_seen[1]) + 3'(w_error_seen[2]) + 3'(w_error_seen[3]);
+      slot_error_count <= 3'(slot_error_seen[0]) + 3'(slot_error_seen[1]) + 3'(slot_error_seen[2]) + 3'(slot_error_seen[3]);
     end
   end
 

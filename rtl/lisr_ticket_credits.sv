@@ -8,24 +8,25 @@ module lisr_ticket_credits (
 
   import lisr_pkg::*;
 
+  logic       taken;
   logic [5:0] credits;
-  logic [5:0] credits_less;
-  logic [5:0] credits_more;
 
-  // both counts are formed ahead of take, which arrives late from the allocator
-  assign credits_less = credits - 6'd1;
-  assign credits_more = credits + 6'd1;
-
+  // take arrives late from the allocator, so it is counted a cycle later and
+  // subtracted from the count in the meantime
   always_ff @(posedge clk) begin
     if (rst) begin
+      taken <= 1'b0;
       credits <= 6'(TICKETS);
-    end else if (take && !give) begin
-      credits <= credits_less;
-    end else if (give && !take) begin
-      credits <= credits_more;
+    end else begin
+      taken <= take;
+      if (taken && !give) begin
+        credits <= credits - 6'd1;
+      end else if (give && !taken) begin
+        credits <= credits + 6'd1;
+      end
     end
   end
 
-  assign available = (credits != '0);
+  assign available = (credits != '0) & ~(taken & (credits == 6'd1));
 
 endmodule

@@ -11,7 +11,10 @@ module lisr_w_scoreboard (
 
   import lisr_pkg::*;
 
-  localparam int STAGES = W_READY_DISTANCE - 1;
+  // positions arrive a cycle after their dispatch, the allocator decides a cycle
+  // before the dispatch register and reads the scoreboard through a per-entry
+  // register, so the line is three stages short of the distance
+  localparam int STAGES = W_READY_DISTANCE - 3;
 
   logic [STAGES-1:0]      line_valid;
   logic [STAGES-1:0][4:0] line_quad;

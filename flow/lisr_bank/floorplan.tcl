@@ -73,7 +73,8 @@ set west_sram [sram_fed_by $block {setup_data[0]}]
 set east_sram [lindex [lsearch -all -inline -not $macros $west_sram] 0]
 set sram_width [expr {[[$west_sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$west_sram getMaster] getHeight] / double($dbu)}]
-set sram_bottom [expr {$core_top - $sram_height}]
+# place_macro snaps the origin up to the 0.048 um track grid, which can push the top edge out of the core
+set sram_bottom [expr {floor(($core_top - $sram_height) / 0.048 + 1e-6) * 0.048}]
 place_macro -macro_name [$west_sram getName] -location [list $core_left $sram_bottom] -orientation MY
 place_macro -macro_name [$east_sram getName] -location [list [expr {$core_right - $sram_width}] $sram_bottom] -orientation R0
 

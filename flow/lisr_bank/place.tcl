@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/scan.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
+source [file dirname [info script]]/../scripts/vt.tcl
 
 read_db $::env(BANK_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -38,6 +39,10 @@ check_macros $block
 check_supply $block
 check_unconstrained
 
+# threshold-voltage recovery
+estimate_parasitics -placement
+puts "slvt cells swapped to lvt: [recover_slvt 200]"
+
 # reports
 estimate_parasitics -placement
 report_design_area
@@ -47,13 +52,6 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # threshold-voltage mix
-set flavours {L 0 R 0 SL 0}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} { dict incr flavours $flavour }
-}
-set cells [tcl::mathop::+ {*}[dict values $flavours]]
-dict for {flavour count} $flavours {
-  puts [format "cells %-2s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
-}
+report_flavours $block
 
 write_db $::env(BANK_DIR)/4_place.odb
