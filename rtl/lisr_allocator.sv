@@ -111,15 +111,19 @@ module lisr_allocator #(
   logic [4:0]                          position_quad;
 
   // one-hot helpers
+  // rotate, take the lowest bit, rotate back
+  // written with shifts because Yosys's SystemVerilog reader and Verilator disagreed on an
+  // indexed write inside a loop here, and synthesis follows Yosys
   function automatic logic [3:0] first_from(input logic [3:0] set, input logic [1:0] start);
-    logic [3:0] pick;
-    pick = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (set[2'(int'(start) + i)] && pick == '0) begin
-        pick[2'(int'(start) + i)] = 1'b1;
-      end
-    end
-    return pick;
+    logic [7:0] doubled;
+    logic [3:0] rotated;
+    logic [3:0] lowest;
+    logic [7:0] spread;
+    doubled = {set, set} >> start;
+    rotated = doubled[3:0];
+    lowest = rotated & (~rotated + 4'd1);
+    spread = {lowest, lowest} << start;
+    return spread[7:4];
   endfunction
 
   function automatic logic [BREQ_W-1:0] component_word(input logic [62:0] request, input int core, input logic [7:0] component);
