@@ -58,3 +58,21 @@ ci-flow: bank-place
 	test -s $(BANK_DIR)/logs/4_place.log
 	! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(BANK_DIR)/logs/4_place.log
 	$(MAKE) bank-early check-floorplan
+
+# top level
+include flow/lisr_top/Makefile.inc
+
+# function checks
+.PHONY: function-bank function-top top-early ci
+function-bank:
+	signoff run signoff/lisr_bank.toml --only lock,design,bench,mutants --out build/signoff-function-bank -j 4
+
+function-top:
+	signoff run signoff/lisr_top.toml --only lock,design,bench,mutants --out build/signoff-function-top -j 4
+
+top-early: $(TOP_DIR)/1_synth.odb
+	signoff run signoff/lisr_top.toml --early $(TOP_DIR)/1_2_yosys.v --out build/signoff-early-top -j 4
+
+# the test command of the README: run with make -j3 so the function checks overlap the flow
+ci: function-bank function-top ci-flow
+	$(MAKE) bank-views top-early

@@ -26,9 +26,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "lisr_bank"
-lef = "build/lisr_bank/lisr_bank.lef"
+lef = "build/lisr_bank/views/lisr_bank.lef"
 gds = "build/lisr_bank/6_final.gds"
-lib = { slow = "build/lisr_bank/lisr_bank_slow.lib", typical = "build/lisr_bank/lisr_bank_typical.lib", fast = "build/lisr_bank/lisr_bank_fast.lib" }
+lib = { slow = "build/lisr_bank/views/lisr_bank_slow.lib", typical = "build/lisr_bank/views/lisr_bank_typical.lib", fast = "build/lisr_bank/views/lisr_bank_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
