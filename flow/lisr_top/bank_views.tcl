@@ -1,0 +1,44 @@
+set bank_dir $::env(BANK_DIR)
+set views $bank_dir/views
+file mkdir $views
+
+# newest partition database
+# the timing model needs placed cells, the LEF only the outline, pins and grid
+foreach stage {4_place 3_pdn 2_floorplan} {
+  if {[file exists $bank_dir/$stage.odb]} break
+}
+read_db $bank_dir/$stage.odb
+puts "views from $bank_dir/$stage.odb"
+
+# abstract
+write_abstract_lef -bloat_occupied_layers $views/lisr_bank.lef
+if {$stage ne "4_place"} {
+  puts "no timing model before placement"
+  exit
+}
+
+# one corner in this session
+# with several corners loaded, the fast view would get the slow clock-to-output
+set corner $::env(CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS fast FF} $corner]
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach flavour {LVT RVT SLVT} {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_${process}_nldm_2\[12\]*.lib*]] { read_liberty $lib }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# constraints without the input driver
+# write_timing_model would count the driving cell into every arc, so the model's clock-to-output would be too slow
+set source [open constraints/lisr_bank.func.sdc]
+set constraints [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
+close $source
+set views_sdc $views/lisr_bank.views.sdc
+set sink [open $views_sdc w]
+puts $sink $constraints
+close $sink
+read_sdc $views_sdc
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name lisr_bank_$corner -cell_name lisr_bank $views/lisr_bank_$corner.lib

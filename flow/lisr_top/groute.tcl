@@ -1,0 +1,40 @@
+source [file dirname [info script]]/grid.tcl
+
+read_db $::env(TOP_DIR)/4_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(TOP_DIR)/reports
+file mkdir $reports
+
+# the top routes on M2 to M7, and over the partitions only on M7, which their abstracts leave open
+# M7 keeps its full capacity, since over the partitions it carries only the port wires, each straight down its
+# own free track between the straps, and a derated gcell next to a strap could not hold them
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+# overflow in the spine and elsewhere
+lassign [spine_box $block] - spine_bottom - spine_top
+set overflow [dict create spine 0 elsewhere 0]
+set congested [dict create spine 0 elsewhere 0]
+set report [open $reports/congestion.rpt]
+foreach {- amount y1 y2} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\) - \([\d.]+, ([\d.]+)\)} [read $report]] {
+  set place [expr {($y1 + $y2) / 2 >= $spine_bottom && ($y1 + $y2) / 2 <= $spine_top ? "spine" : "elsewhere"}]
+  dict incr overflow $place $amount
+  dict incr congested $place
+}
+close $report
+dict for {place amount} $overflow {
+  puts "overflow $place: $amount in [dict get $congested $place] gcells"
+}
+
+# congestion map of the spine
+set ::env(QT_QPA_PLATFORM) offscreen
+set heat_map "Routing Congestion"
+set picture_area [spine_box $block]
+set picture [file normalize $reports/spine_congestion.png]
+gui::show "source [file dirname [info script]]/picture.tcl" false
+
+write_guides $::env(TOP_DIR)/5_groute.guide
+write_db $::env(TOP_DIR)/5_groute.odb
