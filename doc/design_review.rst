@@ -27,8 +27,8 @@ belongs to layout not yet done is marked pending.
        of ten cycles. With a window of two requests the next quad cannot enter
        until the last attribute of the quad two back has gone, so the core
        reaches 15.06 pixel-components per cycle instead of 16.
-     - The window holds four requests, which covers a loop of up to 23 cycles
-       (plan, Throughput).
+     - The window holds four requests, which covers a loop of up to 22 cycles
+       with the two-stage allocation (plan, Throughput).
      - ``test=workload``, which must report at least 16.0
    * - R2
      - high
@@ -117,8 +117,11 @@ belongs to layout not yet done is marked pending.
        lengthens the reciprocal loop and breaks the 4,000-cell estimate.
      - w is faithfully rounded by a fixed table and a quadratic that the
        model copies bit for bit, about 6,000 cells in three stages.
-     - the model comparison in every bench run, and the first synthesis count
-       (pending)
+     - the model comparison in every bench run, and the first synthesis count:
+       the reciprocal about 6,500 cells in three compute stages (estimate
+       from a Yosys run of the unit, not the ORFS flow), the partition 36,184
+       cells (ORFS synthesis, run ``build/lisr_bank``), and the other top
+       units in the plan's units table
    * - R11
      - low
      - Bank chains hold about 1,400 flip-flops, while two top ``clk`` chains

@@ -352,7 +352,9 @@ each cycle the allocator dispatches at most one component for each sub-core
 and at most one to each bank, and a bank that took a component is busy in the
 next cycle. The rules below decide which components are eligible. Among the
 eligible components of one sub-core the oldest goes first (older request, then
-lower component index).
+lower component index). Of a sub-core's position components only its oldest
+eligible one can be dispatched in a cycle, and of its s components only its
+oldest eligible one.
 
 - A component that needs w (an attribute, s or t) is eligible only when its
   quad's w is ready and no undispatched position component of its quad stands
@@ -392,9 +394,10 @@ Latency
 
 On an idle core, a one-component request whose quad's w is ready and that is
 accepted on its issue port in cycle ``n`` is written on the register-file port
-in cycle ``n + 15``, whichever bank it reads. A sample request accepted in
+in cycle ``n + 16``, whichever bank it reads. A sample request accepted in
 cycle ``n`` on an idle core with a free credit sends its texture request in
-cycle ``n + 18``.
+cycle ``n + 19``. Allocation takes two cycles, so a component that becomes
+eligible in one cycle can be dispatched at the earliest in the next.
 
 Resets
 ------
@@ -410,8 +413,9 @@ synchronized in two stages at both edges, so the core enters and leaves reset
 a few cycles after ``rst_n`` changes.
 
 ``ring_rst_n`` resets the ring node and returns the control registers to their
-defaults. It must be held low for at least four ``ring_clk`` cycles. An access
-in the first ring cycle after ``ring_rst_n`` rises is taken.
+defaults. It does not clear the counter values that the ring reads. It must be
+held low for at least four ``ring_clk`` cycles. An access in the first ring
+cycle after ``ring_rst_n`` rises is taken.
 
 Neither reset touches the other domain. After either reset ends, the ring side
 sends every control value to the core again, and until it arrives the core
@@ -466,7 +470,7 @@ A packet with done set passes unchanged.
      - CONTROL
      - read, write
      - 0x00000007
-     - bit 0 counts parity errors, bit 1 tag errors, bit 2 w errors; while bit 8 is set the core holds every counter at zero
+     - Bits 0, 1 and 2 enable the counting of parity, tag and w errors. While bit 8 is set the core holds every counter at zero. Other bits read zero.
    * - 0x02
      - PARITY_ERRORS
      - read
@@ -486,7 +490,7 @@ A packet with done set passes unchanged.
      - SLOT_ERRORS
      - read
      - 0
-     - components and setup writes with a missing slot, 16 bits, saturating
+     - components and setup writes with a missing slot, 16 bits, saturating, counted with no enable bit
    * - 0x06
      - CONFIG
      - read

@@ -12,9 +12,10 @@ reciprocal for all banks, the sample builder, the merge and the control ring. Th
 process is ASAP7 and the core clock ``clk`` runs at 850 MHz (1.176 ns) at the
 SS corner, 0.63 V and 100 C. What is seen at the ports and registers is
 specified in the Lenticular-ISR interface document. This document says how the
-design is built and sized. Its areas, lengths and delays rest on cell
-estimates and on the abstract SRAM model, and they are estimates until the
-first synthesis and layout replace them.
+design is built and sized. The partition's size comes from its first
+synthesis and floorplan. The top's unit sizes are estimates from synthesis of
+each unit alone. Every area, length and delay that rests on the abstract SRAM
+model or on the trial floorplan is an estimate until layout replaces it.
 
 Units and data flow
 -------------------
@@ -26,54 +27,101 @@ Units and data flow
      - level
      - function
      - planned cells
+     - cells after synthesis
    * - request crossbar
      - top
      - issue queues, allocator, w scoreboard, ticket credits, dispatch to the
        banks
      - 3,500
+     - about 26,600 (estimate)
    * - return crossbar
      - top
      - eight bank result buses onto two return lanes per sub-core, read by
        the merge, the sample builder and the reciprocal
      - 3,500
+     - about 3,700 (estimate)
    * - reciprocal
      - top
      - w from 1/w for two pixels per cycle, broadcast to every bank
      - 6,000
+     - about 6,500 (estimate)
    * - sample builder
      - top
      - pairs s and t, forms the FP16 derivatives, holds the 32-entry ticket
        table, sends the texture request
      - 3,000
+     - 10,000 to 12,600 (estimate)
    * - merge
      - top
      - joins result halves into quad writes, buffers texel returns, drives
        the four register-file ports
      - 2,500
+     - about 5,700 (estimate)
    * - ring
      - top
      - ring node, control and status registers, crossings to ``clk``
      - 1,000
+     - about 1,100 (estimate)
    * - setup router and reset tree
      - top
      - setup writes to the addressed bank, synchronized reset to every bank
      - 500
+     - about 400 (estimate)
    * - bank
      - partition
      - SRAM read, parity and tag check, plane evaluation, w table, w multiply
      - 26,000
+     - 36,184
 
-The top's units add up to 20,000 cells. The spine's long wires need about
-7,000 repeaters more (see Spine in the floorplan section), which the table does
-not count.
+The bank's count is that of ORFS synthesis in run ``build/lisr_bank``
+(report ``synth_stat.txt``), 39% over the planned 26,000. It divides as
+follows.
+
+.. list-table:: Bank cells after synthesis (run ``build/lisr_bank``)
+   :header-rows: 1
+
+   * - block
+     - cells
+   * - w table
+     - 12,672
+   * - plane evaluation (three multipliers of 1,094 and four adder alignment
+       stages of 1,506 included)
+     - 12,555
+   * - w multiply (two product stages of 3,776 included)
+     - 9,345
+   * - input, lookup, entry and output registers, parity and tag check
+     - 1,610
+   * - SRAM macros
+     - 2
+   * - total
+     - 36,184
+
+The bank holds 5,515 flip-flops and 82 clock gates, close to the planned
+5,600 flip-flops, so the excess lies in the other cells (30,585 against the
+planned 20,400). The top's figures are estimates from Yosys runs of each unit
+alone on the ASAP7 libraries, not from the ORFS flow. The request crossbar's count
+is that of the two-stage allocation in the Lenticular-ISR allocator timing run
+record. The sample builder's range spans the synthesis settings that were
+tried. The top's synthesis count in its own flow will replace these figures.
+
+The top's units add up to about 54,000 to 56,600 cells, against the planned
+20,000. The spine's long wires need about 7,000 repeaters more (see Spine in
+the floorplan section), which the table does not count. The whole design is
+therefore about 8 x 36,200 + 55,000 + 7,000, or about 350,000 cells, far above
+the specification's size estimate of about 225,000. ``NUM_BANKS`` stays at 8.
+Each bank gives at most two pixel-components per cycle, so the throughput goal
+of 16.0 pixel-components per cycle needs eight banks, and six would give at
+most 12. The specification's size is an estimate, and no function is removed
+or added to meet it.
 
 Request path
 ~~~~~~~~~~~~
 
 Each sub-core's issue port feeds an issue queue of four requests at the spine
-centre. The allocator looks at all four requests of every queue, picks at most
-one component per sub-core and per bank in each cycle, and loads the chosen
-components into one dispatch register per bank. A component is addressed to
+centre. The allocator looks at all four requests of every queue in two
+pipelined stages, picks at most one component per sub-core and per bank in
+each cycle, and loads the chosen components into one dispatch register per
+bank. A component is addressed to
 bank ``s mod NUM_BANKS`` at entry ``s div NUM_BANKS`` of its slot ``s``, so the
 components of one request fall on consecutive banks. The dispatch register
 drives the bank's ``req_*`` ports across one spine hop.
@@ -105,9 +153,10 @@ Sample path
 
 An interpolate-then-sample request takes a ticket credit when its s component
 is dispatched. Its t component follows one cycle later on the next bank. The
-sample builder holds s for one cycle, forms the derivatives when t arrives,
-writes the destination, mask and quad into the ticket table, and sends one
-336-bit request through the output register at the east end of the spine.
+sample builder holds s for one cycle, forms the four FP32 differences in two
+registered halves as the halves of s and t arrive, converts them to FP16 in a
+stage of their own, writes the destination, mask and quad into the ticket
+table, and sends one 336-bit request through the texture request register.
 
 Texel returns
 ~~~~~~~~~~~~~
@@ -123,20 +172,22 @@ incoming data.
 Setup path
 ~~~~~~~~~~
 
-A setup write is taken into an input register at the west end and moved to the
-setup router's register at the spine centre, which splits the slot into bank
-and entry and drives the addressed bank's ``setup_*`` ports. The bank keeps the
-entry in its holding register and writes it in the next cycle in which its SRAM
-is not read.
+A setup write is taken into the setup router's input register at the west
+end. The router splits the slot into bank and entry and, when the addressed
+bank can take a write, loads its output register, which drives the
+``setup_entry`` and ``setup_data`` ports of every bank and the ``setup_valid``
+of the addressed bank only. The bank keeps the entry in its holding register
+and writes it in the next cycle in which its SRAM is not read.
 
 Pipeline and latency
 --------------------
 
-A request transferred on its issue port in cycle ``n`` is written to the
-register file in cycle ``n + 14`` through the following registers. Every bank
-has the same stages, so the latency does not depend on the bank. The spine hop
-in ``n + 2`` and the return hop in ``n + 11`` are set by the corner banks and
-fit in one cycle (see the port budgets).
+A request transferred on its issue port in cycle ``n`` on an idle core, with
+its quad's w ready, is written to the register file in cycle ``n + 16``
+through the following registers. This is the specification's limit of 16
+cycles. Every bank has the same stages, so the latency does not depend on the
+bank. The spine hop in ``n + 3`` and the return hop in ``n + 13`` are set by
+the corner banks and fit in one cycle (see the port budgets).
 
 .. list-table:: Interpolation latency
    :header-rows: 1
@@ -150,68 +201,80 @@ fit in one cycle (see the port budgets).
      - issue queue
      - spine centre
    * - n + 1
-     - allocation
-     - dispatch register
+     - allocation stage one, each sub-core's oldest eligible component for
+       every bank
+     - offer registers
      - spine centre
    * - n + 2
+     - allocation stage two, grant and pick
+     - dispatch register
+     - spine centre
+   * - n + 3
      - spine hop, ``req_valid`` high
      - bank input register
      - bank
-   * - n + 3
-     - SRAM read
-     - SRAM output
-     - bank
    * - n + 4
-     - SRAM data out
-     - SRAM data register
+     - SRAM read, pixel factors ``2x + 1`` and ``2y + 1``
+     - SRAM output, lookup register
      - bank
    * - n + 5
-     - products ``a * (2x + 1)`` and ``b * (2y + 1)``, parity and tag check
-     - evaluation register 1
+     - SRAM data out, parity and tag check
+     - entry register, held for both halves
      - bank
    * - n + 6
-     - sum and halving
-     - evaluation register 2
+     - products ``a * (2x + 1)`` and ``b * (2y + 1)``
+     - term register
      - bank
    * - n + 7
-     - sum with c
-     - evaluation register 3
+     - alignment and addition of ``ax + by``
+     - sum register
      - bank
    * - n + 8
-     - w table read
-     - w register
+     - rounding and multiplication by 0.5
+     - half register
      - bank
    * - n + 9
-     - multiplication by w
-     - product register
+     - alignment and addition of c
+     - offset register
      - bank
    * - n + 10
-     - rounding
-     - bank output register, pixels 0 and 1
+     - rounding of the sum with c, w table read
+     - operand register
      - bank
    * - n + 11
+     - two 24 x 12 partial products of the multiplication by w
+     - product register
+     - bank
+   * - n + 12
+     - addition and rounding
+     - bank output register, pixels 0 and 1
+     - bank
+   * - n + 13
      - return hop, first half at ``res_valid``
      - first-half lane
      - spine centre
-   * - n + 12
+   * - n + 14
      - second half at ``res_valid``
      - second-half lane, first half into the merge register
      - spine centre
-   * - n + 13
+   * - n + 15
      - merge
      - register-file write register
      - spine centre
-   * - n + 14
+   * - n + 16
      - ``rfwriteN_valid`` high
      -
      -
 
-From ``n + 5`` on, the second half follows the first by one cycle in every bank
-stage. The SRAM is read once for each component, and the SRAM data register
-holds the entry for both halves, so every second SRAM cycle is free for a setup
-write. Seen from the bank's ports, ``req_valid`` in cycle ``m`` gives the first
-half at ``res_valid`` in ``m + 9``, as the interface document's Bank partition
-ports section states.
+From ``n + 6`` on, the second half follows the first by one cycle in every bank
+stage. A half takes one cycle in each stage, and its two pixels share y, so a
+bank has two ``a`` multipliers, one ``b`` multiplier, two adders for
+``ax + by``, two for c and two w multipliers. The SRAM is read once for each component, and the
+entry register holds the entry for both halves, so every second SRAM cycle is
+free for a setup write. Seen from the bank's ports, ``req_valid`` in cycle
+``m`` gives the first half at ``res_valid`` in ``m + 10`` and the second half
+in ``m + 11``, as the interface document's Bank partition ports section
+states. Every bank output comes from a register.
 
 Reciprocal loop
 ~~~~~~~~~~~~~~~
@@ -223,33 +286,41 @@ Reciprocal loop
      - event
    * - p
      - position component at its bank's ``req_valid``
-   * - m = p + 9
+   * - m = p + 10
      - first half of the position at ``res_valid``, loaded into the lane
    * - m + 1 to m + 3
-     - three reciprocal stages
+     - three reciprocal stages (see Reciprocal, Pipeline)
    * - m + 4
      - broadcast register loaded
    * - m + 5
      - first half of w at every bank's ``w_valid`` (second half in m + 6)
 
-A bank uses a broadcast whose first half is at ``w_valid`` in cycle ``k`` for
-every component at ``req_valid`` in ``k - 4`` or later. With ``k = m + 5 = p +
-14`` this is every component at ``req_valid`` in ``p + 10`` or later. All banks
-sit the same number of cycles from the dispatch register, so an attribute can
-be dispatched ten cycles after its position, and the w scoreboard marks the
-quad ready ten cycles after the position's dispatch. The reciprocal must fit in
-three stages. A fourth stage would lengthen this distance to eleven cycles.
+A bank takes a broadcast into its w input register in the cycle after it is at
+``w_valid`` and writes it into the w table at the end of the next cycle, so a
+broadcast whose first half is at ``w_valid`` in cycle ``k`` can be read from
+``k + 2`` on. A component at ``req_valid`` in cycle ``j`` reads the table in
+``j + 7``, so it uses that broadcast when ``j >= k - 5``. With ``k = m + 5 =
+p + 15`` this is every component at ``req_valid`` in ``p + 10`` or later. All
+banks sit the same number of cycles from the dispatch register, so an
+attribute can be dispatched ten cycles after its position, and the w
+scoreboard marks the quad ready ten cycles after the position's dispatch
+(``W_READY_DISTANCE`` in ``lisr_pkg``). The reciprocal must fit in three
+compute stages. A fourth stage would lengthen this distance to eleven cycles.
 
 Sample latency
 ~~~~~~~~~~~~~~
 
 For a sample accepted in cycle ``n`` on an idle core, s is dispatched in
-``n + 1`` to bank ``b`` and t in ``n + 2`` to bank ``b + 1``. The halves of s
-reach the lanes at the ends of ``n + 11`` and ``n + 12``, and those of t at the
-ends of ``n + 12`` and ``n + 13``. The last difference, ``t2 - t0``, is
-subtracted in ``n + 14``, and it is rounded to FP16 in ``n + 15`` on its way to
-the texture request register at the east end. ``texreq_valid`` is high in
-``n + 16``.
+``n + 2`` to bank ``b`` and t in ``n + 3`` to bank ``b + 1``. The halves of s
+are at ``res_valid`` in ``n + 13`` and ``n + 14``, and those of t in ``n + 14``
+and ``n + 15``. Each lands in its lane a cycle later. The sample builder
+registers s's first half in ``n + 14``. Each FP32 subtraction is split into
+alignment and rounding, with a register between them, and the FP16 conversion
+has a stage of its own. The last difference, ``t2 - t0``, is aligned in
+``n + 16``, rounded in ``n + 17`` and converted in ``n + 18``, when the
+texture request register is loaded, so ``texreq_valid`` is high in ``n + 19``.
+The texture request therefore leaves six cycles after the first half of s is
+at its bank's ``res_valid``.
 
 Setup visibility
 ~~~~~~~~~~~~~~~~
@@ -259,22 +330,26 @@ eight or more cycles after a setup write reads the new entry. This follows from
 the router and the bank contract. The bank accepts at most one held write at a
 time and writes it within two cycles, because its SRAM is read at most every
 second cycle. The router sees the bank's ``setup_ready`` through a register,
-and that copy is one cycle old, so in the cycle after sending a write to a bank
-the router ignores it and sends nothing to that bank. The bank empties its
-holding register by the end of the second cycle after the transfer, its
-``setup_ready`` is high in the third and the router's copy in the fourth, so a
-write to a bank that has just taken one is sent at most four cycles later.
+one cycle old, so it sends a write to a bank only when that copy is high and it
+sent no write to the bank in either of the two cycles before. The router's
+input register holds one write, and a write is accepted at the top's port
+only in a cycle in which that register is empty or its write leaves.
 
-In the worst case a write ``N`` is accepted in cycle ``s`` while the centre
-register holds a write ``P`` to the same bank, and that bank took another write
-in cycle ``s``::
+In the worst case a write ``N`` is accepted in cycle ``s`` as the router sends
+a write ``P`` to the same bank, and the bank must wait for a read before it
+writes ``P``::
 
-   P leaves the centre register     s + 4
-   N accepted by the bank           s_b = s + 4 + 4 = s + 8
-   first req_valid reading N        s_b + 2 = s + 10
-   request accepted on issue port   (s + 10) - 2 = s + 8
+   P accepted by the bank               s + 1
+   P written into the SRAM              s + 3
+   bank's setup_ready high              s + 4
+   router's copy high, N sent           s + 5
+   N accepted by the bank               s_b = s + 6
+   first req_valid reading N            s_b + 2 = s + 8
+   request accepted on issue port       (s + 8) - 3 = s + 5
 
-A request accepted earlier can read either entry, which the interface allows.
+A request accepted five or more cycles after ``N`` reads it, which leaves
+three cycles of margin to the interface's eight. A request accepted earlier
+can read either entry, which the interface allows.
 
 Allocation
 ----------
@@ -283,6 +358,25 @@ The allocator works on the four requests of each sub-core's issue queue, which
 are its window. The rules on eligibility are given in the interface document's
 Allocation and ordering section. This section explains how they are met and why
 each one is needed.
+
+Two stages
+~~~~~~~~~~
+
+Allocation takes two pipelined cycles, because eligibility, the offers, the
+position and sample tokens, the rotation grant and the pick do not fit in one
+cycle in series (see the Lenticular-ISR allocator timing run record). The
+first stage applies the rules on w and order and registers, for every
+sub-core and every bank, the sub-core's oldest eligible component on that
+bank. Among a sub-core's positions only the oldest eligible one is offered,
+and among its samples only the oldest eligible s, so the second stage knows
+both before its grant. The second stage applies the rules that depend on the
+cycle itself (bank busy, position spacing, ticket credits, the t due after
+last cycle's s, ``hold_req`` from the merge and the starvation reservation),
+grants the banks and picks one component for each sub-core. A component that
+becomes eligible in one cycle is dispatched at the earliest in the next. The
+first stage does not see a position dispatched by the second stage in the same
+cycle, so in the next cycle the second stage withdraws any offer that needs w
+of that position's quad.
 
 Rotation and bank offers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,8 +416,10 @@ bank of a sample, and texel writes. A texel write holds its sub-core for a
 bounded time (see below). A position can wait without end when its bank comes
 free only in cycles just after another sub-core's position, so after a position
 has been held for 16 cycles by its bank or by the spacing alone, the allocator
-reserves the position slot and the bank for it. No bound has been shown for a
-sample's s, which the Lenticular-ISR design review lists as suspected.
+reserves the position slot and the bank for it. Cycles in which its sub-core
+is held by ``hold_req`` or sends a t do not count towards the 16. No bound has
+been shown for a sample's s, which the Lenticular-ISR design review lists as
+suspected.
 
 Positions
 ~~~~~~~~~
@@ -345,18 +441,24 @@ meets ``b + 1`` in ``t + 1`` and is first in line for it in ``t``, so keeping
 because everything after dispatch runs at fixed latency and cannot wait for a
 ticket. A credit is returned after the second register-file write of the
 sample's texels. The sample's halves use its sub-core's two lanes, which no
-register-file write of that sub-core needs in those cycles, and at most one
-sample starts per cycle, so the sample builder sends at most one request per
-cycle.
+register-file write of that sub-core needs in those cycles. A single sample
+token allows at most one s to be dispatched in a cycle, so the sample builder
+sends at most one request per cycle. The t component is dispatched in the
+cycle after its s even while its sub-core is held for a texel write, because
+the sample builder pairs s and t by cycle and t takes no register-file write
+slot.
 
 Texel write holds
 ~~~~~~~~~~~~~~~~~
 
 A texel write needs a cycle in which no interpolated result uses its port.
-While one waits, the allocator withholds one dispatch of that sub-core, which
-leaves the port free 13 cycles later (dispatch in ``n + 1``, write in
-``n + 14``). Each of the two writes of a return withholds one dispatch, so a
-return is written at most 15 cycles after it reaches the head of the buffer.
+While one waits, the merge raises ``hold_req`` for that sub-core and the
+allocator's second stage withholds one dispatch, which leaves the port free 14
+cycles later (held in ``n + 2``, free write in ``n + 16``, ``HOLD_DISTANCE``
+in ``lisr_pkg``). The merge counts the holds in flight and asks for one only
+while the waiting writes outnumber them. The two writes of a return ask for
+holds in the two cycles after it reaches the head of the buffer, so the
+return is written at most 16 cycles after that.
 The buffer holds four returns so that a sub-core waiting for its port does not
 stop returns for the others at ``texret_ready``.
 
@@ -364,8 +466,9 @@ The w scoreboard
 ~~~~~~~~~~~~~~~~
 
 The scoreboard holds no w, pending or ready for each of the 32 quads. A
-position's dispatch sets pending, and a counter in the quad's entry makes it
-ready ten cycles later. Core reset sets every quad to no w. Each rule of the
+position's dispatch sets pending, and a delay line makes the quad ready ten
+cycles later. One delay line serves all quads, since at most one position is
+dispatched in two cycles. Core reset sets every quad to no w. Each rule of the
 interface document has a case that fails without it:
 
 - An attribute waits while its own request or an older one holds an
@@ -402,16 +505,17 @@ Counting the cycles of sub-core ``p`` from ``2p``, its positions go out at
 ``m`` is eligible from ``8m + 10`` and is dispatched in the first cycle ``8m +
 j + 8i`` at or after that, so quad ``m`` dispatches attributes 2 to 7 in ``8m +
 10`` to ``8m + 15`` and attribute 1 in ``8m + 17``. The request then leaves the
-queue, its slot is refilled in the next cycle and the new request can be
-allocated in the cycle after. With a loop of ``L`` cycles and a window of ``W``
-requests, request ``m + W`` must be in the window by its position cycle ``8(m +
-W)``::
+queue, its slot is refilled in the next cycle, the new request passes the
+first allocation stage in the cycle after, and it can be dispatched in the
+cycle after that. With a loop of ``L`` cycles and a window of ``W`` requests,
+the position of request ``m + W`` must be dispatchable in its cycle
+``8(m + W)``::
 
-   8m + L + 7 + 2 <= 8(m + W)     so    L <= 8W - 9
+   8m + L + 7 + 3 <= 8(m + W)     so    L <= 8W - 10
 
-   W = 2    L <= 7     fails the 10-cycle loop
-   W = 3    L <= 15
-   W = 4    L <= 23    13 cycles to spare
+   W = 2    L <= 6     fails the 10-cycle loop
+   W = 3    L <= 14
+   W = 4    L <= 22    12 cycles to spare
 
 With a window of four every bank takes a component in each of its cycles, so
 the core sustains 16.0 pixel-components per cycle. A quad ID is reused after
@@ -426,10 +530,13 @@ The order serves the hardware. The pixel centre ``x + 0.5`` becomes the odd
 integer ``2x + 1`` (1 to 63), so each product is an FP32 value times an exact
 6-bit integer, and the factor 0.5 is an exponent decrement. Pixels 0 and 1 of
 a half share y, so a bank needs two ``a`` multipliers and one ``b`` multiplier.
-The two products are formed in one stage, their sum is halved in the second
-and c is added in the third, which gives the three evaluation stages. The
-multiplication by w comes last, so a position component leaves the same
-pipeline before that step and is written as the plain plane value.
+The two products are formed in one stage. Each FP32 addition is split into
+alignment and addition in one stage and rounding in the next, and the
+halving is done with the rounding of ``ax + by``, which gives five evaluation
+stages. The multiplication by w takes two stages, two 24 x 12 partial
+products and then their sum with the rounding. It comes last, so a position
+component passes that step unmultiplied and is written as the plain plane
+value.
 
 .. include:: reciprocal.rst
 
@@ -454,31 +561,47 @@ Resets
 
 ``rst_n`` is the shader core's reset. ASAP7 has no scan flip-flop with an
 asynchronous reset, so ``rst_n`` passes a two-stage synchronizer in the top and
-is then used synchronously through a pipelined tree: a register per bank at
-the spine centre, the bank's ``rst`` input register and the bank's own fan-out
-register. The top's units take the reset from a register beside the per-bank
-registers, so they leave reset two cycles before the banks' fan-out registers.
-A request accepted in the first cycle after reset reaches its bank's input
-register at the end of the second cycle after that, when the bank has left
-reset. Pipeline stages may take their valid bit from the stage before without a
-reset of their own, so the reset also covers the drain of the deepest pipeline.
+is then used synchronously through a pipelined tree of two registers: one at
+the spine centre, then one for each bank (placed at the bank and driving its
+``rst`` port) and one for the top's units. The banks and the top's units
+therefore enter and leave reset in the same cycle. A bank drives its outputs
+from registers that go low from the cycle after ``rst`` is first high, and it
+drops a setup write still in its holding register. A request accepted in the
+first cycle after reset reaches its bank's input register at the end of the
+third cycle after that. Stage data registers are not reset, only valid bits
+and control state, and the reset also covers the drain of the longest
+pipeline.
+
+A setup write reaches its bank at most six cycles after it is accepted and
+the SRAM within two more (see Setup visibility). The reset reaches the setup
+router and the banks four or five cycles after ``rst_n`` falls, so a write
+accepted in the last few cycles before the fall can be lost. The interface's
+bound of 16 cycles covers this with margin.
 
 The minimum length of 64 ``clk`` cycles covers, in ``clk`` cycles::
 
-   entry    1 sampling + 2 synchronizer + 3 tree                 =  6
-   drain    issue to texture request                              = 16
+   entry    1 sampling + 2 synchronizer + 2 tree                 =  5
+   drain    issue to texture request                              = 19
    crossing (3 ring cycles + 1 for phase) x 10 ns / 1.176 ns     = 35  (34.01 rounded up)
-   length   6 + max(16, 35)                                       = 41  <= 64
+   length   5 + max(19, 35)                                       = 40  <= 64
 
-The crossing term is the handshake between the ring and the core. If the core
-resets during a transfer, its side must hold its acknowledgement low until the
-ring side has seen it through its own two-stage synchronizer and answered,
-which takes three ring cycles, plus one for the phase between the clocks.
+The longer pipelines of the built design add three cycles to the drain (16 to
+19) and the shorter tree takes one from the entry, and the crossing term still
+sets the length. The crossing term is the handshake between the ring and the
+core. Core reset forces the core's side of both crossings (the request of the
+counters' crossing and the acknowledge of the CONTROL crossing) to zero. The
+ring side must see that level through its two-stage synchronizer and answer
+before the core leaves reset, or the core could change its held word while
+the ring side still captures it. This takes three ring cycles, plus one for
+the phase between the clocks.
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and common to the whole ring
 chain, so it needs no synchronizer and every node leaves reset in the same ring
 cycle. It drives the ring unit's registers directly, and its port budget of
-4 ns leaves 6 ns for that fan-out. The minimum of four ring cycles covers::
+4 ns leaves 6 ns for that fan-out. It returns CONTROL to 0x00000007 and forces
+the ring's side of the CONTROL crossing to zero. The ring's copy of the status
+counters ignores it, so a counter read right after a ring reset still returns
+a recent value. The minimum of four ring cycles covers::
 
    node pipeline (ring_in to ring_out)                  2 ring cycles
    crossing handshake, ring side synchronizer + answer   3 ring cycles
@@ -487,15 +610,19 @@ cycle. It drives the ring unit's registers directly, and its port budget of
 On the core side the ring's request is seen through a two-stage synchronizer in
 two ``clk`` cycles (2.4 ns), within the first ring cycle.
 
-Control values cross from the ring to the core by a continuous handshake in
-which every edge of the request carries a word. The ring side sends the whole
-CONTROL value again as soon as the previous transfer completes, and the core
-uses the register defaults until the first transfer after its reset arrives.
-After a reset of either domain the two sides therefore agree again within one
-or two transfers. A transfer takes three ring cycles, so a write to CONTROL
-waits at most for the transfer in flight and then its own (six ring cycles)
-plus two ``clk`` cycles, within the eight ring cycles that the interface
-allows. The status counters cross the other way in the same manner.
+Control values cross from the ring to the core, and the counters from the
+core to the ring, by a four-phase handshake in which every edge of the request
+carries a word, so a word crosses on each half of the round trip. The sending
+side takes a new word and toggles the request as soon as the acknowledge of
+the previous word has come back through its synchronizer, so it sends
+continuously. Its held word is not reset, so a reset of either side cannot
+change it under a pending capture. CONTROL stores only bits 8 and 2:0, and
+the core uses the register defaults until the first transfer after its reset
+arrives. After a reset of either domain the two sides therefore agree again
+within one or two transfers. A transfer takes three ring cycles, so a write to
+CONTROL waits at most for the transfer in flight and then its own (six ring
+cycles) plus two ``clk`` cycles, within the eight ring cycles that the
+interface allows.
 
 Clocks, scan and clock gating
 -----------------------------
@@ -530,13 +657,16 @@ registers, so both levels form one balanced tree.
      - 595
      - 100
 
-The longest trunk path runs from the south pin to the spine middle (137.16 um),
-to the column tap of ``u_bank0`` (158.11 um) and up to its pin (39.96 um),
-335.2 um in all. With BUFx12f every 112 um on M5 (19.3 ohm/um from the
-extraction rules, not the platform's clock-wire estimate of 51 ohm/um) the
-Liberty tables give 76.6 ps a stage at SS, 230 ps for the three stages. Three
-branch levels add about 10 ps each, so the trunk comes to about 260 ps of its
-300 ps share. The skew column adds up to 70 ps in the worst pair (a partition
+The longest trunk path runs from the south pin to the spine middle, to the
+column tap of ``u_bank0`` and up to its pin. On the planned die this was
+137.16 + 158.11 + 39.96 um, 335.2 um in all. With BUFx12f every 112 um on M5
+(19.3 ohm/um from the extraction rules, not the platform's clock-wire estimate
+of 51 ohm/um) the Liberty tables give 76.6 ps a stage at SS, 230 ps for the
+three stages. Three branch levels add about 10 ps each, so the trunk came to
+about 260 ps of its 300 ps share. On the trial die the path is 152.28 +
+181.42 + 39.96 um, 373.7 um in all, so three stages are 124.6 um long. The
+trunk's delay on the trial die has not been taken from the Liberty tables and
+is checked by the first clock-tree run. The skew column adds up to 70 ps in the worst pair (a partition
 register 25 ps late, a register of another partition 25 ps early, and the
 partition pins 20 ps apart), which leaves 30 ps of the 100 ps limit.
 
@@ -567,45 +697,50 @@ M1 to M7, over the partitions on M7 only. M8 and M9 carry power.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is sized from the planned cell count at the specification's
-utilization of 54%, with the two macros counted in. The flip-flops are counted
-from the four scan chains and the other cells at an assumed mean area. The
-figures below are an estimate, to be replaced by the first synthesis count::
+The outline is sized from the synthesized cell area at the specification's
+utilization of 54%, with the two macros counted in. The floorplan stage of
+run ``build/lisr_bank`` (log ``2_floorplan.log``) reads the area from the
+synthesized netlist, takes a square core on the 1.728 um and 0.54 um steps
+and adds a margin of 1.728 um at the west and east edges and 1.62 um at the
+north and south edges::
 
-   flip-flops    5,600 SDFHx1 x 0.3645 um2                     = 2,041.2 um2
-   other cells   20,400 x 0.070 um2 (assumed mix)              = 1,428.0 um2
-   cells         26,000, mean 0.1334 um2                       = 3,469.2 um2
-   macros        2 x 16.72 um x 42.0 um                        = 1,404.5 um2
-   outline       (3,469.2 + 1,404.5) um2 / 0.54                = 9,025.3 um2   (95.00 um square)
-   width         55 x 1.728 um                                 =   95.04 um
-   height        176 x 0.54 um                                 =   95.04 um
-   utilization   4,873.7 um2 / 9,032.6 um2                     =   53.96 %
+   cells         36,184, mean 0.1317 um2                          = 4,766.0 um2
+   macros        2 x 16.72 um x 42.0 um                           = 1,404.5 um2
+   core needed   (4,766.0 + 1,404.5) um2 / 0.54                   = 11,426.9 um2
+   core width    62 x 1.728 um                                    =  107.136 um
+   core height   198 x 0.54 um                                    =  106.920 um
+   utilization   6,170.5 um2 / 11,455.0 um2                       =   53.87 %
+   die width     107.136 + 2 x 1.728 um                           =  110.592 um
+   die height    106.920 + 2 x 1.62 um                            =  110.160 um
 
-The assumed mean of the other cells comes from the kit's cell areas: two-input
-gates of 0.058 to 0.073 um2, complex and exclusive-or gates of 0.131 um2, full
-adders of 0.204 um2 and buffers of 0.073 to 0.102 um2. The width is a multiple
-of 1.728 um, the smallest length on the 0.054 um site grid and the 0.048 um M5
-and 0.064 um M7 track grids, so every placed copy keeps its pins and sites on
-the top's grids. The height is a multiple of two rows, so a mirrored copy
-keeps the power rails in order.
+The plan sized the partition at 95.04 um square from 26,000 cells at an
+assumed mean of 0.1334 um2. The measured mean of 0.1317 um2 is close to it,
+so the larger outline follows from the cell count alone. The width is a
+multiple of 1.728 um, the smallest length on the 0.054 um site grid and the
+0.048 um M5 and 0.064 um M7 track grids, so every placed copy keeps its pins
+and sites on the top's grids. The height is a multiple of two rows, so a
+mirrored copy keeps the power rails in order. The outline is fixed at RTL
+freeze from the count at that time.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 
 In the partition's own frame the spine edge is the south edge. The two macros
 stand at the two far corners with their 42 um pin edges facing the middle of
-the partition: the west one at (0, 51.84) at MY and the east one at
-(78.30, 51.84) at R0. Their lower edge sits on a 2.16 um grid, which puts their
-M4 pins on the M4 tracks and the macros on rows. A halo of 4.32 um on the pin
-side leaves room for the hold buffers of the SRAM inputs, and 2.16 um elsewhere.
-Data flows from the request and setup pins on the spine edge to the SRAMs,
-back through the evaluator and the w multiplier, and out of the result pins on
-the same edge. The w table sits between the spine edge and the multiplier.
+the partition: the west one at (1.728, 66.528) at MY and the east one at
+(92.144, 66.528) at R0 (run ``build/lisr_bank``). Their upper edges lie at the
+core's upper edge, with the origin on the 0.048 um M4 track grid, which puts
+their M4 pins on the M4 tracks. A halo of 2.16 um on every side leaves room for
+the hold buffers of the SRAM inputs. Data flows from the request and setup
+pins on the spine edge to the SRAMs, back through the evaluator and the w
+multiplier, and out of the result pins on the same edge. The w table sits
+between the spine edge and the multiplier.
 
-The 361 signal and clock pins lie on the spine edge on M5, every third track
-(0.144 um), over 51.98 um centred on the edge, from x = 21.53 to 73.51 um.
-``clk`` is at the middle of the edge (x = 47.52 um). West of it lie the setup
-and request pins, east of it the w, result, status and scan pins.
+The 361 signal and clock pins lie on the spine edge on M5, from 1 um inside
+the core's west edge to 1 um inside its east edge (x = 2.75 to 107.87 um).
+``clk`` and ``rst`` are at the middle of the edge (``clk`` at x = 55.31 um).
+West of them lie the setup, request, w and scan input pins (267), east of them
+the result, status and scan output pins (92), each group in bus order.
 
 Spine
 ~~~~~
@@ -627,12 +762,13 @@ grid, the centre units' wiring, the clock trunk and the router's detours::
 
    track supply   1 / 0.048 um + 1 / 0.064 um  = 20.83 + 15.63   = 36.46 tracks/um
    height at 50 % 1,427 / (0.5 x 36.46 tracks/um)                = 78.28 um
-   chosen         148 rows x 0.54 um                             = 79.92 um
+   chosen         148 x 0.54 um                                  = 79.92 um
    use            1,427 / (79.92 um x 36.46 tracks/um)           = 49.0 %
 
-The top's 20,000 cells (about 2,750 um2 with 4,600 flip-flops) and the
-repeaters (about 710 um2) take about a tenth of the spine's 33,420 um2, so cell
-area does not set the height. The first top-level global route must confirm the
+The top's estimated 54,000 to 56,600 cells (about 7,100 to 7,500 um2 at the
+bank's measured mean of 0.1317 um2) and the repeaters (about 710 um2) take
+about a fifth of the spine's 38,392 um2 on the trial die, so cell area does
+not set the height. These areas are estimates until the top's own synthesis. The first top-level global route must confirm the
 height before RTL freeze. Carrying the destination fields in a delay line at
 the centre instead of through the banks, which the fixed latency allows, would
 narrow every bank bus if the route fails.
@@ -653,12 +789,17 @@ Channels and die
 The channels between partitions of one row are 10.368 um wide (6 x 1.728 um),
 within the specification's 12 um. They hold no cells of their own except the
 clock trunk's buffers in the centre channel. A margin of 3.456 um (2 x 1.728 um)
-on the west and east edges and 2.16 um (4 rows) on the north and south edges
-keeps the partitions on grid::
+on the west and east edges and 2.16 um (4 x 0.54 um) on the north and south
+edges keeps the partitions on grid. With the partition of 110.592 x 110.160 um
+from the first floorplan (see Partition outline), the die is::
 
-   width    3.456 + 4 x 95.04 + 3 x 10.368 + 3.456 um   = 418.176 um   (242 x 1.728 um)
-   height   2.16 + 95.04 + 79.92 + 95.04 + 2.16 um      = 274.32 um    (508 x 0.54 um)
-   area     418.176 um x 274.32 um                       = 0.1147 mm2
+   width    3.456 + 4 x 110.592 + 3 x 10.368 + 3.456 um   = 480.384 um   (278 x 1.728 um)
+   height   2.16 + 110.160 + 79.92 + 110.160 + 2.16 um    = 304.56 um    (564 x 0.54 um)
+   area     480.384 um x 304.56 um                         = 0.1463 mm2
+
+This is the trial die, which stands until RTL freeze, when the outline is
+fixed from the partition's count at that time. The planned partition of
+95.04 um gave 418.176 x 274.32 um (0.1147 mm2).
 
 .. list-table:: Partition placements (lower left corner of the placed outline, um)
    :header-rows: 1
@@ -669,39 +810,39 @@ keeps the partitions on grid::
      - orientation
    * - ``u_bank0``
      - 3.456
-     - 177.12
+     - 192.24
      - R0
    * - ``u_bank1``
-     - 108.864
-     - 177.12
+     - 124.416
+     - 192.24
      - R0
    * - ``u_bank2``
-     - 214.272
-     - 177.12
+     - 245.376
+     - 192.24
      - R0
    * - ``u_bank3``
-     - 319.680
-     - 177.12
+     - 366.336
+     - 192.24
      - R0
    * - ``u_bank4``
      - 3.456
      - 2.16
      - MX
    * - ``u_bank5``
-     - 108.864
+     - 124.416
      - 2.16
      - MX
    * - ``u_bank6``
-     - 214.272
+     - 245.376
      - 2.16
      - MX
    * - ``u_bank7``
-     - 319.680
+     - 366.336
      - 2.16
      - MX
 
-The spine runs from y = 97.20 to 177.12 um, with its middle at 137.16 um, and
-the die centre is at x = 209.088 um. The top's units sit at the spine centre,
+On the trial die the spine runs from y = 112.32 to 192.24 um, with its middle
+at 152.28 um, and the die centre is at x = 240.192 um. The top's units sit at the spine centre,
 the sample builder beside the merge. The texture port registers are at the
 east end, the setup input register at the west end, and the ring node at the
 centre near the south clock pin.
@@ -752,8 +893,8 @@ A partition has M1 and M2 rails and M5 and M6 straps, and its supply pins are
 its M6 straps. M5 straps cross the SRAMs' M4 supply pins. The top adds M7
 straps over everything, joining the partitions' M6 to M8, and M8 and M9 straps
 above. Power enters through bumps on a 50 um grid for each rail, the two rails'
-grids offset by half a pitch in both directions, which gives about 40 bumps
-per rail on this die. Each bump is modelled as the source points on the M9
+grids offset by half a pitch in both directions, which gives about 55 bumps
+per rail on the trial die. Each bump is modelled as the source points on the M9
 straps under its 16 um pad, so each rail's M9 straps are at most 16 um apart.
 
 The specification's 3% static drop per rail is split as 0.5% inside a partition
@@ -842,8 +983,13 @@ take the req and res budgets.
 Derivation
 ~~~~~~~~~~
 
-The hop lengths follow from the floorplan. The top's registers for a bank may
-sit up to 20 um from the die centre::
+The hop lengths follow from the floorplan. They were taken on the planned
+die, with 95.04 um partitions and their pins within 51.98 um of the middle of
+the spine edge. On the trial die the pins spread over the whole edge, and a
+corner bank's farthest pin lies about 234 um from the die centre in x instead
+of 184.1 um. The budgets below are therefore derived again from the trial
+floorplan before RTL freeze. The top's registers for a bank may sit up to
+20 um from the die centre::
 
    corner   pin 184.1 um from the centre in x, 20 um register spread, 39.96 um in y   = 244.1 um on the top's side
             plus up to 15 um inside the partition                                     = about 260 um
@@ -898,8 +1044,8 @@ Top-level port delays
 The top's port delays are the specification's limits, counted from the mean
 clock arrival at the top's registers. The east and west ports are registered at
 the ends of the spine. The north ports are registered at the spine centre after
-an unbuffered M7 wire of 137 um across the upper row, and the south ports after
-a wire of the same length across the lower row.
+an unbuffered M7 wire of 152 um across the upper row on the trial die, and the
+south ports after a wire of the same length across the lower row.
 
 .. list-table:: Top-level port delays (ps)
    :header-rows: 1
@@ -971,5 +1117,6 @@ a wire of the same length across the lower row.
      - 0
 
 The ring ports take 40% of the 10 ns ring period. The tightest top port is an
-issue input. Its wire of 137 um across the upper row adds about 100 ps to the
-530 ps budget, against 1,176 - 35 - 40 = 1,101 ps available.
+issue input. Its wire of 152 um across the upper row adds about 125 ps to the
+530 ps budget (100 ps at the planned 137 um, scaled as the square of the
+length), against 1,176 - 35 - 40 = 1,101 ps available.
