@@ -89,7 +89,8 @@
    "+test=reset_core",
    "+test=reset_ring",
    "+test=reset_both",
-   "+test=ring"
+   "+test=ring",
+   "+test=special"
   ]
  },
  "spec": "doc/plan.rst",

@@ -19,6 +19,7 @@ module lisr_tb;
   localparam int MAX_LATENCY = 16;
   localparam int SAMPLE_LATENCY = 19;
   localparam int STALL_LIMIT = 2000;
+  localparam int BURST_RETURNS = 8;
   localparam real RING_PERIOD = 10.0;
   localparam real MIN_COMPONENTS_PER_CYCLE = 16.0;
 
@@ -201,6 +202,7 @@ module lisr_tb;
   int texture_delay_min = 1;
   int texture_delay_max = 24;
   bit texture_hold = 1'b0;
+  bit burst_mode = 1'b0;
 
   // texture unit
   bit           ticket_busy [TICKETS] = '{default: 1'b0};
@@ -211,6 +213,8 @@ module lisr_tb;
   bit           texret_offered = 1'b0;
   int           texret_ticket = 0;
   int           texreq_after_hold = 0;
+  logic [1:0]   ticket_owed [TICKETS] = '{default: '0};
+  logic [3:0]   ticket_mask [TICKETS];
 
   // latency measurement
   bit          latency_pending = 1'b0;
@@ -691,6 +695,31 @@ module lisr_tb;
     end
   endtask
 
+  // both writes of a return, channels 0 and 1 first, before its ticket comes back
+  function automatic logic [127:0] texel_write_values(int ticket, int second);
+    logic [255:0] texels;
+    logic [127:0] values;
+    texels = texels_for(ticket_coordinates[ticket]);
+    for (int p = 0; p < 4; p++) begin
+      values[32 * p +: 32] = texels[64 * p + 32 * second +: 32];
+    end
+    return values;
+  endfunction
+
+  task automatic track_texel_write(input int port, input logic [143:0] word);
+    for (int half = 0; half < 2; half++) begin
+      for (int t = 0; t < TICKETS; t++) begin
+        if (ticket_owed[t][half] && word[138:135] == ticket_mask[t] && word[127:0] == texel_write_values(t, half)) begin
+          if (half == 1 && ticket_owed[t][0]) begin
+            report_error($sformatf("rfwrite%0d: second write of ticket %0d before its first", port, t));
+          end
+          ticket_owed[t][half] = 1'b0;
+          return;
+        end
+      end
+    end
+  endtask
+
   // output monitor and texture unit
   always @(posedge clk) begin
     bit quiet;
@@ -726,6 +755,7 @@ module lisr_tb;
     for (int p = 0; p < 4; p++) begin
       if (rfwrite_valid[p] && !quiet) begin
         check_write(p, rfwrite_data[p]);
+        track_texel_write(p, rfwrite_data[p]);
         last_write_cycle = cycle;
         progress_cycle = cycle;
         if (latency_pending && latency_port == p && !latency_request[0]) begin
@@ -761,7 +791,11 @@ module lisr_tb;
         end else if (ticket_busy[ticket]) begin
           report_error($sformatf("ticket %0d reused before its return", ticket));
         end else begin
+          if (ticket_owed[ticket] != '0) begin
+            report_error($sformatf("ticket %0d reused before both writes of its return", ticket));
+          end
           ticket_busy[ticket] = 1'b1;
+          ticket_mask[ticket] = texreq_data[335:332];
           ticket_coordinates[ticket] = texreq_data[255:0];
           ticket_due[ticket] = cycle + int'($urandom_range(texture_delay_max, texture_delay_min));
           tickets_outstanding++;
@@ -778,11 +812,20 @@ module lisr_tb;
       texret_offered = 1'b0;
       for (int t = 0; t < TICKETS; t++) begin
         ticket_busy[t] = 1'b0;
+        ticket_owed[t] = '0;
       end
       tickets_outstanding = 0;
     end else begin
+      if (burst_mode) begin
+        if (tickets_outstanding >= BURST_RETURNS || texreq_seen == texreq_count) begin
+          texture_hold = 1'b0;
+        end else if (tickets_outstanding == 0) begin
+          texture_hold = 1'b1;
+        end
+      end
       if (texret_offered && texret_ready) begin
         ticket_busy[texret_ticket] = 1'b0;
+        ticket_owed[texret_ticket] = 2'b11;
         tickets_outstanding--;
         texret_done++;
         texret_offered = 1'b0;
@@ -1199,6 +1242,16 @@ module lisr_tb;
     int requests_before;
     int held;
     int wait_cycles;
+
+    // returns held and then sent back to back while the write ports are busy with interpolation
+    load_case("burst");
+    texture_delay_min = 0;
+    texture_delay_max = 0;
+    burst_mode = 1'b1;
+    run_traffic();
+    burst_mode = 1'b0;
+
+    // a credit lost in the bursts keeps the texture unit below 32
     load_case("sample");
     texture_hold = 1'b1;
     traffic_on = 1'b1;
@@ -1543,6 +1596,11 @@ module lisr_tb;
         load_case("wrules");
         run_traffic();
         check_case_counters("wrules");
+      end
+      "special": begin
+        load_case("special");
+        run_traffic();
+        check_case_counters("special");
       end
       "errors": test_errors();
       "reset_core": test_reset_core();

@@ -7,6 +7,7 @@ CASES = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(CASES, "..", "..", "model"))
 
 from lisr_model import Core, Request, make_entry, REGISTERS
+from reciprocal import recip
 
 # writes closer than this on one port may still be outstanding together
 REUSE_DISTANCE = 40
@@ -235,6 +236,36 @@ def sample():
     return sample_traffic(case, 0, 20, 88, texture_wrap=(2047, wrap_tag))
 
 
+def burst():
+    # the testbench holds the returns and lets them go in bursts while interpolation goes on, with
+    # samples from one sub-core in each of the first four barriers and from all of them in the last
+    case = Case("burst", 10)
+    samples = [0] * 4
+    interpolations = [0] * 4
+    for barrier in range(5):
+        primitives = [case.primitive(barrier) for index in range(8)]
+        for port in range(4):
+            sampling = 12 if barrier == 4 else 8 if barrier == port else 0
+            positioned = []
+            for index in range(max(sampling, 6) + 4):
+                quad = 8 * port + interpolations[port] % 8
+                base, tag = case.random.choice(primitives)
+                where = {"quad_x": case.random.randrange(16), "quad_y": case.random.randrange(16),
+                         "mask": case.random.randint(1, 15)}
+                case.request(port, barrier, position=1, quad=quad, slot=base, count=7,
+                             dest=8 * (interpolations[port] % 11), tag=tag, **where)
+                positioned.append((quad, where))
+                interpolations[port] += 1
+                if index < sampling:
+                    quad, where = case.random.choice(positioned[-3:])
+                    base, tag = case.random.choice(primitives)
+                    case.request(port, barrier, op=1, quad=quad, slot=base + case.random.randint(1, 6),
+                                 dest=88 + 2 * samples[port], tag=tag, texture=case.random.randrange(128),
+                                 **where)
+                    samples[port] += 1
+    return case
+
+
 def mixed_requests(case, port, barrier, primitives, count, positioned):
     for index in range(count):
         base, tag, size = case.random.choice(primitives)
@@ -353,6 +384,49 @@ def wrules():
     return case
 
 
+def flat_group(case, port, quad, position, entries, quad_x=None, quad_y=None):
+    # a lone position, then eight attributes that start one bank after it, so every bank reads one
+    base = case.take_slots(9)
+    tag = case.random.getrandbits(16)
+    case.setups.append((0, base, make_entry(0, 0, position, tag)))
+    for index, (a, b, c) in enumerate(entries):
+        case.setups.append((0, base + 1 + index, make_entry(a, b, c, tag)))
+    where = {}
+    if quad_x is not None:
+        where = {"quad_x": quad_x, "quad_y": quad_y}
+    case.request(port, 0, position=1, quad=quad, slot=base, count=0, tag=tag, **where)
+    case.request(port, 0, quad=quad, slot=base + 1, count=7, tag=tag, **where)
+
+
+def rounding_patterns():
+    # guard set and the low bits either zero (a tie) or a single bit, for both normalization shifts
+    for top in (False, True):
+        sticky_bits = 23 if top else 22
+        for bit in [None] + list(range(sticky_bits)):
+            yield top, bit
+
+
+def tie_operand(case, top, bit):
+    # solve v * w = pattern in the low product bits for a flat position and a flat attribute
+    width = 25 if top else 24
+    pattern = 1 << (width - 2)
+    if bit is not None:
+        pattern |= 1 << bit
+    while True:
+        position = fp32(case.random.uniform(0.8, 2.0))
+        factor = recip(position) & 0x7FFFFF | 0x800000
+        zeros = (factor & -factor).bit_length() - 1
+        if pattern % (1 << zeros):
+            continue
+        modulus = 1 << (width - zeros)
+        residue = (pattern >> zeros) * pow(factor >> zeros, -1, modulus) % modulus
+        choices = [significand for significand in range(residue, 0x1000000, modulus)
+                   if significand >= 0x800000 and (significand * factor >> 47 == 1) == top]
+        if choices:
+            significand = case.random.choice(choices[:64])
+            return position, 0x3F800000 | (significand & 0x7FFFFF)
+
+
 def flip(entry, bit):
     return entry ^ (1 << bit)
 
@@ -401,6 +475,21 @@ def errors():
             else:
                 base, tag = case.random.choice(good)
                 case.request(port, 0, position=1, quad=quad, slot=base, count=7, tag=tag)
+
+    # products of v and w whose rounding rests on one low bit
+    for index, (top, bit) in enumerate(rounding_patterns()):
+        position, value = tie_operand(case, top, bit)
+        flat_group(case, index % 4, 8 * (index % 4) + index // 4 % 8, position, [(0, 0, value)] * 8)
+
+    # a + b with an exponent field of one halves below 2^-126 at pixel 0, and at pixel 2 or 3
+    smallest = 0x00800000
+    middle = 0x00C00000
+    negative = 0x80000000
+    underflow = [(0, middle, 0), (middle, 0, negative), (0, middle | negative, 0x3F800000),
+                 (middle | negative, 0, negative), (middle, smallest | negative, 0x01000000),
+                 (middle | negative, smallest, 0), (0, middle, 0x80800000), (middle, 0, 0xC0000000)]
+    for port in range(4):
+        flat_group(case, port, 8 * port + 7, fp32(case.random.uniform(0.8, 2.0)), underflow, 0, 0)
     return case
 
 
@@ -438,5 +527,5 @@ def reset_post():
     return sample_traffic(case, 0, 4, 88)
 
 
-for build in (workload, latency, sample, setup, wrules, errors, ring, reset_pre, reset_post):
+for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post):
     save(build())

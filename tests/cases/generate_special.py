@@ -1,0 +1,226 @@
+import ast
+import os
+import sys
+
+CASES = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(CASES, "..", "..", "model"))
+
+
+def case_helpers():
+    # generate.py writes all of its own cases when it runs, so only its definitions are taken
+    path = os.path.join(CASES, "generate.py")
+    with open(path) as file:
+        tree = ast.parse(file.read(), path)
+    kept = (ast.Import, ast.ImportFrom, ast.FunctionDef, ast.ClassDef, ast.Assign)
+    tree.body = [node for node in tree.body if isinstance(node, kept)]
+    helpers = {"__file__": path, "__name__": "generate"}
+    exec(compile(tree, path, "exec"), helpers)
+    return helpers
+
+
+helpers = case_helpers()
+Case = helpers["Case"]
+save = helpers["save"]
+make_entry = helpers["make_entry"]
+fp32 = helpers["fp32"]
+
+
+NEGATIVE = 0x80000000
+MINUS_ZERO = 0x80000000
+ONE = 0x3F800000
+MINUS_ONE = 0xBF800000
+PLUS_INF = 0x7F800000
+MINUS_INF = 0xFF800000
+NAN = 0x7FC00000
+LARGEST = 0x7F7FFFFF
+SMALLEST = 0x00800000
+
+
+def constant(c):
+    # a = b = -0 leaves v = c, signed zeros and denormals included
+    return MINUS_ZERO, MINUS_ZERO, c
+
+
+# 1/w planes as (a, b, c, at the origin quad), commented with the w they give at pixels 0 to 3
+RECIPROCAL_PLANES = [
+    # ordinary w
+    (*constant(ONE), False),
+    (*constant(fp32(-0.5)), False),
+
+    # w = +0, -0, +inf, -inf and NaN everywhere
+    (*constant(PLUS_INF), False),
+    (*constant(MINUS_INF), False),
+    (0, 0, 0, False),
+    (*constant(MINUS_ZERO), False),
+    (0, 0, 0x00000001, False),
+    (0x807FFFFF, MINUS_ZERO, 0x80000001, False),
+    (*constant(NAN), False),
+    (0, 0, 0xFF800001, False),
+
+    # +inf, +0, -0, NaN
+    (LARGEST, LARGEST | NEGATIVE, 0, True),
+    # 1, -0, +0, NaN
+    (LARGEST | NEGATIVE, LARGEST, ONE, True),
+
+    # w at and below 2^-126
+    (*constant(fp32(2.0 ** 126)), False),
+    (*constant(0x7E7FFFFF), False),
+    (*constant(0xFEFFFFFF), False),
+    (*constant(LARGEST), False),
+    (*constant(fp32(2.0 ** 100)), False),
+    # 2^-125, 0, 2^-125, 0
+    (fp32(2.0 ** 126), 0, 0, True),
+
+    # w up to 2^126
+    (*constant(SMALLEST), False),
+    (*constant(0x80800001), False),
+    (*constant(fp32(-(2.0 ** -100))), False),
+    # 2^126 at pixels 0 and 2, 2^126 / 1.5 at pixels 1 and 3
+    (fp32(2.0 ** -125), 0, 0, True),
+]
+
+# attribute planes for the w multiply, v = c unless stated
+VALUE_PLANES = [
+    constant(ONE),
+    constant(MINUS_ONE),
+    constant(fp32(0.5)),
+    constant(fp32(4.0)),
+
+    # (1 - 2^-24) * 2^-126 is flushed, (1 - 2^-23) * (1 + 2^-23) * 2^-126 rounds up to 2^-126
+    constant(0x3F7FFFFF),
+    constant(0x3F7FFFFE),
+    constant(0xBF7FFFFE),
+
+    constant(fp32(-(2.0 ** -30))),
+    constant(fp32(2.0 ** -100)),
+    constant(fp32(2.0 ** 100)),
+    constant(LARGEST),
+    constant(LARGEST | NEGATIVE),
+    constant(PLUS_INF),
+    constant(MINUS_INF),
+    constant(0),
+    constant(MINUS_ZERO),
+    constant(NAN),
+    (fp32(0.75), fp32(-1.25), fp32(3.5)),
+]
+
+# attribute planes with special operands in ax + by and in v + c
+SUM_PLANES = [
+    # signed zeros into ax + by, where c = -0 passes the sum's sign to v
+    (0, 0, MINUS_ZERO),
+    (0, MINUS_ZERO, MINUS_ZERO),
+    (MINUS_ZERO, 0, MINUS_ZERO),
+    (MINUS_ZERO, MINUS_ZERO, MINUS_ZERO),
+    (0x807FFFFF, MINUS_ZERO, MINUS_ZERO),
+    (MINUS_ZERO, 0x80000001, 0x80400000),
+    (ONE, MINUS_ONE, MINUS_ZERO),
+
+    # signed zeros into v + c
+    (MINUS_ZERO, MINUS_ZERO, 0),
+    (MINUS_ZERO, MINUS_ZERO, 0x00000001),
+    (0, 0, 0x80000001),
+    (0x00000001, 0x807FFFFF, fp32(3.0)),
+
+    # sums and halves below 2^-126
+    (SMALLEST, 0, MINUS_ZERO),
+    (SMALLEST | NEGATIVE, 0, MINUS_ZERO),
+    (SMALLEST, SMALLEST | NEGATIVE, 0),
+    (fp32(1.5 * 2.0 ** -126), fp32(-(2.0 ** -126)), MINUS_ZERO),
+    (fp32(2.0 ** -124), 0, fp32(-(2.0 ** -125 + 2.0 ** -148))),
+    (fp32(2.0 ** -124), 0, fp32(-(2.0 ** -125 - 2.0 ** -148))),
+
+    # infinite ax or by
+    (PLUS_INF, ONE, 0),
+    (ONE, PLUS_INF, 0),
+    (MINUS_INF, 0, 0),
+    (0, MINUS_INF, ONE),
+    (PLUS_INF, PLUS_INF, 0),
+    (MINUS_INF, MINUS_INF, 0),
+    (PLUS_INF, MINUS_INF, 0),
+    (MINUS_INF, PLUS_INF, 0),
+    (PLUS_INF, fp32(-(2.0 ** 126)), 0),
+    (fp32(2.0 ** 126), MINUS_INF, 0),
+
+    # ax or by overflow beyond the first column or row
+    (LARGEST, 0, 0),
+    (0, LARGEST, 0),
+    (0, LARGEST | NEGATIVE, ONE),
+    (LARGEST, LARGEST | NEGATIVE, 0),
+    (LARGEST | NEGATIVE, LARGEST, 0),
+    (ONE, fp32(2.0 ** 127), 0),
+    (LARGEST, LARGEST, 0),
+
+    # infinite c
+    (0, 0, PLUS_INF),
+    (ONE, fp32(-2.0), MINUS_INF),
+    (PLUS_INF, 0, MINUS_INF),
+    (0, MINUS_INF, PLUS_INF),
+    (PLUS_INF, 0, PLUS_INF),
+    (0, MINUS_INF, MINUS_INF),
+    (LARGEST, 0, MINUS_INF),
+    (MINUS_ZERO, MINUS_ZERO, MINUS_INF),
+
+    # infinite c against a large finite sum of the other sign, which cancels leading bits if c is taken as finite
+    (fp32(2.0 ** 120), 0, MINUS_INF),
+    (fp32(-(2.0 ** 125)), 0, PLUS_INF),
+    (0, fp32(2.0 ** 110), MINUS_INF),
+
+    # v + c near the largest finite value, 2^103 being half its last place
+    (LARGEST, 0, LARGEST),
+    (fp32(2.0 ** 104), 0, LARGEST),
+    (fp32(2.0 ** 103), 0, LARGEST),
+
+    # NaN operands
+    (NAN, 0, 0),
+    (0, NAN, 0),
+    (ONE, ONE, NAN),
+    (0xFFFFFFFF, PLUS_INF, 0),
+    (0, 0x7F800001, MINUS_INF),
+    (PLUS_INF, 0, 0xFF800001),
+]
+
+# 1/w planes that leave v readable through v * w
+SUM_WEIGHTS = [(*constant(ONE), True), (*constant(ONE), False), (*constant(fp32(-0.5)), True)]
+
+ATTRIBUTE_REQUESTS = 6
+
+
+def special():
+    case = Case("special", 10)
+
+    # every attribute plane fills eight slots, one in each bank, read by one request
+    blocks = {}
+    for plane in dict.fromkeys(VALUE_PLANES + SUM_PLANES):
+        tag = case.random.getrandbits(16)
+        base = case.take_slots(8)
+        for index in range(8):
+            case.setups.append((0, (base + index) % 2048, make_entry(*plane, tag)))
+        blocks[plane] = base, tag
+
+    chunks = []
+    for reciprocal in RECIPROCAL_PLANES:
+        for first in range(0, len(VALUE_PLANES), ATTRIBUTE_REQUESTS):
+            chunks.append((reciprocal, VALUE_PLANES[first:first + ATTRIBUTE_REQUESTS]))
+    for reciprocal in SUM_WEIGHTS:
+        for first in range(0, len(SUM_PLANES), ATTRIBUTE_REQUESTS):
+            chunks.append((reciprocal, SUM_PLANES[first:first + ATTRIBUTE_REQUESTS]))
+
+    # each chunk gets its own copy of the 1/w plane, so the positions land in every bank
+    for index, ((a, b, c, origin), planes) in enumerate(chunks):
+        port = index % 4
+        quad = 8 * port + index // 4 % 8
+        if origin:
+            where = {"quad_x": 0, "quad_y": 0}
+        else:
+            where = {"quad_x": case.random.randrange(16), "quad_y": case.random.randrange(16)}
+        tag = case.random.getrandbits(16)
+        slot = case.take_slots(1)
+        case.setups.append((0, slot, make_entry(a, b, c, tag)))
+        case.request(port, 0, position=1, quad=quad, slot=slot, count=0, tag=tag, **where)
+        for plane in planes:
+            base, tag = blocks[plane]
+            case.request(port, 0, quad=quad, slot=base, count=7, tag=tag, **where)
+    return case
+
+
+save(special())
