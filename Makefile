@@ -75,4 +75,5 @@ top-early: $(TOP_DIR)/1_synth.odb
 
 # the test command of the README: run with make -j3 so the function checks overlap the flow
 ci: function-bank function-top ci-flow
-	$(MAKE) bank-views top-early
+	$(MAKE) bank-views
+	$(MAKE) top-early

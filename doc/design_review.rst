@@ -79,7 +79,8 @@ belongs to layout not yet done is marked pending.
        the sample builder. The spine is sized from its east half (1,427
        signals, 79.92 um in the plan).
      - ``test=workload``, and the congestion report of the first top-level
-       global route (pending)
+       global route (``build/lisr_top``), which found no overflow in the
+       79.92 um spine (record: Top-level placement and first global route)
    * - R7
      - medium
      - ``rst_n`` is held for its minimum length with 32 texture requests
@@ -167,6 +168,19 @@ belongs to layout not yet done is marked pending.
        arrive.
      - ``test=ring``, ``test=reset_both``
 
+Shown by the first top-level global route
+-----------------------------------------
+
+The 844 north port wires cross ``u_bank1``, the centre channel and
+``u_bank2`` on M7 in a band 124 um wide. The top's M7 straps (0.544 um every
+5.4 um) run through that band over the partitions, and a routing cell that
+holds a strap has almost no vertical capacity left, while the partitions leave
+no horizontal capacity for a wire to step aside. The first global route ended
+with 7,529 overflow, all of it over those two partitions and the centre
+channel, none in the spine. The fix is to leave the M7 straps out of the band
+over the partitions, which still join every partition's M6 straps to M8
+outside the band. It is covered by the next top-level global route (pending).
+
 Suspected but not shown
 -----------------------
 
@@ -176,9 +190,6 @@ and the layout runs:
 - The minimum port budgets come from a hand estimate of the nearest hop
   (25 ps at the inputs). The near banks may have little hold margin at FF,
   which flat timing at FF will show.
-- The 844 north port wires cross ``u_bank1``, the centre channel and
-  ``u_bank2`` on M7 and take half of its tracks in a 108 um band, which may
-  crowd the top's M7 straps over those partitions.
 - 250 ps of insertion inside a partition with clock gates and two SRAMs may be
   tight.
 - A texel return that waits for its register-file port could hold the texture

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/grid.tcl
+source [file dirname [info script]]/band.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 
 read_db $::env(TOP_DIR)/2_floorplan.odb
@@ -51,6 +52,7 @@ define_pdn_grid -name partition -macro -cells lisr_bank -orient {R0 MX} -halo {1
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+clear_north_band $block
 
 # m8 and m9 have no resistance in the platform, which stops the grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 source [file dirname [info script]]/grid.tcl
+source [file dirname [info script]]/../scripts/vt.tcl
 
 read_db $::env(TOP_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -25,6 +26,11 @@ write_db $::env(TOP_DIR)/4_1_global_place.odb
 estimate_parasitics -placement
 repair_design
 
+# setup repair
+# the spine's long hops and the allocator's second stage need sizing and buffering that repair_design does not do
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
 # detailed placement
 detailed_placement
 optimize_mirroring
@@ -33,6 +39,10 @@ check_macros $block
 check_supply $block
 check_unconstrained
 
+# threshold-voltage recovery
+estimate_parasitics -placement
+puts "slvt cells swapped to lvt: [recover_slvt 200]"
+
 # reports
 estimate_parasitics -placement
 report_design_area
@@ -40,6 +50,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_flavours $block
 
 # spine utilization
 lassign [spine_box $block] - spine_bottom - spine_top
