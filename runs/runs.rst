@@ -58,3 +58,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 6,560
      - Partition placement at 850 MHz
+   * - ``build/lisr_top``, one-cycle allocation
+     - top
+     - global route
+     - -751.1
+     - -427,149
+     - not timed
+     - 7,529 (none in the spine)
+     - not run
+     - 106,954
+     - Top-level placement and first global route
+   * - ``build/top-current``, two-stage allocation
+     - top
+     - placement
+     - -8.6
+     - -34.2
+     - not timed
+     - not routed
+     - not run
+     - 107,630
+     - Top-level placement and first global route

@@ -19,11 +19,23 @@ runs and a record of each run that decided something.
 ## Status
 
 The design is not signed off. The full RTL and the self-checking bench pass
-at full size, and both levels are placed at 850 MHz. Clock trees, routing,
-GDS and the sign-off runs of both levels have not been done yet. The RTL is
-not frozen.
+at full size, and both levels are placed at 850 MHz within 9 ps of the period.
+Clock trees, routing, GDS and the sign-off runs of both levels have not been
+done yet, and the RTL is not frozen. Open items:
 
-Figures come from commit `HEAD` of this branch as of the runs named below.
+- The first top-level global route overflowed over `u_bank1` and `u_bank2`,
+  where the north port wires cross the M7 straps. The straps are now cut
+  there and the route has to be repeated.
+- The design is about 364,000 cells against the plan's 225,000. The top
+  alone has 74,610, above the 51,000 that the sign-off size check allows for
+  its planned 34,000, mostly in the two-stage allocator. Eight banks stay,
+  because the locked throughput of 16.0 needs them.
+- Mutant survivors at the top: a slot-error counter that no input reaches
+  with eight banks, a flush in the halving step that the next adder hides,
+  the setup router's ready timing, which the interface leaves free, and one
+  age-order case in the texel return buffer that no test reaches yet.
+
+Figures come from the runs named below, made on this commit's RTL and scripts.
 Everything measured on layout rests on the abstract SRAM model
 (`fakeram_256x64`) and is an estimate.
 
@@ -32,14 +44,15 @@ Everything measured on layout rests on the abstract SRAM model
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
 | partition timing at the slow corner after placement | 1.176 ns | WNS +23.9 ps, TNS 0 | `build/lisr_bank`, `runs/bank-placement.rst` |
-| top timing at the slow corner after placement | 1.176 ns | see `runs/runs.rst` | `build/lisr_top` |
-| SLVT share of cells | at most 28% | partition 11.1% after placement | `build/lisr_bank` |
+| top timing at the slow corner after placement | 1.176 ns | WNS -8.6 ps, TNS -34.2 ps | `build/top-current`, `runs/top-placement.rst` |
+| SLVT share of cells | at most 28% | partition 11.1%, top 7.9% after placement | `build/lisr_bank`, `build/top-current` |
 | partition utilization | 54% | 53.9% at the floorplan | `build/lisr_bank` |
-| channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
+| channels between partitions | at most 12 um | 10.368 um | `build/top-current` floorplan |
+| spine height | confirmed by the first global route | 79.92 um, no overflow in the spine | `build/lisr_top`, `runs/top-placement.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
 | clock insertion, skew | 595 ps, 100 ps | not built yet | |
 | static IR drop | 3% (0.5% partition, 2.5% top) | not run yet | |
-| cells | about 225,000 planned | partition 36,184 after synthesis; top about 71,500 | `build/lisr_bank`, `build/lisr_top` |
+| cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/top-current` |
 
 ## Tools
 
