@@ -77,3 +77,4 @@ top-early: $(TOP_DIR)/1_synth.odb
 ci: function-bank function-top ci-flow
 	$(MAKE) bank-views
 	$(MAKE) top-early
+	$(MAKE) check-top-floorplan
