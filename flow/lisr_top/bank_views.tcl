@@ -21,7 +21,7 @@ if {$stage ne "4_place"} {
 # with several corners loaded, the fast view would get the slow clock-to-output
 set corner $::env(CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach flavour {LVT RVT SLVT} {
   foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_${process}_nldm_2\[12\]*.lib*]] { read_liberty $lib }
