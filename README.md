@@ -26,10 +26,13 @@ done yet, and the RTL is not frozen. Open items:
 - The first top-level global route overflowed over `u_bank1` and `u_bank2`,
   where the north port wires cross the M7 straps. The straps are now cut
   there and the route has to be repeated.
-- The design is about 364,000 cells against the plan's 225,000. The top
-  alone has 74,610, above the 51,000 that the sign-off size check allows for
-  its planned 34,000, mostly in the two-stage allocator. Eight banks stay,
-  because the locked throughput of 16.0 needs them.
+- The design is about 364,000 cells against the plan's 225,000 (an
+  estimate). The top alone has 67,971 logic cells (74,602 in all), above the
+  51,000 that the sign-off size check allows for its planned 34,000, mostly
+  in the two-stage allocator. This stands in `signoff/pending`. Eight banks
+  stay, because the locked throughput of 16.0 needs them.
+- The top's own flip-flops are not yet swapped for scan flops or stitched
+  into its five chains.
 - Mutant survivors at the top: a slot-error counter that no input reaches
   with eight banks, a flush in the halving step that the next adder hides,
   the setup router's ready timing, which the interface leaves free, and one
