@@ -14,6 +14,11 @@ BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
+# content signatures
+# a stage depends on the signature of its source files, which is rewritten only when their content changes,
+# so a fresh checkout or a build folder kept from an earlier session redoes exactly the stages whose sources differ
+signature = $(shell mkdir -p $(dir $(1)) && cat $(2) | md5sum > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }; echo $(1))
+
 BANK_RTL = $(shell sed -n 's/^  \(lisr_[a-z0-9_]*\.sv\).*/rtl\/\1/p' $(BANK_CONFIG))
 bank_setting = $(shell sed -n 's/^export $(1) *= *//p' $(BANK_CONFIG))
 BANK_STAGE = BANK_DIR=$(BANK_DIR) \
@@ -27,7 +32,7 @@ BANK_STAGE = BANK_DIR=$(BANK_DIR) \
 # bank synthesis
 bank-synth: $(BANK_DIR)/1_synth.odb
 
-$(BANK_DIR)/1_synth.odb: $(BANK_RTL) $(BANK_CONFIG) constraints/lisr_bank.func.sdc
+$(BANK_DIR)/1_synth.odb: $(call signature,$(BANK_DIR)/sig/synth,$(BANK_RTL) $(BANK_CONFIG) constraints/lisr_bank.func.sdc)
 	mkdir -p $(BANK_DIR)/logs
 	$(BANK_FLOW) synth
 
@@ -36,13 +41,13 @@ bank-floorplan: $(BANK_DIR)/2_floorplan.odb
 bank-pdn: $(BANK_DIR)/3_pdn.odb
 bank-place: $(BANK_DIR)/4_place.odb
 
-$(BANK_DIR)/2_floorplan.odb: $(BANK_DIR)/1_synth.odb flow/lisr_bank/floorplan.tcl
+$(BANK_DIR)/2_floorplan.odb: $(BANK_DIR)/1_synth.odb $(call signature,$(BANK_DIR)/sig/floorplan,flow/lisr_bank/floorplan.tcl)
 	$(BANK_STAGE) flow/lisr_bank/floorplan.tcl > $(BANK_DIR)/logs/2_floorplan.log 2>&1 || (tail -20 $(BANK_DIR)/logs/2_floorplan.log; false)
 
-$(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb flow/lisr_bank/pdn.tcl flow/scripts/checks.tcl
+$(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb $(call signature,$(BANK_DIR)/sig/pdn,flow/lisr_bank/pdn.tcl flow/scripts/checks.tcl)
 	$(BANK_STAGE) flow/lisr_bank/pdn.tcl > $(BANK_DIR)/logs/3_pdn.log 2>&1 || (tail -20 $(BANK_DIR)/logs/3_pdn.log; false)
 
-$(BANK_DIR)/4_place.odb: $(BANK_DIR)/3_pdn.odb flow/lisr_bank/place.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl flow/scripts/libraries.tcl flow/scripts/vt.tcl constraints/lisr_bank.func.sdc
+$(BANK_DIR)/4_place.odb: $(BANK_DIR)/3_pdn.odb $(call signature,$(BANK_DIR)/sig/place,flow/lisr_bank/place.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl flow/scripts/libraries.tcl flow/scripts/vt.tcl constraints/lisr_bank.func.sdc)
 	$(BANK_STAGE) flow/lisr_bank/place.tcl > $(BANK_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BANK_DIR)/logs/4_place.log; false)
 
 # early sign-off and floorplan check
