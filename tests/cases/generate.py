@@ -527,5 +527,6 @@ def reset_post():
     return sample_traffic(case, 0, 4, 88)
 
 
-for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post):
-    save(build())
+if __name__ == "__main__":
+    for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post):
+        save(build())

@@ -1,28 +1,11 @@
-import ast
 import os
 import sys
 
 CASES = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, CASES)
 sys.path.insert(0, os.path.join(CASES, "..", "..", "model"))
 
-
-def case_helpers():
-    # generate.py writes all of its own cases when it runs, so only its definitions are taken
-    path = os.path.join(CASES, "generate.py")
-    with open(path) as file:
-        tree = ast.parse(file.read(), path)
-    kept = (ast.Import, ast.ImportFrom, ast.FunctionDef, ast.ClassDef, ast.Assign)
-    tree.body = [node for node in tree.body if isinstance(node, kept)]
-    helpers = {"__file__": path, "__name__": "generate"}
-    exec(compile(tree, path, "exec"), helpers)
-    return helpers
-
-
-helpers = case_helpers()
-Case = helpers["Case"]
-save = helpers["save"]
-make_entry = helpers["make_entry"]
-fp32 = helpers["fp32"]
+from generate import Case, save, make_entry, fp32
 
 
 NEGATIVE = 0x80000000
