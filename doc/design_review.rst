@@ -177,9 +177,12 @@ The 844 north port wires cross ``u_bank1``, the centre channel and
 holds a strap has almost no vertical capacity left, while the partitions leave
 no horizontal capacity for a wire to step aside. The first global route ended
 with 7,529 overflow, all of it over those two partitions and the centre
-channel, none in the spine. The fix is to leave the M7 straps out of the band
-over the partitions, which still join every partition's M6 straps to M8
-outside the band. It is covered by the next top-level global route (pending).
+channel, none in the spine. The M7 straps are now left out of the band over
+the partitions, which still join every partition's M6 straps to M8 outside the
+band. The repeated route cut M7's overflow from 78 to 21 but still ended with
+6,710, all over the two partitions, from the jogs between the north pins and
+their registers at the spine centre. That part is open and covered by the next
+top-level global route (pending).
 
 Suspected but not shown
 -----------------------

@@ -78,3 +78,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 107,630
      - Top-level placement and first global route
+   * - ``build/top-band``, M7 straps cut in the north band
+     - top
+     - global route
+     - -8.6
+     - -34.2
+     - not timed
+     - 6,710 (none in the spine)
+     - not run
+     - 107,630
+     - Top-level placement and first global route

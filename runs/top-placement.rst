@@ -68,6 +68,27 @@ derating off M7 lowered the overflow from 10,065 to 7,529 but did not clear
 it. The power-grid stage now cuts the M7 straps over the upper partitions
 inside the band (22 straps, 693 vias), and every rail stays connected.
 
-Not run: global routing after the strap cut (record to follow), clock-tree
-synthesis, hold, the fast corner, scan stitching of the top's own flops and
-routing.
+The route was repeated on a placement with the cut straps
+(``build/top-band``, same RTL and placement scripts as ``build/top-current``,
+placed at the same WNS of -8.6 ps). It took 81 minutes and ended with 6,710
+overflow, again none in the spine::
+
+   M2   1472562   547551   37.18%    9 /  0 / 3038
+   M3   1731459   462693   26.72%    0 /  6 / 2044
+   M4   1418534   460151   32.44%   15 /  1 /  918
+   M7   1261695    68195    5.41%    0 /  2 /   21
+   overflow spine: 0 in 0 gcells
+   overflow elsewhere: 6707 in 5506 gcells
+
+M7's overflow fell from 78 to 21, but the total hardly moved. Every remaining
+congested routing cell lies over ``u_bank1`` or ``u_bank2``, horizontal and
+vertical alike, and the nets named there are the north ports
+(``issue*_data``, ``rfwrite*_data``) and the merge's outputs. Over a partition
+the abstract leaves no horizontal capacity at all, so any jog between a north
+pin and its register that the router does not place in the spine is overflow.
+The cause is the offset between each north pin and the register it meets at
+the spine centre, not the spine. Placing the issue and write registers under
+their pins, or bounding those nets to the band, is the next fix to try.
+
+Not run: a global route without overflow, clock-tree synthesis, hold, the fast
+corner, scan stitching of the top's own flops and routing.

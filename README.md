@@ -23,9 +23,10 @@ at full size, and both levels are placed at 850 MHz within 9 ps of the period.
 Clock trees, routing, GDS and the sign-off runs of both levels have not been
 done yet, and the RTL is not frozen. Open items:
 
-- The first top-level global route overflowed over `u_bank1` and `u_bank2`,
-  where the north port wires cross the M7 straps. The straps are now cut
-  there and the route has to be repeated.
+- The top-level global route overflows over `u_bank1` and `u_bank2`, where
+  the north port wires meet the partitions: 7,529 in the first route and
+  6,710 after the M7 straps were cut there, none in the spine. The jogs
+  between the north pins and their registers are the next fix.
 - The design is about 364,000 cells against the plan's 225,000 (an
   estimate). The top alone has 67,971 logic cells (74,602 in all), above the
   51,000 that the sign-off size check allows for its planned 34,000, mostly
@@ -51,7 +52,7 @@ Everything measured on layout rests on the abstract SRAM model
 | SLVT share of cells | at most 28% | partition 11.1%, top 7.9% after placement | `build/lisr_bank`, `build/top-current` |
 | partition utilization | 54% | 53.9% at the floorplan | `build/lisr_bank` |
 | channels between partitions | at most 12 um | 10.368 um | `build/top-current` floorplan |
-| spine height | confirmed by the first global route | 79.92 um, no overflow in the spine | `build/lisr_top`, `runs/top-placement.rst` |
+| spine height | confirmed by the first global route | 79.92 um, no overflow in the spine (6,710 over two partitions) | `build/lisr_top`, `build/top-band`, `runs/top-placement.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
 | clock insertion, skew | 595 ps, 100 ps | not built yet | |
 | static IR drop | 3% (0.5% partition, 2.5% top) | not run yet | |
