@@ -73,9 +73,11 @@ platform of OpenROAD-flow-scripts.
 This runs the sign-off command's lock, design, bench and mutant checks on both
 levels, the partition flow from synthesis through placement with its checks
 for unconstrained endpoints, constraints that match nothing, illegal macros and
-unconnected supplies, the floorplan and scan check, and the early sign-off run
-of both levels (the partition on its placed database, the top on its
-synthesized netlist). `.ci/run` calls it.
+unconnected supplies, the partition's floorplan and scan check, the early
+sign-off run of both levels (the partition on its placed database, the top on
+its synthesized netlist), and the top's floorplan check (placements, channels,
+spine, pin sides and layers). `.ci/run` calls it; a clean run took 942 s on
+this machine.
 
 ## Build
 
