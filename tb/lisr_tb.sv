@@ -49,6 +49,9 @@ module lisr_tb;
   localparam logic [31:0] SAMPLE_C_POSITION = 32'h3F80_0000;
   localparam logic [31:0] SAMPLE_C_S = 32'h4049_0FDB;
   localparam logic [31:0] SAMPLE_C_T = 32'hC02D_F854;
+  localparam logic [10:0] FLOOD_SLOT = 11'd1976;
+  localparam int FLOOD_REQUESTS = 2048;
+  localparam int COUNTER_MAX = 32'hFFFF;
 
   typedef struct packed {
     logic        valid;
@@ -1130,6 +1133,34 @@ module lisr_tb;
     ring_cycles(CONTROL_SETTLE);
   endtask
 
+  // a flat entry at w = 1 writes its c, which differs for each of the eight slots
+  function automatic logic [31:0] flood_value(int component);
+    return component == 0 ? 32'h3F80_0000 : 32'h4100_0000 | (32'(component) << 19);
+  endfunction
+
+  // every component reads an entry with a parity fault and another tag, 65,536 components in all
+  task automatic run_error_flood();
+    logic [6:0] dest;
+    logic [4:0] quad;
+    clear_case();
+    for (int k = 0; k < 8; k++) begin
+      add_setup(FLOOD_SLOT + 11'(k), flat_entry(PROBE_TAG_GOOD, flood_value(k)) ^ (128'd1 << (112 + 2 * k)));
+    end
+    build_barriers();
+    for (int i = 0; i < FLOOD_REQUESTS; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        quad = 5'(8 * p + i % 8);
+        dest = 7'(8 * (i % 16));
+        add_issue(p, make_request(0, 1, int'(quad), i % 16, p, 15, FLOOD_SLOT, 7, int'(dest), PROBE_TAG_BAD));
+        for (int k = 0; k < 8; k++) begin
+          add_expect(p, {quad, 4'hF, dest + 7'(k), {4{flood_value(k)}}}, 1'b1);
+        end
+      end
+    end
+    run_traffic();
+    ring_cycles(CONTROL_SETTLE);
+  endtask
+
   function automatic int probe_count(logic [31:0] control, int bit_index, int per_probe);
     if (control[8] || !control[bit_index]) begin
       return 0;
@@ -1561,6 +1592,12 @@ module lisr_tb;
     check_counters(1, 0, 2, 0, "after ring reset");
     run_probe(1'b1, 1'b0);
     check_counters(2, 1, 4, 0, "probe with default CONTROL after ring reset");
+
+    // parity and tag counters saturate and hold
+    run_error_flood();
+    check_counters(COUNTER_MAX, COUNTER_MAX, 4, 0, "error flood");
+    run_probe(1'b0, 1'b0);
+    check_counters(COUNTER_MAX, COUNTER_MAX, 4, 0, "probe after the counters saturated");
   endtask
 
   // watchdog
@@ -1601,6 +1638,9 @@ module lisr_tb;
         load_case("special");
         run_traffic();
         check_case_counters("special");
+        load_case("special_sample");
+        run_traffic();
+        check_case_counters("special_sample");
       end
       "errors": test_errors();
       "reset_core": test_reset_core();

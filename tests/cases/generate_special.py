@@ -206,4 +206,47 @@ def special():
     return case
 
 
+# s and t planes for the derivatives' FP16 conversion, read at the origin quad, so a plane (a, 0, 0) gives
+# s1 - s0 close to a * w and (0, b, 0) gives s2 - s0 close to b * w
+SAMPLE_PLANES = [
+    # 65504 is the largest FP16 value, 65520 rounds to infinity and 65520 - 2^-8 rounds down
+    ((fp32(65504.0), 0, 0), (fp32(65520.0), 0, 0)),
+    ((0x477FEFFF, 0, 0), (0, fp32(65504.0), 0)),
+    ((fp32(1.0e5), fp32(-2.0e5), 0), (fp32(-1.0e5), fp32(70000.0), 0)),
+
+    # infinite and NaN coordinates, and infinity minus infinity
+    ((LARGEST, 0, 0), (0, LARGEST | NEGATIVE, 0)),
+    (constant(NAN), constant(PLUS_INF)),
+    ((ONE, fp32(2.0), fp32(3.0)), constant(MINUS_INF)),
+
+    # differences at and below the smallest FP16 normal, 2^-14
+    ((fp32(2.0 ** -14), fp32(2.0 ** -14 * (1 - 2.0 ** -12)), 0), (fp32(2.0 ** -20), fp32(-(2.0 ** -20)), 0)),
+    ((fp32(2.0 ** -14 * (1 - 2.0 ** -11)), fp32(-(2.0 ** -15)), 0), (fp32(2.0 ** -25), 0, fp32(5.0))),
+]
+
+# 1/w planes of w = 1 and w = -0.5, which flips the sign of every difference
+SAMPLE_WEIGHTS = [constant(ONE), constant(fp32(-2.0))]
+
+# texel writes need registers that no interpolation writes
+SAMPLE_REGISTERS = 96
+
+
+def special_sample():
+    case = Case("special_sample", 11)
+    samples = [(weight, planes) for weight in SAMPLE_WEIGHTS for planes in SAMPLE_PLANES]
+    for index, (weight, (s_plane, t_plane)) in enumerate(samples):
+        port = index % 4
+        quad = 8 * port + index // 4
+        where = {"quad_x": 0, "quad_y": 0, "mask": case.random.randint(1, 15)}
+        tag = case.random.getrandbits(16)
+        slot = case.take_slots(3)
+        for offset, plane in enumerate((weight, s_plane, t_plane)):
+            case.setups.append((0, slot + offset, make_entry(*plane, tag)))
+        case.request(port, 0, position=1, quad=quad, slot=slot, count=0, tag=tag, **where)
+        case.request(port, 0, op=1, quad=quad, slot=slot + 1, dest=SAMPLE_REGISTERS + 2 * (index // 4), tag=tag,
+                     texture=case.random.randrange(128), **where)
+    return case
+
+
 save(special())
+save(special_sample())
