@@ -50,6 +50,30 @@ $(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb $(call signature,$(BANK_DIR)/
 $(BANK_DIR)/4_place.odb: $(BANK_DIR)/3_pdn.odb $(call signature,$(BANK_DIR)/sig/place,flow/lisr_bank/place.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl flow/scripts/libraries.tcl flow/scripts/vt.tcl constraints/lisr_bank.func.sdc)
 	$(BANK_STAGE) flow/lisr_bank/place.tcl > $(BANK_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BANK_DIR)/logs/4_place.log; false)
 
+# bank clock tree, routing and final database
+.PHONY: bank-cts bank-groute bank-route bank-final bank-gds
+bank-cts: $(BANK_DIR)/5_1_cts.odb
+bank-groute: $(BANK_DIR)/5_2_groute.odb
+bank-route: $(BANK_DIR)/5_3_route.odb
+bank-final: $(BANK_DIR)/6_final.odb
+bank-gds: $(BANK_DIR)/6_final.gds
+
+$(BANK_DIR)/5_1_cts.odb: $(BANK_DIR)/4_place.odb $(call signature,$(BANK_DIR)/sig/cts,flow/lisr_bank/cts.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+	$(BANK_STAGE) flow/lisr_bank/cts.tcl > $(BANK_DIR)/logs/5_1_cts.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_1_cts.log; false)
+
+$(BANK_DIR)/5_2_groute.odb: $(BANK_DIR)/5_1_cts.odb $(call signature,$(BANK_DIR)/sig/groute,flow/lisr_bank/groute.tcl)
+	$(BANK_STAGE) flow/lisr_bank/groute.tcl > $(BANK_DIR)/logs/5_2_groute.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_2_groute.log; false)
+
+$(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_2_groute.odb $(call signature,$(BANK_DIR)/sig/route,flow/scripts/route.tcl flow/scripts/checks.tcl)
+	DESIGN_DIR=$(BANK_DIR) $(BANK_STAGE) flow/scripts/route.tcl > $(BANK_DIR)/logs/5_3_route.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_3_route.log; false)
+
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)
+	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/final.tcl > $(BANK_DIR)/logs/6_final.log 2>&1 || (tail -20 $(BANK_DIR)/logs/6_final.log; false)
+
+# the kit's cells and the database are merged by the flow's klayout script; the sram's layout is an empty abstract
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb
+	$(BANK_FLOW) do-gds > $(BANK_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(BANK_DIR)/logs/6_gds.log; false)
+
 # early sign-off and floorplan check
 bank-early: $(BANK_DIR)/4_place.odb
 	signoff run signoff/lisr_bank.toml --early $(BANK_DIR)/4_place.odb --out build/signoff-early-bank -j $(THREADS)
@@ -70,10 +94,29 @@ include flow/lisr_top/Makefile.inc
 # function checks
 .PHONY: function-bank function-top top-early ci
 function-bank:
-	signoff run signoff/lisr_bank.toml --only lock,design,bench,mutants --out build/signoff-function-bank -j 4
+	signoff run signoff/lisr_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff-function-bank -j 4
 
 function-top:
-	signoff run signoff/lisr_top.toml --only lock,design,bench,mutants --out build/signoff-function-top -j 4
+	signoff run signoff/lisr_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-function-top -j 4
+
+# scan shift through the partition's four chains
+.PHONY: scan-bank
+SCAN_DB ?= $(BANK_DIR)/6_final.odb
+scan-bank:
+	python3 scripts/scan_shift.py --db $(SCAN_DB) --top lisr_bank --chains 4 --out build/scan-bank --threads 4
+
+# scan shift through the top's 37 chains, the partitions' netlists linked in
+.PHONY: scan-top
+SCAN_TOP_DB ?= $(TOP_DIR)/6_final.odb
+scan-top:
+	python3 scripts/scan_shift.py --db $(SCAN_TOP_DB) --top lisr_top --chains 37 --block-db $(SCAN_DB) --out build/scan-top --threads 4
+
+# four-state reset check in Icarus
+FOUR_STATE_DIR ?= build/four-state
+
+.PHONY: four-state
+four-state:
+	scripts/four_state.sh $(FOUR_STATE_DIR)
 
 top-early: $(TOP_DIR)/1_synth.odb
 	signoff run signoff/lisr_top.toml --early $(TOP_DIR)/1_2_yosys.v --out build/signoff-early-top -j 4
@@ -83,3 +126,21 @@ ci: function-bank function-top ci-flow
 	$(MAKE) bank-views
 	$(MAKE) top-early
 	$(MAKE) check-top-floorplan
+
+# full sign-off
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks;
+# each check runs even when an earlier one failed, and the target fails if any did
+SIGNOFF_DIR ?= build/signoff
+
+.PHONY: signoff
+signoff:
+	$(MAKE) bank-gds
+	$(MAKE) bank-views
+	$(MAKE) top-gds
+	status=0; \
+	signoff run signoff/lisr_bank.toml --out $(SIGNOFF_DIR)/lisr_bank -j $(THREADS) || status=1; \
+	signoff run signoff/lisr_top.toml --out $(SIGNOFF_DIR)/lisr_top -j $(THREADS) || status=1; \
+	scripts/flat_timing.py --top-out $(SIGNOFF_DIR)/lisr_top --bank-out $(SIGNOFF_DIR)/lisr_bank --out $(SIGNOFF_DIR)/flat || status=1; \
+	$(MAKE) scan-bank scan-top || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status

@@ -631,7 +631,10 @@ Clocks, scan and clock gating
 channel to the middle of the spine, and is carried by a balanced trunk to the
 eight partition clock pins (one at the middle of each partition's spine edge)
 and to the top's registers. The upper and lower banks of a column share a tap.
-SRAM clock pins hang on the register tree, not on a macro tree of their own.
+Inside a partition the SRAM clock pins stay on the root beside the clock
+gates, which puts them about 30 ps ahead of the flip-flops' median. Hung on a
+register leaf after the tree was built, they arrived 100 ps after the latest
+flip-flop (record: Partition clock tree and scan order).
 The top's registers are delayed to the mean arrival at the partitions'
 registers, so both levels form one balanced tree.
 
@@ -673,8 +676,10 @@ partition pins 20 ps apart), which leaves 30 ps of the 100 ps limit.
 Scan uses SDFH flip-flops, which replace the synthesized flip-flops and are
 stitched by script, with 37 chains in all. Each bank has four chains of about
 1,400 flip-flops (chains ``4b`` to ``4b + 3``), the top has four ``clk`` chains
-of about 1,150 and one ``ring_clk`` chain. No chain mixes clocks and no chain
-ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so
+of about 2,100 and one ``ring_clk`` chain of 155. No chain mixes clocks and no chain
+ends on a synchronizer's first stage. A chain keeps each clock gate's
+flip-flops together, since every shift step between two gated branches needs
+hold buffers for their skew. SDFHx1 has only an inverted output, so
 the stitching takes QN to the next scan input and a chain of odd length
 delivers its input inverted. The longest chain shifts in about 1,400 cycles,
 14 us at the 100 MHz shift clock. The scan ports stand in the RTL with

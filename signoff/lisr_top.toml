@@ -1,10 +1,15 @@
 include = "signoff/lisr_top.limits.toml"
 design = "designs/lisr_top.json"
 
+# the flow's build folders; a trial run is judged with -D top_dir=FOLDER
+[vars]
+top_dir = "build/lisr_top"
+bank_dir = "build/lisr_bank"
+
 [files]
-synth = "build/lisr_top/1_2_yosys.v"
-odb = "build/lisr_top/6_final.odb"
-gds = "build/lisr_top/6_final.gds"
+synth = "$top_dir/1_2_yosys.v"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +31,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "lisr_bank"
-lef = "build/lisr_bank/views/lisr_bank.lef"
-gds = "build/lisr_bank/6_final.gds"
-lib = { slow = "build/lisr_bank/views/lisr_bank_slow.lib", typical = "build/lisr_bank/views/lisr_bank_typical.lib", fast = "build/lisr_bank/views/lisr_bank_fast.lib" }
+lef = "$bank_dir/views/lisr_bank.lef"
+gds = "$bank_dir/6_final.gds"
+lib = { slow = "$bank_dir/views/lisr_bank_slow.lib", typical = "$bank_dir/views/lisr_bank_typical.lib", fast = "$bank_dir/views/lisr_bank_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -24,6 +24,13 @@ write_db $::env(BANK_DIR)/4_1_global_place.odb
 # scan stitch
 scan_stitch $block 4 scan_in scan_out
 
+# port buffers
+# every port that switches gets a buffer of its own, placed at its pin; the clock is left to the tree
+# buffer_ports passes over an input under case analysis, so scan_en is freed for it
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set_case_analysis 0 [get_ports scan_en]
+
 # repair
 # case analysis holds scan_en, and repair would leave its 5,400 loads unbuffered, so it is freed for this step only
 unset_case_analysis [get_ports scan_en]

@@ -4,7 +4,7 @@ file mkdir $views
 
 # newest partition database
 # the timing model needs placed cells, the LEF only the outline, pins and grid
-foreach stage {4_place 3_pdn 2_floorplan} {
+foreach stage {6_final 4_place 3_pdn 2_floorplan} {
   if {[file exists $bank_dir/$stage.odb]} break
 }
 read_db $bank_dir/$stage.odb
@@ -12,7 +12,7 @@ puts "views from $bank_dir/$stage.odb"
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $views/lisr_bank.lef
-if {$stage ne "4_place"} {
+if {$stage ni {6_final 4_place}} {
   puts "no timing model before placement"
   exit
 }
@@ -37,8 +37,23 @@ set views_sdc $views/lisr_bank.views.sdc
 set sink [open $views_sdc w]
 puts $sink $constraints
 close $sink
-read_sdc $views_sdc
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# parasitics extracted from the routed layout, else estimated from the placement
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_spef $bank_dir/6_final.spef
+  read_sdc $views_sdc
+} else {
+  read_sdc $views_sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# insertion delay from the clock pin to the registers, which the top's clock trunk balances
+if {$corner eq "slow" && $stage eq "6_final"} {
+  set latency [open $views/lisr_bank.latency.tcl w]
+  puts $latency [format "set bank_insertion %.1f" [mean_clock_arrival clk]]
+  close $latency
+}
+
 write_timing_model -library_name lisr_bank_$corner -cell_name lisr_bank $views/lisr_bank_$corner.lib

@@ -1,8 +1,17 @@
 source [file dirname [info script]]/grid.tcl
+source [file dirname [info script]]/../scripts/libraries.tcl
+source [file dirname [info script]]/../scripts/checks.tcl
 
-read_db $::env(TOP_DIR)/4_place.odb
+read_db $::env(TOP_DIR)/5_1_cts.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set views $::env(BANK_VIEWS)
+read_corner_libraries [list lisr_bank [dict create slow $views/lisr_bank_slow.lib fast $views/lisr_bank_fast.lib]]
+set ::clock_tree_built 1
+read_sdc constraints/lisr_top.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set reports $::env(TOP_DIR)/reports
 file mkdir $reports
 
@@ -12,7 +21,8 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 # overflow in the spine and elsewhere
 lassign [spine_box $block] - spine_bottom - spine_top
@@ -36,5 +46,31 @@ set picture_area [spine_box $block]
 set picture [file normalize $reports/spine_congestion.png]
 gui::show "source [file dirname [info script]]/picture.tcl" false
 
-write_guides $::env(TOP_DIR)/5_groute.guide
-write_db $::env(TOP_DIR)/5_groute.odb
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports/groute_antennas.rpt
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_guides $::env(TOP_DIR)/5_2_groute.guide
+write_db $::env(TOP_DIR)/5_2_groute.odb

@@ -2,32 +2,60 @@ source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 source [file dirname [info script]]/grid.tcl
 source [file dirname [info script]]/../scripts/vt.tcl
+source [file dirname [info script]]/../scripts/scan.tcl
 
-read_db $::env(TOP_DIR)/3_pdn.odb
+read_db $::env(TOP_DIR)/4_1_global_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_slow_libraries
 read_liberty $::env(BANK_VIEWS)/lisr_bank_slow.lib
 read_sdc constraints/lisr_top.func.sdc
-
-# scan_en is left free in the flow, so that repair buffers its tree and shift paths get hold repair
+# scan_en is free for buffer_ports and repair_design, which buffer its tree
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# constraint checks
-check_unconstrained
+# scan stitch
+# chains 0 to 31 pass straight through to the partitions; 32 to 35 take the flops on clk and 36 those on ring_clk
+set ring_flops [lmap cell [all_registers -clock ring_clk -cells] { [sta::sta_to_db_inst $cell] getName }]
+set core_flops [lmap cell [all_registers -clock clk -cells] { [sta::sta_to_db_inst $cell] getName }]
+scan_stitch $block 4 scan_in scan_out 32 $core_flops
+scan_stitch $block 1 scan_in scan_out 36 $ring_flops
 
-# global placement
-global_placement -timing_driven -routability_driven -density 0.6
-write_db $::env(TOP_DIR)/4_1_global_place.odb
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# port buffers of the north and south edges go into the spine, under their pins
+# the wire from such a pin then runs straight down its own M7 track over the partition, which has no other
+# routing layer there, and every branch to the registers stays in the spine
+lassign [spine_box $block] - spine_bottom - spine_top
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  if {[[$box getTechLayer] getName] ne "M7"} continue
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match {BUFx4_ASAP7_75t_R} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq ""} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set y [expr {[$box yMin] / double($dbu) > $die_middle ? $spine_top - 1.62 : $spine_bottom + 1.35}]
+  $buffer setLocation $x [expr {round($y * $dbu)}]
+  incr moved
+}
+puts "port buffers moved into the spine: $moved"
 
 # repair
 estimate_parasitics -placement
 repair_design
 
 # setup repair
-# the spine's long hops and the allocator's second stage need sizing and buffering that repair_design does not do
+# the spine's long hops and the allocator's second stage need sizing and buffering that repair_design does not do;
+# scan_en is held again, since its paths time only in shift mode, at a tenth of the clock rate
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 

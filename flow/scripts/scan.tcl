@@ -32,33 +32,53 @@ proc scan_swap {block enable_port {skip_pattern {}}} {
   puts "scan swap: $swapped flops"
 }
 
-# stitch chains by location
-# a serpentine through bands of ten rows orders the flops, and chain k takes the k-th run of that order
-proc scan_stitch {block chains in_port out_port} {
+# stitch chains by clock gate and location
+# a serpentine through bands of ten rows orders the flops, and chain k takes the k-th run of that order;
+# the flops of one clock gate stay together, in the order in which the serpentine first meets the gates,
+# since a shift path between two gated branches needs hold buffers for their skew;
+# the chains are numbered from first, and members, where given, limits them to those flops
+proc scan_stitch {block chains in_port out_port {first 0} {members {}}} {
   set band [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
+  set chosen [dict create]
+  foreach name $members { dict set chosen $name 1 }
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[llength $members] && ![dict exists $chosen [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    lappend flops [list $row $key $inst [[[$inst findITerm CLK] getNet] getName]]
   }
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
+  set rank [dict create]
+  foreach entry $flops {
+    if {![dict exists $rank [lindex $entry 3]]} { dict set rank [lindex $entry 3] [dict size $rank] }
+  }
+  set flops [lsort -command [list apply {{rank a b} {
+    expr {[dict get $rank [lindex $a 3]] - [dict get $rank [lindex $b 3]]}
+  }} $rank] $flops]
 
   set total [llength $flops]
   for {set k 0} {$k < $chains} {incr k} {
-    set first [expr {$k * $total / $chains}]
+    set chain [expr {$first + $k}]
+    set start [expr {$k * $total / $chains}]
     set last [expr {($k + 1) * $total / $chains - 1}]
 
-    set in_term [$block findBTerm "${in_port}\[$k\]"]
+    # a synchronizer's first stage never drives a scan output, since it may go metastable in capture
+    set order [lrange $flops $start $last]
+    if {[string match *sync*stage1* [[lindex $order end 2] getName]]} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    set in_term [$block findBTerm "${in_port}\[$chain\]"]
     set net [$in_term getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "${in_port}\[$k\]"]
+      set net [odb::dbNet_create $block "${in_port}\[$chain\]"]
       $in_term connect $net
     }
-    foreach entry [lrange $flops $first $last] {
+    foreach entry $order {
       set inst [lindex $entry 2]
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
@@ -69,14 +89,14 @@ proc scan_stitch {block chains in_port out_port} {
       }
     }
 
-    set out_term [$block findBTerm "${out_port}\[$k\]"]
+    set out_term [$block findBTerm "${out_port}\[$chain\]"]
     set tie_net [$out_term getNet]
     if {$tie_net ne "NULL"} {
       $out_term disconnect
       remove_tie $tie_net
     }
     $out_term connect $net
-    puts "scan chain $k: [expr {$last - $first + 1}] flops"
+    puts "scan chain $chain: [llength $order] flops"
   }
 }
 

@@ -1,0 +1,128 @@
+source [file dirname [info script]]/../scripts/libraries.tcl
+source [file dirname [info script]]/../scripts/checks.tcl
+source [file dirname [info script]]/grid.tcl
+
+read_db $::env(TOP_DIR)/4_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set views $::env(BANK_VIEWS)
+read_corner_libraries [list lisr_bank [dict create slow $views/lisr_bank_slow.lib fast $views/lisr_bank_fast.lib]]
+read_sdc constraints/lisr_top.func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_wire_rc -clock -layer M5
+
+# partition clock pins
+# the partitions carry their own trees, so they are taken off the builder's sinks and fed by a trunk of their own
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend bank_pins $iterm
+  $iterm disconnect
+}
+
+# tree of the top's own registers
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
+
+# partition trunk
+# a root buffer at the middle of the spine drives one buffer for each half of the die, and each of those two
+# column taps midway up the spine; a tap drives the clock pins of its column's upper and lower partitions
+set clk_port_net [[$block findBTerm clk] getNet]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+lassign [spine_box $block] spine_left spine_bottom spine_right spine_top
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+proc trunk_buffer {name x y input} {
+  global block dbu trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+set trunk_net [trunk_buffer clk_trunk [expr {($spine_left + $spine_right) / 2}] $spine_middle $clk_port_net]
+set columns {}
+foreach iterm $bank_pins {
+  lassign [$iterm getAvgXY] - x y
+  dict lappend columns $x $iterm
+}
+set column_xs [lsort -integer [dict keys $columns]]
+if {[llength $column_xs] != 4} {
+  error "expected four columns of partition clock pins, found [llength $column_xs]"
+}
+foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
+  set half_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0 / $dbu}]
+  set half_net [trunk_buffer clk_trunk_$side $half_x $spine_middle $trunk_net]
+  foreach column_x $pair {
+    set tap_net [trunk_buffer clk_trunk_column_$column_x [expr {$column_x / double($dbu)}] $spine_middle $half_net]
+    foreach iterm [dict get $columns $column_x] { $iterm connect $tap_net }
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/lisr_top.func.sdc
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# balance the partitions' registers against the top's
+# a partition's registers sit its own insertion delay, measured on its layout, behind its clock pin
+source $views/lisr_bank.latency.tcl
+proc bank_register_latency {} {
+  global bank_pins bank_insertion
+  set total 0.0
+  foreach iterm $bank_pins {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $bank_pins] + $bank_insertion}]
+}
+set top_root [lindex [get_pins -of_objects [get_nets [$clk_port_net getName]] -filter "direction == input"] 0]
+foreach load [get_pins -of_objects [get_nets [$clk_port_net getName]] -filter "direction == input"] {
+  if {![string match clk_trunk/* [get_full_name $load]]} { set top_root $load }
+}
+for {set step 0} {$step < 24} {incr step} {
+  set top [mean_clock_arrival clk slow]
+  set banks [bank_register_latency]
+  puts [format "clock balance: top registers %.1f ps, partition registers %.1f ps" $top $banks]
+  if {abs($banks - $top) < 12} break
+  if {$banks > $top} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $top_root -buffer_name clk_top_delay_$step -net_name clk_top_delay_$step
+  } else {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins clk_trunk/A] -buffer_name clk_trunk_delay_$step -net_name clk_trunk_delay_$step
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+report_clock_skew
+report_clock_latency -clock clk
+
+# repair
+# setup in functional mode; for hold, scan_en is freed so that the shift paths are repaired too
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply $block
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(TOP_DIR)/5_1_cts.odb

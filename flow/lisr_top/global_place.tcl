@@ -1,0 +1,25 @@
+source [file dirname [info script]]/../scripts/libraries.tcl
+source [file dirname [info script]]/../scripts/checks.tcl
+source [file dirname [info script]]/../scripts/scan.tcl
+
+read_db $::env(TOP_DIR)/3_pdn.odb
+set block [ord::get_db_block]
+read_slow_libraries
+read_liberty $::env(BANK_VIEWS)/lisr_bank_slow.lib
+read_sdc constraints/lisr_top.func.sdc
+
+# scan_en is left free in the flow, so that repair buffers its tree, buffer_ports reaches it and shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# constraint checks
+check_unconstrained
+
+# scan swap
+scan_swap $block scan_en
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.6
+write_db $::env(TOP_DIR)/4_1_global_place.odb
+

@@ -1,0 +1,33 @@
+source [file dirname [info script]]/libraries.tcl
+
+set dir $::env(DESIGN_DIR)
+set design $::env(DESIGN_NAME)
+read_db $dir/5_3_route.odb
+set block [ord::get_db_block]
+
+# hand-off files
+# written ahead of extraction, which drops the router's patches
+file copy -force $dir/5_3_route.odb $dir/6_final.odb
+write_def $dir/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $dir/6_final.v
+
+# parasitics and timing at both corners
+set extra {}
+if {[info exists ::env(BANK_VIEWS)]} {
+  set extra [list lisr_bank [dict create slow $::env(BANK_VIEWS)/lisr_bank_slow.lib fast $::env(BANK_VIEWS)/lisr_bank_fast.lib]]
+}
+read_corner_libraries $extra
+set ::clock_tree_built 1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $dir/6_final.spef
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+write_sdc $dir/6_final.sdc
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,68 @@
+Partition clock tree and scan order
+===================================
+
+The partition's tree is built by ``clock_tree_synthesis`` on the placed
+database (``flow/lisr_bank/cts.tcl``), with LVT buffers, clusters of 20
+sinks and the clock wire resistance of M5. Setup is then repaired at the slow
+corner and hold at the fast one, with 12 ps of hold margin and ``scan_en``
+free, so that the shift paths are repaired too. Latencies below are slow-corner
+arrivals at the clock pins with estimated parasitics.
+
+SRAM clock pins
+---------------
+
+The first trial took the two SRAM clock pins off the net before the tree was
+built and hung each on the nearest leaf of the ungated registers' tree
+afterwards. The SRAMs then came 412 and 434 ps after the clock port, 80 to
+100 ps after the latest flip-flop (335 ps). Left on the root net, they are
+sinks at the same level as the 82 clock gates and arrive at 270 and 300 ps,
+against a flip-flop median of 317 ps. They now stay on the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins
+     - flip-flops, min / median / max (ps)
+     - SRAMs (ps)
+     - worst hold before repair (ps)
+   * - hung on a register leaf after the tree
+     - 131 / 285 / 335
+     - 412, 434
+     - -145.6
+   * - on the root with the clock gates
+     - 153 / 317 / 345
+     - 271, 301
+     - -47.9
+
+Scan order and hold buffers
+---------------------------
+
+With the chains stitched by location alone, hold repair added 6,325 buffers
+and took the utilization from 57% to 63%. Of 6,163 hold buffers traced to
+their loads, 3,761 sat on scan inputs in the w table: a chain passed from one
+clock gate's flip-flops to another's every few stages, and the gated branches
+lie up to 50 ps apart (293 to 343 ps by gate). The stitch now keeps each
+clock gate's flip-flops together and changes branch only 82 times a
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan order
+     - hold buffers
+     - utilization
+     - WNS after repair (ps)
+     - worst hold (ps)
+   * - by location
+     - 6,325
+     - 63%
+     - -14.0
+     - +9.4
+   * - by clock gate, then location
+     - 532
+     - 59%
+     - +18.4
+     - +11.1
+
+Not checked here: the tree after routing, the fast-corner latencies and the
+clock slew, which the sign-off run reads from the routed layout.
