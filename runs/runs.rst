@@ -88,3 +88,53 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 107,630
      - Top-level placement and first global route
+   * - ``build/lisr_bank``, chains by location
+     - partition
+     - clock tree
+     - -14.0
+     - -220.9
+     - +9.4 ps, 6,325 hold buffers
+     - not routed
+     - not run
+     - 7,218 (63%)
+     - Partition clock tree and scan order
+   * - ``build/lisr_bank``, chains by clock gate
+     - partition
+     - clock tree
+     - +18.4
+     - 0
+     - +11.1 ps, 532 hold buffers
+     - not routed
+     - not run
+     - 6,796 (59%)
+     - Partition clock tree and scan order
+   * - ``build/lisr_bank``, chains by clock gate
+     - partition
+     - global route
+     - +1.0
+     - 0
+     - -71.4 ps (estimated)
+     - 0
+     - not run
+     - 6,805 (59%)
+     - Partition clock tree and scan order
+   * - ``build/lisr_top``, scan and port buffers
+     - top
+     - placement
+     - -56.7
+     - -179.6
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - Top level: scan, port buffers, clock trunk and second global route
+   * - ``build/top-trial``
+     - top
+     - clock tree
+     - -85.0
+     - -10,041
+     - +8.5 ps, 2,855 hold buffers
+     - 236,964 after two iterations; not converged after 30
+     - not run
+     - 109,080 (75%, partitions included)
+     - Top level: scan, port buffers, clock trunk and second global route
