@@ -64,5 +64,35 @@ partition.
      - +18.4
      - +11.1
 
-Not checked here: the tree after routing, the fast-corner latencies and the
-clock slew, which the sign-off run reads from the routed layout.
+Global and detailed route
+-------------------------
+
+The global route on M2 to M6 ended without overflow (M2 40.7%, M3 40.3%,
+M4 26.6% used). After repair on its parasitics the stage reported::
+
+   worst slack max 1.0
+   worst slack min -71.4
+   tns max 0.0
+
+The hold figure comes from one gated branch, ``clkbuf_2_2_0`` of
+``u_w_table/g_group[52]``, whose estimated delay rose to 122.7 ps at the fast
+corner, and the same report lists input slews of 700 to 830 ps on a few
+hundred pins against the 320 ps limit. Both appeared only after the
+incremental route that follows the repairs, and neither was traced further.
+
+Detailed routing placed the filler and decap cells first and then ran the
+router at eight threads. It did not finish in this session::
+
+   iteration     0      1      2     3     4     5    6    7    8
+   markers   18370   3607   2779   707   234   123   94   28   28
+   minutes      18     26     21    23    15    16   18   40   23
+
+The load average stayed between one and two for most of the run, so the
+router worked on very few regions at a time. The ninth iteration was stopped
+with the session, and the stage now ends after ten iterations, leaving any
+markers to the sign-off routing check. Whether the fill placed ahead of the
+router slows it, as against fill after routing, has not been tried.
+
+Not checked here: the tree after detailed routing, the extracted slack at
+either corner, the clock slew, the GDS and every sign-off check that needs the
+routed layout.

@@ -20,7 +20,9 @@ check_placement -verbose
 check_supply $block
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# ten iterations at most: the partition's first route kept 28 markers from its sixth iteration on, at 10 to 20
+# minutes an iteration, and what is left is listed by the sign-off routing check
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 10 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

@@ -18,26 +18,38 @@ runs and a record of each run that decided something.
 
 ## Status
 
-The design is not signed off. The full RTL and the self-checking bench pass
-at full size, and both levels are placed at 850 MHz within 9 ps of the period.
-Clock trees, routing, GDS and the sign-off runs of both levels have not been
-done yet, and the RTL is not frozen. Open items:
+The design is not signed off. The RTL is frozen for the first full pass: the
+self-checking bench passes at both levels, reaches 100% of the RTL's lines
+and branches, and passes on the synthesized top's netlist in all eleven runs.
+The pass through the layout flow is under way.
+The partition has its clock tree and an overflow-free global route, but its
+detailed route had 28 markers left after eight iterations and more than three
+hours, so it has no final database, GDS or sign-off run yet
+(`runs/bank-clock-tree.rst`).
+The top has been taken through scan, port buffering and its clock tree in a
+trial, but its global route does not converge yet, so it has no routed
+database, GDS or sign-off run, and flat timing has not been run. Open items:
 
-- The top-level global route overflows over `u_bank1` and `u_bank2`, where
-  the north port wires meet the partitions: 7,529 in the first route and
-  6,710 after the M7 straps were cut there, none in the spine. The jogs
-  between the north pins and their registers are the next fix.
+- Top global route. The merge's register-file output registers were placed
+  up the centre channel, pulled by the north pins, and their wires crossed
+  `u_bank1` and `u_bank2` sideways (236,964 overflow after two iterations,
+  not converged after 30). Placement is now blocked outside the spine; the
+  placement and route after that fix have not been judged yet
+  (`runs/top-clock-tree-trial.rst`).
+- Top timing after its clock tree: WNS -85.0 ps, TNS -10,041 ps in the trial.
+  The enables of the texel return buffer's clock gates come straight from the
+  `texret_*` input ports, and `issue*_ready` is formed from the single core
+  reset register. Both are RTL depth, the first candidates for the next RTL
+  revision (a register, or a local copy of the reset).
 - The design is about 364,000 cells against the plan's 225,000 (an
   estimate). The top alone has 67,971 logic cells (74,602 in all), above the
   51,000 that the sign-off size check allows for its planned 34,000, mostly
   in the two-stage allocator. This stands in `signoff/pending`. Eight banks
   stay, because the locked throughput of 16.0 needs them.
-- The top's own flip-flops are not yet swapped for scan flops or stitched
-  into its five chains.
-- Mutant survivors at the top: a slot-error counter that no input reaches
-  with eight banks, a flush in the halving step that the next adder hides,
-  the setup router's ready timing, which the interface leaves free, and one
-  age-order case in the texel return buffer that no test reaches yet.
+- Mutant survivors at the top (28 of 30, control 19 of 20): the status
+  counters' clock-gate enable stuck on, which only costs power; a flush in
+  the halving step that the next adder treats as zero; and the setup router's
+  ready timing, which the interface leaves free.
 
 Figures come from the runs named below, made on this commit's RTL and scripts.
 Everything measured on layout rests on the abstract SRAM model
@@ -47,16 +59,17 @@ Everything measured on layout rests on the abstract SRAM model
 | --- | --- | --- | --- |
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
-| partition timing at the slow corner after placement | 1.176 ns | WNS +23.9 ps, TNS 0 | `build/lisr_bank`, `runs/bank-placement.rst` |
-| top timing at the slow corner after placement | 1.176 ns | WNS -8.6 ps, TNS -34.2 ps | `build/top-current`, `runs/top-placement.rst` |
-| SLVT share of cells | at most 28% | partition 11.1%, top 7.9% after placement | `build/lisr_bank`, `build/top-current` |
-| partition utilization | 54% | 53.9% at the floorplan | `build/lisr_bank` |
-| channels between partitions | at most 12 um | 10.368 um | `build/top-current` floorplan |
-| spine height | confirmed by the first global route | 79.92 um, no overflow in the spine (6,710 over two partitions) | `build/lisr_top`, `build/top-band`, `runs/top-placement.rst` |
+| partition timing, slow corner | 1.176 ns | WNS +1.0 ps, TNS 0 after global route (estimated parasitics); hold -71.4 ps there, not yet traced | `build/lisr_bank`, `runs/bank-clock-tree.rst` |
+| top timing at the slow corner after its clock tree | 1.176 ns | WNS -85.0 ps, TNS -10,041 ps (estimated parasitics) | `build/top-trial`, `runs/top-clock-tree-trial.rst` |
+| SLVT share of cells | at most 28% | partition 11.0%, top 9.0% after placement | `build/lisr_bank`, `build/lisr_top` |
+| partition utilization | 54% | 53.9% at the floorplan, 59% after the clock tree | `build/lisr_bank` |
+| channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
+| spine height | confirmed by the top's global route | 79.92 um; no converged route yet | `runs/top-clock-tree-trial.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | not built yet | |
-| static IR drop | 3% (0.5% partition, 2.5% top) | not run yet | |
-| cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/top-current` |
+| clock insertion, skew | 595 ps, 100 ps | 550 ps to the registers of both levels (trial, estimated parasitics); skew not measured on a routed top | `build/top-trial` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | not run: no routed database yet | |
+| code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
+| cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
 
 ## Tools
 
@@ -70,24 +83,38 @@ platform of OpenROAD-flow-scripts.
 
     make -j3 ci
 
-This runs the sign-off command's lock, design, bench and mutant checks on both
-levels, the partition flow from synthesis through placement with its checks
-for unconstrained endpoints, constraints that match nothing, illegal macros and
-unconnected supplies, the partition's floorplan and scan check, the early
-sign-off run of both levels (the partition on its placed database, the top on
-its synthesized netlist), and the top's floorplan check (placements, channels,
-spine, pin sides and layers). `.ci/run` calls it; a clean run took 942 s on
-this machine.
+This runs the sign-off command's lock, design, bench, mutant and coverage
+checks on both levels, the partition flow from synthesis through placement
+with its checks for unconstrained endpoints, constraints that match nothing,
+illegal macros and unconnected supplies, the partition's floorplan and scan
+check, the early sign-off run of both levels (the partition on its placed
+database, the top on its synthesized netlist), and the top's floorplan check
+(placements, channels, spine, pin sides and layers). `.ci/run` calls it; a
+clean run took 905 s on this machine.
 
 ## Build
 
 | target | what it builds |
 | --- | --- |
 | `make bank-place` | partition synthesis, floorplan, power grid, scan and placement |
-| `make bank-views` | the partition's abstract LEF and timing models |
-| `make top-place` | top synthesis with the partitions as macros, floorplan, power grid and placement |
-| `make top-groute` | the top's first global route |
+| `make bank-cts bank-groute bank-route bank-final bank-gds` | the partition's clock tree, global and detailed route, final database with parasitics, and GDS |
+| `make bank-views` | the partition's abstract LEF, timing models and insertion delay, from its final database when there is one |
+| `make top-place` | top synthesis with the partitions as macros, floorplan, power grid, scan and placement |
+| `make top-cts top-groute top-route top-final top-gds` | the top's clock tree and partition trunk, routing, final database and GDS |
 | `make function-bank function-top` | the sign-off command's function checks |
+| `make signoff` | every level to GDS, the sign-off command on both, flat timing, the scan shift through every chain and the four-state reset check |
+
+The project's own checks, beside the sign-off command:
+
+| check | target | state |
+| --- | --- | --- |
+| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | partition: passes on the placed database (`runs/scan-shift.rst`); top: not run, no final database |
+| four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes (`runs/four-state.rst`) |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF | `scripts/flat_timing.py`, in `make signoff` | not run: the top has no routed database yet |
+
+Clock-pin slew is not measured by an own script, since the constraints set no
+clock-path transition limit. Each check that the project wrote was seen to
+fail on a bad input, except flat timing, which has not run yet.
 
 `build/` is scratch and can be a link to a cache folder. The reference model
 and the bench vectors are regenerated with `python3 tests/cases/generate.py`.
