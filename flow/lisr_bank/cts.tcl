@@ -1,3 +1,4 @@
+source [file dirname [info script]]/../scripts/repair.tcl
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 
@@ -15,13 +16,13 @@ set_wire_rc -clock -layer M5
 # clock tree
 # LVT buffers, like the flops; clusters of 20 sinks keep the leaf slew under 60 ps at the typical corner
 # with two corners loaded the builder finds no layout for its dummy loads (CTS-0118), so it places none
-# 82 clock gates stand between the root and most flops: levels are balanced across them
+# 82 clock gates stand between the root and most flops, and the builder balances latency across them
 # the srams stay on the root with the clock gates, which puts their clock pins within 50 ps of the flops' median
 # (hung on a register leaf after the tree instead, they came 100 ps after the latest flop)
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -dont_use_dummy_load -balance_levels
+  -repair_clock_nets -dont_use_dummy_load
 
 # port budgets follow the tree: the constraints are read again with the clock propagated
 set ::clock_tree_built 1
@@ -34,12 +35,8 @@ report_clock_skew
 report_clock_latency -clock clk
 
 # repair
-# setup in functional mode; for hold, scan_en is freed so that the shift paths are repaired too
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
+repair_setup_hold 10 12 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -47,12 +44,6 @@ check_supply $block
 
 # reports
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage
 
 write_db $::env(BANK_DIR)/5_1_cts.odb

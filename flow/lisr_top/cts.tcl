@@ -1,3 +1,4 @@
+source [file dirname [info script]]/../scripts/repair.tcl
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 source [file dirname [info script]]/grid.tcl
@@ -104,12 +105,8 @@ report_clock_skew
 report_clock_latency -clock clk
 
 # repair
-# setup in functional mode; for hold, scan_en is freed so that the shift paths are repaired too
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
+repair_setup_hold 10 12 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -117,12 +114,6 @@ check_supply $block
 
 # reports
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -format full_clock_expanded -digits 1
-report_checks -path_delay min -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage
 
 write_db $::env(TOP_DIR)/5_1_cts.odb

@@ -1,3 +1,4 @@
+source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
 
 set dir $::env(DESIGN_DIR)
@@ -24,10 +25,4 @@ write_spef $dir/6_final.spef
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 write_sdc $dir/6_final.sdc
-report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -format full_clock_expanded -digits 1
-report_checks -path_delay min -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage
