@@ -3,8 +3,7 @@ Top level: scan, port buffers, clock trunk and second global route
 
 This trial took the top through scan, port buffering, its clock tree and a
 global route. It ran in ``build/top-trial`` from the placement of
-``build/lisr_top`` (the placement scripts of this commit, without the spine
-blockages), with partition views written from the partition's global-routed
+``build/lisr_top`` (the placement scripts of this commit), with partition views written from the partition's global-routed
 database (``build/bank-trial-views``, clock tree built, parasitics estimated).
 Those views put the partition's insertion delay at 255 ps; the flow itself
 takes it from the routed partition.
@@ -83,11 +82,23 @@ placed up to 80 um up the centre channel (``u_merge/g_port[1].rfwrite[59]`` at
 ran before the port buffers existed. Their wires then cross the partitions
 sideways, where no horizontal layer is free.
 
-The fix in this commit blocks placement outside the spine before global
-placement, so that the channels and the edge margins keep only taps, and the
-port wires reach the spine straight down their M7 tracks.
+A first fix put two hard placement blockages over everything outside the
+spine before global placement (``build/lisr_top``). The global placer did not
+keep to them, and detailed placement then failed on 397 instances, among them
+the ring node's flip-flops, that it could not move into the spine within its
+displacement limit::
 
-Not run: the top's global route after that fix, detailed routing, the final
-database, GDS and the top's sign-off run. The clock-gate enables from input
+   [INFO DPL-0034] Detailed placement failed on the following 397 instances:
+   [INFO DPL-0035]  u_ring/u_node.word\[11\]$_SDFF_PN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Its setup repair had reached -43.6 ps (from -325.3 ps) before that. The
+blockages were taken out again. The global placer already leaves the areas
+under the partitions alone, because no rows lie there, so the next fix is to
+cut the rows of the channels and edge margins in the floorplan as well, and
+to place their taps only where rows remain.
+
+Not run: the top's placement and global route after that fix, detailed
+routing, the final database, GDS and the top's sign-off run. The clock-gate enables from input
 ports and the reset path to the issue ports are RTL depth that the next RTL
 change should register.

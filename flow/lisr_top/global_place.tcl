@@ -1,7 +1,6 @@
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 source [file dirname [info script]]/../scripts/scan.tcl
-source [file dirname [info script]]/grid.tcl
 
 read_db $::env(TOP_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -19,16 +18,6 @@ check_unconstrained
 
 # scan swap
 scan_swap $block scan_en
-
-# logic stays in the spine
-# the channels and edge margins hold only taps and carry the port and trunk wires; in the first trial the
-# north pins pulled the merge's output registers 80 um up the centre channel, and their wires then overflowed
-# over u_bank1 and u_bank2, where only M7 is free
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-lassign [spine_box $block] - spine_bottom - spine_top
-odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] [expr {round($spine_bottom * $dbu)}]
-odb::dbBlockage_create $block [$die xMin] [expr {round($spine_top * $dbu)}] [$die xMax] [$die yMax]
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6

@@ -33,9 +33,9 @@ database, GDS or sign-off run, and flat timing has not been run. Open items:
 - Top global route. The merge's register-file output registers were placed
   up the centre channel, pulled by the north pins, and their wires crossed
   `u_bank1` and `u_bank2` sideways (236,964 overflow after two iterations,
-  not converged after 30). Placement is now blocked outside the spine; the
-  placement and route after that fix have not been judged yet
-  (`runs/top-clock-tree-trial.rst`).
+  not converged after 30). Placement blockages outside the spine were not
+  kept by the global placer; cutting the rows of the channels and margins is
+  the next fix (`runs/top-clock-tree-trial.rst`).
 - Top timing after its clock tree: WNS -85.0 ps, TNS -10,041 ps in the trial.
   The enables of the texel return buffer's clock gates come straight from the
   `texret_*` input ports, and `issue*_ready` is formed from the single core
