@@ -138,3 +138,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 109,080 (75%, partitions included)
      - Top level: scan, port buffers, clock trunk and second global route
+   * - ``build/lisr_top``, placement blocked outside the spine
+     - top
+     - placement (failed)
+     - -43.6 before legalization
+     - -9,705
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - Top level: scan, port buffers, clock trunk and second global route
