@@ -184,6 +184,30 @@ band. The repeated route cut M7's overflow from 78 to 21 but still ended with
 their registers at the spine centre. That part is open and covered by the next
 top-level global route (pending).
 
+Shown by the first full layout pass
+-----------------------------------
+
+The trial top route of the first full pass (record: Top level: scan, port
+buffers, clock trunk and second global route) found the cause. The global
+placer pulls the merge's register-file output registers up the centre channel
+toward their north pins, up to 80 um above the spine, and their wires then
+cross ``u_bank1`` and ``u_bank2`` sideways. Placement blockages were not kept
+by the placer, so the rows of the channels and edge margins are to be cut.
+
+The same pass showed two paths that are RTL depth rather than layout. The
+enables of the texel return buffer's clock gates come straight from the
+``texret_*`` input ports, and a clock gate's clock pin sits about 150 ps ahead
+of the registers, so the enables missed by 170 ps after the tree was built.
+``issue*_ready`` is formed from the one core reset register, whose fan-out
+tree reaches every core unit, and missed its 530 ps output budget by 44 to
+85 ps.
+
+The partition's insertion delay came to 255 to 282 ps with estimated
+parasitics, against the plan's 250 ps, and the whole tree to 550 ps against
+the 595 ps limit. Its chains, stitched by location, needed 6,325 hold
+buffers; stitched by clock gate, 532 (record: Partition clock tree and scan
+order).
+
 Suspected but not shown
 -----------------------
 
@@ -193,8 +217,6 @@ and the layout runs:
 - The minimum port budgets come from a hand estimate of the nearest hop
   (25 ps at the inputs). The near banks may have little hold margin at FF,
   which flat timing at FF will show.
-- 250 ps of insertion inside a partition with clock gates and two SRAMs may be
-  tight.
 - A texel return that waits for its register-file port could hold the texture
   port for the other sub-cores if the return buffer of four fills with returns
   for one sub-core.
