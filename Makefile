@@ -58,7 +58,7 @@ bank-route: $(BANK_DIR)/5_3_route.odb
 bank-final: $(BANK_DIR)/6_final.odb
 bank-gds: $(BANK_DIR)/6_final.gds
 
-$(BANK_DIR)/5_1_cts.odb: $(BANK_DIR)/4_place.odb $(call signature,$(BANK_DIR)/sig/cts,flow/lisr_bank/cts.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/5_1_cts.odb: $(BANK_DIR)/4_place.odb $(call signature,$(BANK_DIR)/sig/cts,flow/lisr_bank/cts.tcl flow/scripts/clock.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	$(BANK_STAGE) flow/lisr_bank/cts.tcl > $(BANK_DIR)/logs/5_1_cts.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_1_cts.log; false)
 
 $(BANK_DIR)/5_2_groute.odb: $(BANK_DIR)/5_1_cts.odb $(call signature,$(BANK_DIR)/sig/groute,flow/lisr_bank/groute.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl)

@@ -636,7 +636,10 @@ gates, which puts them about 30 ps ahead of the flip-flops' median. Hung on a
 register leaf after the tree was built, they arrived 100 ps after the latest
 flip-flop (record: Partition clock tree and scan order).
 The top's registers are delayed to the mean arrival at the partitions'
-registers, so both levels form one balanced tree.
+registers, so both levels form one balanced tree. The partition's insertion
+delay for this balance is taken from its global-routed database, with
+estimated parasitics, so that the top can be routed while the partition is.
+Flat timing of both routed levels then measures the real insertion and skew.
 
 .. list-table:: Clock insertion and skew budget (ps)
    :header-rows: 1

@@ -64,6 +64,49 @@ partition.
      - +18.4
      - +11.1
 
+Gated branches
+--------------
+
+Read at one corner, the tree's spread is smaller than ``report_clock_skew``
+suggests, since with both corners loaded that report sets the slow arrival of
+one register against the fast arrival of another (186 to 244 ps). At the slow
+corner alone, with estimated parasitics, the 5,517 register and SRAM clock
+pins arrived between 262.1 and 335.4 ps. Within each clock gate's branch the
+spread was 5 to 19 ps, but the 85 branches stood 73 ps apart: the big gated
+groups of the w multiply and the plane evaluation came first
+(``u_w_multiply/u_operands`` at 264.6 ps on average) and the w table's groups
+last (``g_group[24]`` at 332.1 ps). That alone would use most of the 100 ps of
+skew across both levels.
+
+The clock-tree stage now lifts every branch whose mean lies more than 8 ps
+below the median of all sinks by a delay buffer ahead of its clock gate's
+clock pin (BUFx2, or BUFx8 ahead of an SRAM, since a BUFx2 into the SRAM's
+clock pin stepped it by 95 ps), and repeats until no branch is early. A
+late branch and the ungated registers keep their tree::
+
+   clock branches: pass 0, 85 branches, median 313.0 ps, from 265.3 to 338.7 ps, 21 early
+   clock branches: pass 5, 85 branches, median 317.8 ps, from 305.7 to 336.6 ps, 0 early
+   clock branches: 42 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage
+     - sinks, slow corner (ps)
+     - hold buffers
+     - WNS after repair (ps)
+     - worst hold (ps)
+   * - builder's tree
+     - 262.1 to 335.4
+     - 532
+     - +18.4
+     - +11.1
+   * - gated branches lifted
+     - 305.7 to 336.6
+     - 588
+     - +13.4
+     - +11.2
+
 Global and detailed route
 -------------------------
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../scripts/repair.tcl
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
+source [file dirname [info script]]/../scripts/clock.tcl
 
 read_db $::env(BANK_DIR)/4_place.odb
 set block [ord::get_db_block]
@@ -31,7 +32,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-report_clock_skew
+# gated branches
+# the builder left them 73 ps apart at the slow corner (262 to 335 ps), against the 100 ps of skew across both levels
+balance_clock_branches clk 8 BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L
+estimate_parasitics -placement
 report_clock_latency -clock clk
 
 # repair

@@ -27,5 +27,10 @@ repair_global_route $reports
 estimate_parasitics -global_routing
 report_stage
 
+# insertion delay for the top's clock trunk
+set latency [open $::env(BANK_DIR)/5_2_groute.latency.tcl w]
+puts $latency [format "set bank_insertion %.1f" [mean_clock_arrival clk slow]]
+close $latency
+
 write_guides $::env(BANK_DIR)/5_2_groute.guide
 write_db $::env(BANK_DIR)/5_2_groute.odb

@@ -20,7 +20,7 @@ proc clear_north_band {block} {
   set band_right [expr {$band_right + $margin}]
   set m7 [[[$block getDataBase] getTech] findLayer M7]
 
-  # straps are cut only over the upper partitions, so the rows in the channels and margins keep theirs
+  # straps are cut over the upper partitions and dropped north of them, since the margin there holds no rows
   set cut 0
   set removed_vias 0
   foreach inst [$block getInsts] {
@@ -49,7 +49,6 @@ proc clear_north_band {block} {
             set y2 [$box yMax]
             odb::dbSBox_destroy $box
             if {$y1 < $bottom} { odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $bottom STRIPE }
-            if {$y2 > $top} { odb::dbSBox_create $swire $m7 $x1 $top $x2 $y2 STRIPE }
             incr cut
           }
         }

@@ -49,11 +49,7 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-# insertion delay from the clock pin to the registers, which the top's clock trunk balances
-if {$corner eq "slow" && $stage eq "6_final"} {
-  set latency [open $views/lisr_bank.latency.tcl w]
-  puts $latency [format "set bank_insertion %.1f" [mean_clock_arrival clk]]
-  close $latency
-}
+# insertion delay from the clock pin to the registers
+puts [format "insertion at the %s corner from %s: %.1f ps" $corner $stage [mean_clock_arrival clk]]
 
 write_timing_model -library_name lisr_bank_$corner -cell_name lisr_bank $views/lisr_bank_$corner.lib

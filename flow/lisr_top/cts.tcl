@@ -2,6 +2,7 @@ source [file dirname [info script]]/../scripts/repair.tcl
 source [file dirname [info script]]/../scripts/libraries.tcl
 source [file dirname [info script]]/../scripts/checks.tcl
 source [file dirname [info script]]/grid.tcl
+source [file dirname [info script]]/../scripts/clock.tcl
 
 read_db $::env(TOP_DIR)/4_place.odb
 set block [ord::get_db_block]
@@ -71,9 +72,14 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# gated branches of the top's own tree
+balance_clock_branches clk 8 BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L
+estimate_parasitics -placement
+
 # balance the partitions' registers against the top's
-# a partition's registers sit its own insertion delay, measured on its layout, behind its clock pin
-source $views/lisr_bank.latency.tcl
+# a partition's registers sit its own insertion delay behind its clock pin, measured after its global route so
+# that both levels can be routed side by side; flat timing of the routed levels reads the real insertion and skew
+source $::env(BANK_DIR)/5_2_groute.latency.tcl
 proc bank_register_latency {} {
   global bank_pins bank_insertion
   set total 0.0
@@ -101,7 +107,6 @@ for {set step 0} {$step < 24} {incr step} {
   estimate_parasitics -placement
 }
 
-report_clock_skew
 report_clock_latency -clock clk
 
 # repair

@@ -58,6 +58,20 @@ foreach name $banks {
   puts [format "%s %s at %.3f %.3f" $name [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
+# rows only in the spine
+# the global placer keeps to no blockage, and registers it drew into the channels toward the north pins put
+# their wires sideways across the partitions, where no horizontal layer is free
+lassign [spine_box $block] - spine_bottom - spine_top
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($spine_bottom * $dbu) || [$box yMax] > round($spine_top * $dbu)} {
+    odb::dbRow_destroy $row
+    incr cut
+  }
+}
+puts "rows: $cut outside the spine removed, [llength [$block getRows]] left"
+
 # taps
 tapcell \
   -distance 25 \

@@ -16,7 +16,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails
-# the rows lie only in the spine, the channels and the margins, so the rails do too
+# the rows lie only in the spine, so the rails do too
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

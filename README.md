@@ -98,7 +98,7 @@ clean run took 955 s on this machine.
 | --- | --- |
 | `make bank-place` | partition synthesis, floorplan, power grid, scan and placement |
 | `make bank-cts bank-groute bank-route bank-final bank-gds` | the partition's clock tree, global and detailed route, final database with parasitics, and GDS |
-| `make bank-views` | the partition's abstract LEF, timing models and insertion delay, from its final database when there is one |
+| `make bank-views` | the partition's abstract LEF and timing models, from its final database when there is one |
 | `make top-place` | top synthesis with the partitions as macros, floorplan, power grid, scan and placement |
 | `make top-cts top-groute top-route top-final top-gds` | the top's clock tree and partition trunk, routing, final database and GDS |
 | `make function-bank function-top` | the sign-off command's function checks |
