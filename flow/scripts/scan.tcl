@@ -100,7 +100,7 @@ proc scan_stitch {block chains in_port out_port {first 0} {members {}}} {
   }
 }
 
-# drop a tie cell whose only load was a scan output
+# drop the tie cell and buffers whose only load was a scan output
 proc remove_tie {net} {
   if {[llength [$net getBTerms]] > 0} return
   set loads 0
@@ -113,8 +113,18 @@ proc remove_tie {net} {
     }
   }
   if {$loads > 0} return
+  set inputs {}
   foreach inst $drivers {
-    if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend inputs [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+    } elseif {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    }
   }
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    if {$input ne "NULL"} { remove_tie $input }
+  }
 }
