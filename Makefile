@@ -141,6 +141,8 @@ signoff:
 	signoff run signoff/lisr_bank.toml --out $(SIGNOFF_DIR)/lisr_bank -j $(THREADS) || status=1; \
 	signoff run signoff/lisr_top.toml --out $(SIGNOFF_DIR)/lisr_top -j $(THREADS) || status=1; \
 	scripts/flat_timing.py --top-out $(SIGNOFF_DIR)/lisr_top --bank-out $(SIGNOFF_DIR)/lisr_bank --out $(SIGNOFF_DIR)/flat || status=1; \
+	scripts/vt_share.py --top $(TOP_DIR)/6_final.v --partition $(BANK_DIR)/6_final.v || status=1; \
+	$(MAKE) check-floorplan check-top-floorplan || status=1; \
 	$(MAKE) scan-bank scan-top || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status

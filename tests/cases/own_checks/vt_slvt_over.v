@@ -1,0 +1,28 @@
+module lisr_bank (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_SL u_inv0 (.A(n1), .Y(n2));
+  INVx2_ASAP7_75t_SL u_inv1 (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_L u_buf0 (.A(n3), .Y(n4));
+  BUFx2_ASAP7_75t_L u_buf1 (.A(n4), .Y(n5));
+  BUFx2_ASAP7_75t_L u_buf2 (.A(n5), .Y(n6));
+  BUFx2_ASAP7_75t_R u_buf3 (.A(n6), .Y(n7));
+  BUFx2_ASAP7_75t_R u_buf4 (.A(n7), .Y(n8));
+  BUFx2_ASAP7_75t_R u_buf5 (.A(n8), .Y(y));
+  DFFHQNx1_ASAP7_75t_R u_flop (.CLK(clk), .D(a), .QN());
+  TAPCELL_ASAP7_75t_R u_tap0 ();
+  TAPCELL_ASAP7_75t_R u_tap1 ();
+  FILLERxp5_ASAP7_75t_R u_fill0 ();
+  DECAPx2_ASAP7_75t_R u_decap0 ();
+endmodule
