@@ -18,7 +18,9 @@ check_unconstrained
 scan_swap $block scan_en
 
 # global placement
-global_placement -timing_driven -density 0.66
+# at 0.66 without routability, repair and the tree packed the middle of the partition to 80 to 86% and the global
+# route then took nets on detours of up to 190 routing cells around it
+global_placement -timing_driven -routability_driven -density 0.6
 write_db $::env(BANK_DIR)/4_1_global_place.odb
 
 # scan stitch
