@@ -4,7 +4,7 @@ file mkdir $views
 
 # newest partition database
 # the timing model needs placed cells, the LEF only the outline, pins and grid
-foreach stage {6_final 4_place 3_pdn 2_floorplan} {
+foreach stage {6_final 5_2_groute 5_1_cts 4_place 3_pdn 2_floorplan} {
   if {[file exists $bank_dir/$stage.odb]} break
 }
 read_db $bank_dir/$stage.odb
@@ -12,7 +12,10 @@ puts "views from $bank_dir/$stage.odb"
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $views/lisr_bank.lef
-if {$stage ni {6_final 4_place}} {
+set source [open $views/lisr_bank.source w]
+puts $source $stage
+close $source
+if {$stage ni {6_final 5_2_groute 5_1_cts 4_place}} {
   puts "no timing model before placement"
   exit
 }
@@ -44,8 +47,11 @@ if {$stage eq "6_final"} {
   read_spef $bank_dir/6_final.spef
   read_sdc $views_sdc
 } else {
+  # the clock pin's load is the tree's root once the tree is built, and every register before it
+  if {$stage ne "4_place"} { set ::clock_tree_built 1 }
   read_sdc $views_sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

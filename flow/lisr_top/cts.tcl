@@ -8,6 +8,16 @@ read_db $::env(TOP_DIR)/4_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set views $::env(BANK_VIEWS)
+
+# partition views with a clock tree
+# a view from the placed partition gives its clock pin the load of every register, which slowed the trunk by 300 ps
+set source [open $views/lisr_bank.source]
+set view_stage [string trim [read $source]]
+close $source
+if {$view_stage ni {5_1_cts 5_2_groute 6_final}} {
+  error "the partition views come from $view_stage, before its clock tree"
+}
+puts "partition views from $view_stage"
 read_corner_libraries [list lisr_bank [dict create slow $views/lisr_bank_slow.lib fast $views/lisr_bank_fast.lib]]
 read_sdc constraints/lisr_top.func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
