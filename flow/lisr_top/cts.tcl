@@ -83,7 +83,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # gated branches of the top's own tree
-balance_clock_branches clk 8 BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L
+balance_clock_branches clk 8 BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L lisr_bank
 estimate_parasitics -placement
 
 # balance the partitions' registers against the top's

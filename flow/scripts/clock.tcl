@@ -1,9 +1,10 @@
 # sinks by the clock gate or macro that heads their branch
 # a branch is traced from each register's clock pin back through the tree's buffers and inverters
-proc clock_branches {clock} {
+proc clock_branches {clock skip} {
   set branches [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    if {[[[$iterm getInst] getMaster] getName] in $skip} continue
     set head $iterm
     if {![[[$iterm getInst] getMaster] isBlock]} {
       set net [$iterm getNet]
@@ -30,13 +31,15 @@ proc clock_branches {clock} {
 # the builder balances gated branches only coarsely, so a delay buffer goes ahead of the clock pin of each gate,
 # or of each macro, whose sinks arrive early; a branch that is late, and the ungated registers, keep their tree
 # a small buffer into a macro's clock pin steps by 90 ps, so macros get a larger one
-proc balance_clock_branches {clock tolerance buffer macro_buffer {passes 8}} {
+# the timer counts a hardened partition among the registers, so its master is named in skip, else its clock pin
+# would be taken for an early branch and delayed
+proc balance_clock_branches {clock tolerance buffer macro_buffer {skip {}} {passes 8}} {
   set inserted 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
     set arrivals {}
     set means [dict create]
-    dict for {head pins} [clock_branches $clock] {
+    dict for {head pins} [clock_branches $clock $skip] {
       set total 0.0
       foreach pin $pins {
         set arrival [get_property [get_pins $pin] arrival_max_rise]
