@@ -136,6 +136,51 @@ with the session, and the stage now ends after ten iterations, leaving any
 markers to the sign-off routing check. Whether the fill placed ahead of the
 router slows it, as against fill after routing, has not been tried.
 
+Second pass
+-----------
+
+The stages were run again on a new machine from a clean build folder, with
+the gated branches lifted and the scan outputs' tie buffers removed. The
+first global route of this pass ended as before (WNS -3.1 ps, hold -50.0 ps,
+estimated). With the lower layers derated more (0.5 on M2, 0.4 on M3, 0.2
+above, against a flat 0.25), M2 and M3 lost a fifth of their demand to M4 to
+M6, but the route took nets on long detours around the densest part of the
+placement. ``setup_accept`` ran through 192 routing cells from an inverter at
+the partition's edge to the clock gate of ``u_setup`` 60 um away, and the
+stage ended at WNS -256.9 ps. That derating was dropped.
+
+The placement's density map after the tree showed why. In a 10 x 10 grid of
+bins, the middle of the partition held 79 to 86% of cell area while the
+average outside the SRAMs was about 55%, since the global placer ran
+timing-driven at a target density of 0.66 without routability. It now runs
+routability-driven at 0.6::
+
+   densest bin after the tree     86%  ->  79%
+   WNS after placement          +24.6  ->  -7.4 ps
+   after the tree (WNS, hold)   +13.5, +11.2  ->  +14.2, +4.8 ps
+   global route, M2 / M3 used   41.6 / 41.4%  ->  46.2 / 44.7%
+   global route (WNS, hold)     -3.1, -50.0  ->  -1.4, -36.2 ps
+
+The net ``setup_accept`` then took 12 routing cells. The partition's mean
+insertion at the slow corner on the global-route estimate is 311.2 ps, which
+is the figure that the top's trunk balances to.
+
+Detailed routing of this placement (eight threads, fill first) took 47
+minutes for its first iteration and left 17,948 markers, nearly all on M2 to
+M4::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    297      0    205      0     24      0
+   EOL                  0    830      0    235      0    138      0     28      0      0
+   Metal Spacing       36    462      0   1397      0    640      0    201      0     21
+   Recheck             15   2279      0   1335      0    487      0     60      0      0
+   Short                0   1505     86    654     24    510     26     83      0     34
+   eolKeepOut           0   4638      0    805      0    758      0    132      0      3
+
+A trial with the fill placed after routing in place of before (six threads,
+on the first global route of this pass) was no faster, with 60% of its first
+iteration done after 20 minutes, and was stopped.
+
 Not checked here: the tree after detailed routing, the extracted slack at
 either corner, the clock slew, the GDS and every sign-off check that needs the
 routed layout.

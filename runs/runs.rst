@@ -148,3 +148,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Top level: scan, port buffers, clock trunk and second global route
+   * - ``build/lisr_bank``, routability-driven placement, branches lifted
+     - partition
+     - detailed route, first iteration
+     - -1.4 at global route
+     - -1.4
+     - -36.2 ps (estimated)
+     - 0
+     - 17,948 markers after the first iteration
+     - 6,816 (60%)
+     - Partition clock tree and scan order
+   * - ``build/lisr_top``, rows in the spine only
+     - top
+     - placement
+     - -41.1
+     - -749.6
+     - not timed
+     - not routed
+     - not run
+     - 10,745 in the spine (28.0%)
+     - Top level: rows in the spine only, partition views and clock trunk

@@ -21,21 +21,25 @@ runs and a record of each run that decided something.
 The design is not signed off. The RTL is frozen for the first full pass: the
 self-checking bench passes at both levels, reaches 100% of the RTL's lines
 and branches, and passes on the synthesized top's netlist in all eleven runs.
-The pass through the layout flow is under way.
-The partition has its clock tree and an overflow-free global route, but its
-detailed route had 28 markers left after eight iterations and more than three
-hours, so it has no final database, GDS or sign-off run yet
-(`runs/bank-clock-tree.rst`).
-The top has been taken through scan, port buffering and its clock tree in a
-trial, but its global route does not converge yet, so it has no routed
-database, GDS or sign-off run, and flat timing has not been run. Open items:
+The pass through the layout flow is under way and has not reached GDS at
+either level. In the latest pass the partition was placed
+routability-driven (densest bins 79% after the tree, from 86%), its clock
+tree lifts early gated branches (sinks 307 to 334 ps at the slow corner,
+estimated, from 263 to 334), and its global route has no overflow. Its
+detailed route left 17,948 markers after the first iteration, which took 47
+minutes, and has not been completed (`runs/bank-clock-tree.rst`).
+The top now has rows only in the spine, so global placement puts no cell in
+the channels (WNS -41.1 ps after placement, 28% spine utilization). Its
+clock tree and global route have not completed in this pass, and flat
+timing has not run. Open items:
 
-- Top global route. The merge's register-file output registers were placed
-  up the centre channel, pulled by the north pins, and their wires crossed
-  `u_bank1` and `u_bank2` sideways (236,964 overflow after two iterations,
-  not converged after 30). Placement blockages outside the spine were not
-  kept by the global placer; cutting the rows of the channels and margins is
-  the next fix (`runs/top-clock-tree-trial.rst`).
+- Clock insertion. The trunk reaches the partition pins at about 300 ps and
+  the partition's registers sit 311.2 ps behind their pin (global-route
+  estimate), about 610 ps in all against the 595 ps limit
+  (`runs/top-layout-second-pass.rst`). The trunk, the partition's tree or
+  both must get shorter.
+- Partition detailed route: 18,000 markers after the first iteration, nearly
+  all on M2 to M4, and 15 to 60 minutes an iteration.
 - Top timing after its clock tree: WNS -85.0 ps, TNS -10,041 ps in the trial.
   The enables of the texel return buffer's clock gates come straight from the
   `texret_*` input ports, and `issue*_ready` is formed from the single core
@@ -59,14 +63,14 @@ Everything measured on layout rests on the abstract SRAM model
 | --- | --- | --- | --- |
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
-| partition timing, slow corner | 1.176 ns | WNS +1.0 ps, TNS 0 after global route (estimated parasitics); hold -71.4 ps there, not yet traced | `build/lisr_bank`, `runs/bank-clock-tree.rst` |
-| top timing at the slow corner after its clock tree | 1.176 ns | WNS -85.0 ps, TNS -10,041 ps (estimated parasitics) | `build/top-trial`, `runs/top-clock-tree-trial.rst` |
-| SLVT share of cells | at most 28% | partition 11.0%, top 9.0% after placement | `build/lisr_bank`, `build/lisr_top` |
-| partition utilization | 54% | 53.9% at the floorplan, 59% after the clock tree | `build/lisr_bank` |
+| partition timing, slow corner | 1.176 ns | WNS -1.4 ps, TNS -1.4 ps after global route, hold -36.2 ps there (estimated parasitics) | `build/lisr_bank`, `runs/bank-clock-tree.rst` |
+| top timing at the slow corner | 1.176 ns | WNS -41.1 ps, TNS -749.6 ps after placement (estimated parasitics); -85.0 ps after the previous pass's trial clock tree | `build/lisr_top`, `runs/top-layout-second-pass.rst` |
+| SLVT share of cells | at most 28% | partition 11.6%, top 11.3% after placement (both levels 15.9% with the top before placement) | `build/lisr_bank`, `build/lisr_top`, `scripts/vt_share.py` |
+| partition utilization | 54% | 53.9% at the floorplan, 60% after the clock tree | `build/lisr_bank` |
 | channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
-| spine height | confirmed by the top's global route | 79.92 um; no converged route yet | `runs/top-clock-tree-trial.rst` |
+| spine height | confirmed by the top's global route | 79.92 um, 28% used after placement; no global route in this pass yet | `runs/top-layout-second-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | 550 ps to the registers of both levels (trial, estimated parasitics); skew not measured on a routed top | `build/top-trial` |
+| clock insertion, skew | 595 ps, 100 ps | partition registers about 610 ps (trunk about 300 ps plus 311.2 ps in the partition, estimated); partition sinks 307 to 334 ps at the slow corner; skew across both levels not measured on a routed top | `runs/top-layout-second-pass.rst`, `runs/bank-clock-tree.rst` |
 | static IR drop | 3% (0.5% partition, 2.5% top) | not run: no routed database yet | |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
@@ -110,11 +114,14 @@ The project's own checks, beside the sign-off command:
 | --- | --- | --- |
 | scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | partition: passes on the placed database (`runs/scan-shift.rst`); top: not run, no final database |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes (`runs/four-state.rst`) |
-| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF | `scripts/flat_timing.py`, in `make signoff` | not run: the top has no routed database yet |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement | `scripts/flat_timing.py`, in `make signoff` | not run on layout: no routed database yet; fails on its bad inputs (`runs/clock-and-vt-checks.rst`) |
+| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | not run on final netlists; fails on its bad inputs |
+| partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
 
 Clock-pin slew is not measured by an own script, since the constraints set no
 clock-path transition limit. Each check that the project wrote was seen to
-fail on a bad input, except flat timing, which has not run yet.
+fail on a bad input. The interpolation latency of every bank is measured by
+the bench (`test=latency`).
 
 `build/` is scratch and can be a link to a cache folder. The reference model
 and the bench vectors are regenerated with `python3 tests/cases/generate.py`.
