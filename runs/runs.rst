@@ -156,7 +156,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - -36.2 ps (estimated)
      - 0
      - 17,948 markers after the first iteration
-     - 6,816 (60%)
+     - 6,896 (60%)
      - Partition clock tree and scan order
    * - ``build/lisr_top``, rows in the spine only
      - top
