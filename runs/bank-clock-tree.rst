@@ -177,6 +177,11 @@ M4::
    Short                0   1505     86    654     24    510     26     83      0     34
    eolKeepOut           0   4638      0    805      0    758      0    132      0      3
 
+The second iteration took 59 minutes and left 3,226 markers (807 of them
+end-of-line keep-outs on M2 and 611 spacing markers on M3). The third had
+reached 30% with 3,056 when the run was stopped, so this pass has no routed
+partition either.
+
 A trial with the fill placed after routing in place of before (six threads,
 on the first global route of this pass) was no faster, with 60% of its first
 iteration done after 20 minutes, and was stopped.

@@ -38,8 +38,9 @@ timing has not run. Open items:
   estimate), about 610 ps in all against the 595 ps limit
   (`runs/top-layout-second-pass.rst`). The trunk, the partition's tree or
   both must get shorter.
-- Partition detailed route: 18,000 markers after the first iteration, nearly
-  all on M2 to M4, and 15 to 60 minutes an iteration.
+- Partition detailed route: 17,948 markers after the first iteration and
+  3,226 after the second, nearly all on M2 to M4, at 47 and 59 minutes. The
+  router's time, not its convergence, is what keeps the partition from GDS.
 - Top timing after its clock tree: WNS -85.0 ps, TNS -10,041 ps in the trial.
   The enables of the texel return buffer's clock gates come straight from the
   `texret_*` input ports, and `issue*_ready` is formed from the single core
