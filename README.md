@@ -40,7 +40,8 @@ timing has not run. Open items:
   both must get shorter.
 - Partition detailed route: 17,948 markers after the first iteration and
   3,226 after the second, nearly all on M2 to M4, at 47 and 59 minutes. The
-  router's time, not its convergence, is what keeps the partition from GDS.
+  previous pass's route stalled at 28 markers from its sixth iteration, and
+  this pass's was stopped in its third.
 - Top timing after its clock tree: WNS -85.0 ps, TNS -10,041 ps in the trial.
   The enables of the texel return buffer's clock gates come straight from the
   `texret_*` input ports, and `issue*_ready` is formed from the single core
