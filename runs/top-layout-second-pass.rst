@@ -47,12 +47,23 @@ branch balance. The timer counts the partitions among the registers, since
 their timing model has setup and hold checks on ``clk``, so each partition's
 clock pin was taken for an early branch and got a delay buffer in each of
 eight passes. The balance now leaves the partitions out. Both runs were
-stopped, the second during setup repair at -128.3 ps.
+stopped.
 
-Before that balance, the top's own registers arrived between 415.5 and
-620.6 ps (median 474.0 ps) in 97 branches. With the trunk at about 300 ps and
+A third run, with the partitions left out of the balance, lifted the top's
+own gated branches and then delayed its tree's root to meet the
+partitions::
+
+   clock branches: pass 0, 89 branches, median 473.9 ps, from 415.5 to 542.0 ps, 13 early
+   clock branches: pass 7, 89 branches, median 499.0 ps, from 453.0 to 542.0 ps, 4 early
+   clock balance: top registers 467.9 ps, partition registers 613.8 ps
+   clock balance: top registers 614.9 ps, partition registers 610.1 ps
+
+Setup repair after that tree started at -128.3 ps with 792 failing endpoints,
+the worst at the allocator's starvation registers
+(``u_request_xbar/u_allocator/starve_core[1]``), and had not ended when the
+session closed. With the trunk at about 300 ps and
 the partition's insertion at 311.2 ps on its global-route estimate, the
-partitions' registers come to about 610 ps, above the 595 ps limit, so the
+registers of both levels come to 610 ps, above the 595 ps limit, so the
 trunk, the partition's tree or both need to be shorter. The partition's own
 ungated registers sit behind nine delay buffers (220 ps) that the tree
 builder added to match its gated branches, and its gated branches have
