@@ -96,7 +96,7 @@ illegal macros and unconnected supplies, the partition's floorplan and scan
 check, the early sign-off run of both levels (the partition on its placed
 database, the top on its synthesized netlist), and the top's floorplan check
 (placements, channels, spine, pin sides and layers). `.ci/run` calls it; a
-clean run took 955 s on this machine.
+clean run took 1,573 s on this machine while a top clock-tree run shared it (955 s on an idle machine before the partition placement became routability-driven).
 
 ## Build
 
