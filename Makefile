@@ -62,14 +62,14 @@ bank-gds: $(BANK_DIR)/6_final.gds
 $(BANK_DIR)/5_1_cts.odb: $(BANK_DIR)/4_place.odb $(call signature,$(BANK_DIR)/sig/cts,flow/lisr_bank/cts.tcl flow/scripts/clock.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	$(BANK_STAGE) flow/lisr_bank/cts.tcl > $(BANK_DIR)/logs/5_1_cts.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_1_cts.log; false)
 
-$(BANK_DIR)/5_2_groute.odb: $(BANK_DIR)/5_1_cts.odb $(call signature,$(BANK_DIR)/sig/groute,flow/lisr_bank/groute.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl)
+$(BANK_DIR)/5_2_groute.odb: $(BANK_DIR)/5_1_cts.odb $(call signature,$(BANK_DIR)/sig/groute,flow/lisr_bank/groute.tcl flow/lisr_bank/layers.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl)
 	$(BANK_STAGE) flow/lisr_bank/groute.tcl > $(BANK_DIR)/logs/5_2_groute.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_2_groute.log; false)
 
 $(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_2_groute.odb $(call signature,$(BANK_DIR)/sig/route,flow/scripts/route.tcl flow/scripts/fill.tcl flow/scripts/checks.tcl)
 	DESIGN_DIR=$(BANK_DIR) $(BANK_STAGE) flow/scripts/route.tcl > $(BANK_DIR)/logs/5_3_route.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_3_route.log; false)
 
 # timing repair on extracted parasitics, and the changed nets routed again
-$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco.tcl > $(BANK_DIR)/logs/5_4_eco.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_4_eco.log; false)
 
 $(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)

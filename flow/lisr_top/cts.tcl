@@ -47,10 +47,12 @@ foreach inst [$block getInsts] {
 
 # tree of the top's own registers
 # SLVT buffers: with LVT ones the tree's median came at 474 ps, with SLVT at 381 ps (slow corner, estimated)
+# no non-default rule, as in the partition, where the root nets' double spacing made the global router detour
+# the clock over M3 and each detailed-route iteration four to ten times longer
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -dont_use_dummy_load
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # partition trunk
 # a root buffer at the foot of the spine, where the centre channel from the clk pin meets it, drives one buffer

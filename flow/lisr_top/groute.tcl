@@ -16,12 +16,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set reports $::env(TOP_DIR)/reports
 file mkdir $reports
 
-# the top routes on M2 to M7, and over the partitions only on M7, which their abstracts leave open
-# M7 keeps its full capacity, since over the partitions it carries only the port wires, each straight down its
-# own free track between the straps, and a derated gcell next to a strap could not hold them
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0
+# global route
+source [file dirname [info script]]/layers.tcl
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 

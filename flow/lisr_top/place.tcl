@@ -36,14 +36,20 @@ foreach bterm [$block getBTerms] {
   set bpin [lindex [$bterm getBPins] 0]
   set box [lindex [$bpin getBoxes] 0]
   if {[[$box getTechLayer] getName] ne "M7"} continue
-  set buffer ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match {BUFx4_ASAP7_75t_R} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
-  }
-  if {$buffer eq ""} continue
+  # the port's only cell: the buffer of buffer_ports, or for most issue inputs one that the timing-driven
+  # global placer kept on the long wire, which makes buffer_ports skip the port (RSZ-0213)
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match {BUF*} [[$buffer getMaster] getName]]} continue
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
   set y [expr {[$box yMin] / double($dbu) > $die_middle ? $spine_top - 1.62 : $spine_bottom + 1.35}]
   $buffer setLocation $x [expr {round($y * $dbu)}]
+  # the wire from the pin to its buffer keeps no other buffer: with rows only in the spine, the buffers that the
+  # global placer kept on such wires stood up to 23 um aside from their pins, and the wires jogged over the
+  # partitions, where no horizontal layer is free (the 4,289 overflow of the third pass's top global route lay
+  # on such port nets); the flag is kept in the database, so every later repair leaves these nets alone
+  [$bterm getNet] setDoNotTouch 1
   incr moved
 }
 puts "port buffers moved into the spine: $moved"
