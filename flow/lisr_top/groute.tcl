@@ -44,7 +44,9 @@ set picture [file normalize $reports/spine_congestion.png]
 gui::show "source [file dirname [info script]]/picture.tcl" false
 
 # repair
-repair_global_route $reports
+# setup at the worst endpoint only: over all endpoints, repair after the tree made no reported progress in
+# 20 minutes, and after the global route it had not ended when the third pass stopped it
+repair_global_route $reports 0
 
 # reports
 estimate_parasitics -global_routing

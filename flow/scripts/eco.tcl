@@ -1,6 +1,9 @@
 # timing repair on the routed database
-# the misses left after the global route are repaired on extracted parasitics, and only the nets whose pins were
-# added, moved or resized are routed again
+# the misses left after the global route are repaired on extracted parasitics; when a cell changed, every signal
+# wire is routed again from a new global route. Routing again only the nets of changed cells, after an
+# incremental global route, left the detailed router with connectivity breaks on 127 nets that had not been
+# released, and it ended in a segmentation fault (third layout pass); the partition routes from scratch in
+# about 12 minutes
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
@@ -8,10 +11,10 @@ source [file dirname [info script]]/fill.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
-set top_layer $::env(MAX_ROUTING_LAYER)
 read_db $dir/5_3_route.odb
 set block [ord::get_db_block]
 set reports $dir/reports
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 set extra {}
 if {[info exists ::env(BANK_VIEWS)]} {
@@ -23,64 +26,97 @@ read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# hold repair may use the kit's delay cells, which the platform's *xp* pattern bars; repair_timing left -24.1 ps
+# at the srams' data pins (RSZ-0064) with them too, and the pins that it leaves get a chain of HB2xp67 cells
+# (36 ps each at the fast corner) from mend_hold
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+source [file dirname [info script]]/../$design/layers.tcl
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# cells and connections as routed
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+  }
+  return $state
 }
+set before [cell_state $block]
 
 # repair
 remove_fillers
-global_route -start_incremental
-repair_setup_hold 0 5 5
+# the top repairs setup at its worst endpoint only, as after its tree and global route
+repair_setup_hold 0 10 5 [dict get {lisr_bank 100 lisr_top 0} $design]
+unset_case_analysis [get_ports scan_en]
+# a wider margin than repair_timing's, for the estimates of the changed nets: with 10 ps here, one sram data pin
+# read -14.7 ps once the partition was routed again (every other endpoint above +5 ps)
+mend_hold 20 6 HB2xp67_ASAP7_75t_R 50
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+check_placement -verbose
+puts "after repair, on the routed parasitics and estimates for the changed nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# nets of new, moved or resized cells lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+set after [cell_state $block]
+set changed 0
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr changed }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} { incr changed }
+}
+puts "eco: $changed cells added, removed, moved, resized or reconnected"
+
+if {$changed == 0} {
+  # the routed database stands: the extraction above has dropped the router's patches from the one in memory
+  file copy -force $dir/5_3_route.odb $dir/5_4_eco.odb
+  exit
+}
+
+# every signal wire again, from a new global route
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again, $removed cells removed"
-# the hold buffers crowd the sram's data pins, where the incremental route reported congestion (GRT-0116) on the
-# first routed partition; the detailed router resolves it or leaves markers for the sign-off routing check
-global_route -end_incremental -allow_congestion
+puts "eco: wires of $destroyed nets destroyed"
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
+
 filler_placement [filler_masters]
 check_placement -verbose
 check_supply $block
+
+# ten iterations at most, as in the first route; what is left is listed by the sign-off routing check
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 check_antennas -report_file $reports/eco_antennas.rpt
+# written ahead of extraction, which drops the router's patches
+write_db $dir/5_4_eco.odb
 
 # reports on the new wiring
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 puts "after repair"
 report_stage
-
-write_db $dir/5_4_eco.odb
+unset_case_analysis [get_ports scan_en]
+puts "hold with scan_en free"
+report_worst_slack -min -digits 1

@@ -1,6 +1,7 @@
 # setup in functional mode, then hold with scan_en free, so that the shift paths are repaired too
-proc repair_setup_hold {setup_margin hold_margin buffer_percent} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# tns is the share of failing endpoints that setup repair takes on, in percent (0: the worst one only)
+proc repair_setup_hold {setup_margin hold_margin buffer_percent {tns 100}} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $tns
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
   set_case_analysis 0 [get_ports scan_en]
@@ -8,10 +9,10 @@ proc repair_setup_hold {setup_margin hold_margin buffer_percent} {
 
 # repair on global-route parasitics, then route the changed nets again
 # the kit has no antenna rules, so the antenna check only reports
-proc repair_global_route {reports} {
+proc repair_global_route {reports {tns 100}} {
   estimate_parasitics -global_routing
   repair_design
-  repair_setup_hold 5 10 10
+  repair_setup_hold 5 10 10 $tns
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -28,4 +29,43 @@ proc report_stage {} {
   report_checks -path_delay max -format full_clock_expanded -digits 1
   report_checks -path_delay min -format full_clock_expanded -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# hold misses that repair_timing leaves (RSZ-0064): a chain of delay cells in front of each failing pin
+# repair_timing -hold resized cells but inserted no buffer in front of the srams' data pins, whose hold time
+# is 50 ps; each pin gets one delay cell at a time, placed at the pin, until its slack reaches the margin or
+# its setup slack could not take another cell
+proc mend_hold {margin max_cells cell setup_reserve} {
+  set inserted 0
+  set left 0
+  for {set round 0} {$round < $max_cells} {incr round} {
+    # the names first: a path end found before an insertion is not valid after it
+    set names {}
+    foreach end [find_timing_paths -path_delay min -slack_max [expr {$margin * 1.0}] -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} continue
+      lappend names [get_full_name $pin]
+    }
+    if {[llength $names] == 0} break
+    set left 0
+    foreach name $names {
+      # by its path name: a pattern would read the brackets of a bus bit or an escaped name as a character class
+      set pin [sta::find_pin $name]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $setup_reserve} {
+        incr left
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      # without a name of its own the command crashes in naming the new cell
+      insert_buffer -load_pins $pin -buffer_cell $cell -location [list $x $y] \
+        -buffer_name hold_mend_$inserted -net_name hold_mend_net_$inserted
+      incr inserted
+    }
+  }
+  puts "mend_hold: $inserted delay cells inserted, $left pins left for their setup slack"
 }
