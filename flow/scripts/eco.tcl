@@ -57,13 +57,26 @@ set before [cell_state $block]
 
 # repair
 remove_fillers
+# slew on the extracted wires: after the partition's first repair, the sign-off slew check found 74 pins over
+# 320 ps at the slow corner (up to 344 ps, in the register file), which the global route's estimates had not
+# shown; the margin keeps the new wiring of the changed nets below the limit
+repair_design -slew_margin 10 -cap_margin 10
 # the top repairs setup at its worst endpoint only, as after its tree and global route
 repair_setup_hold 0 10 5 [dict get {lisr_bank 100 lisr_top 0} $design]
 unset_case_analysis [get_ports scan_en]
-# a wider margin than repair_timing's, for the estimates of the changed nets: with 10 ps here, one sram data pin
-# read -14.7 ps once the partition was routed again (every other endpoint above +5 ps)
-mend_hold 20 6 HB2xp67_ASAP7_75t_R 50
+mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
+# the srams' data pins get a wider margin, for the estimates of the changed nets: with 10 ps, one read -14.7 ps
+# once the partition was routed again, while every other endpoint stayed above +5 ps; a margin of 20 ps on every
+# endpoint took 5,590 cells
+mend_hold 25 6 HB2xp67_ASAP7_75t_R 50 {*/u_macro/*}
 set_case_analysis 0 [get_ports scan_en]
+# shift mode gives the scan inputs no hold budget (0 ps, against 25 ps in functional mode), and the sign-off
+# run found scan_in[3] to a flop's SI at -6.6 ps there
+read_sdc constraints/$design.shift.sdc
+set_propagated_clock [all_clocks]
+mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 puts "after repair, on the routed parasitics and estimates for the changed nets"
