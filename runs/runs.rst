@@ -208,3 +208,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Third layout pass: SLVT clock trees, routing of the partition, repair stage
+   * - ``build/lisr_bank``, repair stage routed again from a new global route
+     - partition
+     - GDS, sign-off
+     - +28.7 (sign-off)
+     - 0.0
+     - BANK_HOLD
+     - 0
+     - 0 markers after seven iterations; sign-off drc passes
+     - BANK_AREA
+     - Fourth layout pass: partition sign-off, top global route
+   * - ``build/lisr_top``, port buffers under their pins
+     - top
+     - global route, repair stopped
+     - -27.1 after the clock tree
+     - -963.9
+     - +9.2 ps (estimated)
+     - 4,303, none in the spine
+     - not run
+     - 108,643 (75%, partitions included)
+     - Fourth layout pass: partition sign-off, top global route

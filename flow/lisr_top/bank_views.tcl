@@ -12,6 +12,29 @@ puts "views from $bank_dir/$stage.odb"
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $views/lisr_bank.lef
+
+# the top's copy of the abstract leaves out the M6 obstruction, which the top puts back as a routing obstruction
+# of its own over each partition (flow/lisr_top/pdn.tcl)
+# the global router blocks the layer above a macro's highest obstruction too: with M6 in the abstract it gave M7
+# no capacity over the partitions, routed the north port wires on M3 and M5 there (a single north net alone took
+# M3 over u_bank1), and the fourth pass's top global route ended with 4,303 overflow; with the obstruction on
+# M1 to M5 only, and M6 blocked at the top, the same net ran straight down M7
+set source [open $views/lisr_bank.lef]
+set abstract [read $source]
+close $source
+# an abstract from before routing may have no M6 obstruction, and is then copied as it is
+set obs_start [string first "  OBS\n" $abstract]
+set top_abstract $abstract
+if {$obs_start >= 0} {
+  set obs_end [string first "  END\n" $abstract $obs_start]
+  set obs [string range $abstract $obs_start $obs_end]
+  set trimmed [regsub {    LAYER M6 ;\n(     RECT [^\n]*\n)+} $obs {}]
+  set top_abstract [string replace $abstract $obs_start $obs_end $trimmed]
+}
+puts "top abstract: M6 obstruction [expr {$top_abstract eq $abstract ? "none to take out" : "taken out"}]"
+set sink [open $views/lisr_bank.top.lef w]
+puts -nonewline $sink $top_abstract
+close $sink
 set source [open $views/lisr_bank.source w]
 puts $source $stage
 close $source

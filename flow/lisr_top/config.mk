@@ -13,7 +13,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/lisr_top.func.sdc
 # lisr_bank is a black box, and the sram's Liberty only lets its RTL elaborate, since no sram is placed at the top
 BANK_VIEWS ?= $(PROJECT_DIR)/build/lisr_bank/views
 export SYNTH_BLACKBOXES = lisr_bank
-export ADDITIONAL_LEFS = $(BANK_VIEWS)/lisr_bank.lef
+# the top's copy of the abstract, without its M6 obstruction, which the top's power-grid stage sets at the top
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/lisr_bank.top.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(wildcard $(BANK_VIEWS)/lisr_bank_slow.lib)
 
 # synthesis

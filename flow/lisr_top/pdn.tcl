@@ -54,6 +54,18 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
 clear_north_band $block
 
+# M6 over each partition, which the top's copy of the partition abstract leaves out (flow/lisr_top/bank_views.tcl)
+# set after pdngen, which would otherwise keep its M6 to M7 vias off the partitions' M6 straps
+set m6 [[[$block getDataBase] getTech] findLayer M6]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr blocked
+}
+puts "m6 obstructions over $blocked partitions"
+
 # m8 and m9 have no resistance in the platform, which stops the grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

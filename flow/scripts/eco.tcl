@@ -60,7 +60,11 @@ remove_fillers
 # slew on the extracted wires: after the partition's first repair, the sign-off slew check found 74 pins over
 # 320 ps at the slow corner (up to 344 ps, in the register file), which the global route's estimates had not
 # shown; the margin keeps the new wiring of the changed nets below the limit
+# the scan enable is free here: repaired with the enable held, its tree left the clock gates' SE pins at 327 ps
+# in sign-off (fast corner)
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 # the top repairs setup at its worst endpoint only, as after its tree and global route
 repair_setup_hold 0 10 5 [dict get {lisr_bank 100 lisr_top 0} $design]
 unset_case_analysis [get_ports scan_en]
@@ -69,14 +73,17 @@ mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
 # once the partition was routed again, while every other endpoint stayed above +5 ps; a margin of 20 ps on every
 # endpoint took 5,590 cells
 mend_hold 25 6 HB2xp67_ASAP7_75t_R 50 {*/u_macro/*}
+# scan inputs of the flops: sign-off read a register-to-SI path in the register file 6 ps under the stage's figure;
+# a margin of 15 ps there took 2,677 cells
+mend_hold 12 6 HB2xp67_ASAP7_75t_R 50 {*/SI}
 set_case_analysis 0 [get_ports scan_en]
-# shift mode gives the scan inputs no hold budget (0 ps, against 25 ps in functional mode), and the sign-off
-# run found scan_in[3] to a flop's SI at -6.6 ps there
-read_sdc constraints/$design.shift.sdc
-set_propagated_clock [all_clocks]
-mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
-read_sdc constraints/$design.func.sdc
-set_propagated_clock [all_clocks]
+# paths from the scan input ports: the shift constraints give them no hold budget (0 ps at the clock's mean
+# arrival, against 25 ps in functional mode), and this flow cannot time shift mode itself, since a clock gate
+# whose SE is held at 1 passes no edge in its timer; so they are mended here, with the enable free, to 25 ps more
+# than the other endpoints (sign-off had found scan_in[0] at -6.2 ps and scan_in[3] at -6.6 ps in shift mode)
+unset_case_analysis [get_ports scan_en]
+mend_hold 35 6 HB2xp67_ASAP7_75t_R 50 * [get_ports scan_in*]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 puts "after repair, on the routed parasitics and estimates for the changed nets"

@@ -35,14 +35,15 @@ proc report_stage {} {
 # repair_timing -hold resized cells but inserted no buffer in front of the srams' data pins, whose hold time
 # is 50 ps; each pin gets one delay cell at a time, placed at the pin, until its slack reaches the margin or
 # its setup slack could not take another cell
-# pattern limits the pins by their full names
-proc mend_hold {margin max_cells cell setup_reserve {pattern *}} {
+# pattern limits the pins by their full names, from (a list of pins or ports) the paths by their startpoints
+proc mend_hold {margin max_cells cell setup_reserve {pattern *} {from {}}} {
   set inserted 0
   set left 0
   for {set round 0} {$round < $max_cells} {incr round} {
     # the names first: a path end found before an insertion is not valid after it
     set names {}
-    foreach end [find_timing_paths -path_delay min -slack_max [expr {$margin * 1.0}] -group_path_count 100000 -endpoint_path_count 1] {
+    set paths [expr {[llength $from] ? [list -from $from] : {}}]
+    foreach end [find_timing_paths {*}$paths -path_delay min -slack_max [expr {$margin * 1.0}] -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $end endpoint]
       if {[get_property $pin is_port]} continue
       if {![string match $pattern [get_full_name $pin]]} continue
