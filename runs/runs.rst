@@ -211,12 +211,12 @@ before the clock tree. Area is the placed standard-cell and macro area.
    * - ``build/lisr_bank``, repair stage routed again from a new global route
      - partition
      - GDS, sign-off
-     - +28.7 (sign-off)
+     - +9.8 (sign-off)
      - 0.0
-     - BANK_HOLD
+     - +3.9 ps (sign-off)
      - 0
      - 0 markers after seven iterations; sign-off drc passes
-     - BANK_AREA
+     - 6,866 (60%)
      - Fourth layout pass: partition sign-off, top global route
    * - ``build/lisr_top``, port buffers under their pins
      - top

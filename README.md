@@ -21,42 +21,49 @@ runs and a record of each run that decided something.
 The design is not signed off. The RTL is frozen for the first full pass: the
 self-checking bench passes at both levels, reaches 100% of the RTL's lines
 and branches, and passes on the synthesized top's netlist in all eleven runs.
-The pass through the layout flow is under way and has not reached GDS at
-either level. In the latest pass both clock trees were built in SLVT: the
-partition's registers sit 247 to 280 ps behind its clock pin after the tree
-(307 to 334 ps with LVT buffers), and the trunk reaches the partition pins at
-265 ps (297 ps before). The partition's tree now has no non-default rule,
-whose double spacing had sent the register file's clock nets on detours in
-the global route; that route now has no overflow, WNS +1.1 ps, hold +4.4 ps
-and no slew misses, and the registers sit 261 to 296 ps behind the pin
-(estimated). That database routed clean in 12 minutes (seven iterations);
-with the rule the router had needed 29 to 44 minutes an iteration and still
-had markers after five. The top's clock
-tree ended at WNS -28.1 ps, TNS -889 ps and hold +9.2 ps (estimated), and
-its global route ended with 4,289 overflow, none in the spine and all over
-`u_bank1` and `u_bank2` near the north port pins
-(`runs/layout-third-pass.rst`). A repair stage on the routed database
-(`5_4_eco`) now sits ahead of the final database at both levels, and does
-not work yet. Flat timing has not run. Open items:
 
-- Clock insertion. After the top's tree the latest sinks came to 598 ps at
-  the top and 604 ps in the partitions (slow corner, estimated), against the
-  595 ps limit, with the partition's latest register 339.5 ps behind its pin.
-  Without the non-default rule that figure is 295.6 ps, and the top's tree
-  built against it put the sinks of both levels at 494 to 578 ps; that run's
-  repair had not ended, and nothing is measured on routed layout yet
-  (`runs/layout-third-pass.rst`).
-- The repair stage (`5_4_eco`) fails on the routed partition: after hold
-  repair (-26.0 to -22.6 ps, at an SRAM data pin) the detailed router
-  reported connectivity breaks on nets it had not been given and crashed.
-  `make signoff` stops there, so the partition has no final database, GDS
-  or sign-off run yet.
-- Top timing after its clock tree: WNS -28.1 ps, TNS -889 ps (estimated),
+The partition has been through the whole flow to GDS. Its clock tree has no
+non-default rule and routes clean in seven iterations. The repair stage on
+the routed database (`5_4_eco`) now routes every signal net again from a new
+global route once a cell has changed, and mends the hold misses that
+`repair_timing` leaves with delay cells, with wider margins at the SRAM data
+pins and on the scan paths, which this flow cannot time in shift mode. The
+partition's sign-off run is recorded in `runs/signoff.csv`. Its verdict is
+SIGNOFF OPEN: 24 checks pass, among them drc, lvs, routing, power, ir and
+every slack item (setup +9.8 ps, hold +3.9 ps). Three stand in
+`signoff/pending`: the gate-level runs of the first random initial state
+(below), clock slew at one register clock pin (63.3 ps against 60 ps at the
+typical corner), and slew at the 31 loads of one register-file net (347 ps
+against 320 ps at the slow corner), which the flow's own extraction reads
+under the limit (`runs/layout-fourth-pass.rst`).
+
+The top has not been routed. Its global route overflowed on the 844 north
+port wires over the partitions. Two causes were found and fixed. First, the
+global placer kept buffers on those wires, which stood up to 23 um aside
+from their pins; each pin's buffer now stands under it and its net is
+do-not-touch. Second, the global router blocks the layer above a macro's
+highest obstruction, so M7 had no capacity over the partitions. The top now
+reads a copy of the partition abstract without its M6 obstruction, and
+blocks M6 over each partition itself. TOP_STATE
+
+Open items:
+
+- Gate-level simulation of the partition's netlists: with the bench's first
+  random initial state, two assertions of the top's RTL fire at 1 ns, before
+  the core reset has passed its synchronizer. The other three initial states
+  pass all tests. The fix is a reset-seen guard on those assertions, an RTL
+  change kept for the next revision, since it resynthesizes the top
+  (`signoff/pending`).
+- The top: detailed route, repair, final database, GDS, sign-off, flat
+  timing, scan shift through its chains and the SLVT share on final
+  netlists have not run. Clock insertion is measured only on estimates:
+  after the top's tree, the sinks of both levels span 493.7 to 581.9 ps
+  (slow corner), within 595 ps and 100 ps.
+- Top timing after its clock tree: WNS -27.1 ps, TNS -964 ps (estimated),
   after setup repair at the worst endpoint only. The enables of the texel
   return buffer's clock gates come straight from the `texret_*` input ports,
   and `issue*_ready` is formed from the single core reset register. Both are
-  RTL depth, the first candidates for the next RTL revision (a register, or a
-  local copy of the reset).
+  RTL depth, the first candidates for the next RTL revision.
 - The design is about 364,000 cells against the plan's 225,000 (an
   estimate). The top alone has 67,971 logic cells (74,602 in all), above the
   51,000 that the sign-off size check allows for its planned 34,000, mostly
@@ -66,6 +73,11 @@ not work yet. Flat timing has not run. Open items:
   counters' clock-gate enable stuck on, which only costs power; a flush in
   the halving step that the next adder treats as zero; and the setup router's
   ready timing, which the interface leaves free.
+- Partition slew: one register-file net over the limit after the repair
+  stage's route, and one register clock pin over the clock slew limit
+  (`signoff/pending`). The flow's extraction does not see the first; the
+  second comes from the clock nets being routed again with the rest.
+- `make signoff` has not run complete, since the top does not route yet.
 
 Figures come from the runs named below, made on this commit's RTL and scripts.
 Everything measured on layout rests on the abstract SRAM model
@@ -75,15 +87,15 @@ Everything measured on layout rests on the abstract SRAM model
 | --- | --- | --- | --- |
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
-| partition timing, slow corner | 1.176 ns | WNS +1.1 ps, TNS 0 after global route, hold +4.4 ps there (estimated parasitics) | `build/lisr_bank2`, `runs/layout-third-pass.rst` |
-| top timing at the slow corner | 1.176 ns | WNS -28.1 ps, TNS -888.9 ps, hold +9.2 ps after the clock tree (estimated parasitics) | `build/lisr_top`, `runs/layout-third-pass.rst` |
+| partition timing, slow corner | 1.176 ns | sign-off: setup +9.8 ps, hold +3.9 ps, every slack item met (flow extraction: WNS +119.9 ps, hold +10.1 ps) | `build/lisr_bank`, `runs/layout-fourth-pass.rst`, `runs/signoff.csv` |
+| top timing at the slow corner | 1.176 ns | WNS -27.1 ps, TNS -963.9 ps, hold +9.2 ps after the clock tree (estimated parasitics) | `build/lisr_top_pass4`, `runs/layout-fourth-pass.rst` |
 | SLVT share of cells | at most 28% | partition 11.6%, top 11.3% after placement (both levels 15.9% with the top before placement) | `build/lisr_bank`, `build/lisr_top`, `scripts/vt_share.py` |
-| partition utilization | 54% | 53.9% at the floorplan, 60% after the clock tree | `build/lisr_bank` |
+| partition utilization | 54% | 53.9% at the floorplan, 60% of the core after the repair stage (6,866 um2) | `build/lisr_bank` |
 | channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
-| spine height | confirmed by the top's global route | 79.92 um: no overflow in the spine in this pass's global route (4,289 over the north partitions of the middle columns) | `runs/layout-third-pass.rst` |
+| spine height | confirmed by the top's global route | 79.92 um: no overflow in the spine in the fourth pass's global route (4,303 over the partitions, on the north port wires) | `runs/layout-fourth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | sinks of both levels 494 to 578 ps after the top's tree against the partition's global route (slow corner, estimated); 514 to 604 ps with the partition's earlier tree; not measured on routed layout | `runs/layout-third-pass.rst` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | not run: no routed database yet | |
+| clock insertion, skew | 595 ps, 100 ps | sinks of both levels 493.7 to 581.9 ps after the top's tree against the routed partition's latency (slow corner, estimated); not measured on routed layout | `runs/layout-fourth-pass.rst` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top: not run, no routed database | `runs/signoff.csv` |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
 
