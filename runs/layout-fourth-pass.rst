@@ -111,6 +111,16 @@ in functional mode and -6.2 ps in shift mode from ``scan_in[0]``), slew
 failed at 9 pins, and clocks passed. The final round passes all 36 slack
 items.
 
+Scan shift through the final partition
+--------------------------------------
+
+``make scan-bank`` on the final database (``build/lisr_bank/6_final.odb``,
+the method of ``runs/scan-shift.rst``): 82 clock gates, all with their test
+enable from ``scan_en``; 5,515 scan flops, all on the traced chains; the
+four chains (1,378 and three of 1,379 flops, the lengths of the stitch)
+each passed, so the delay cells that the repair stage put in front of SI
+pins left the chains intact. Build 117 s, 2,894 shift cycles.
+
 Gate-level simulation before reset
 ----------------------------------
 
@@ -211,7 +221,23 @@ overflow in 1.5 minutes, so it was not used.
 The stage's repair after the overflowing route was stopped, so that top
 (now ``build/lisr_top_pass4``) has no ``5_2_groute.odb``.
 
-TOP-RERUN-PLACEHOLDER
+The same tree's database, read back from its DEF with the top's copy of the
+abstract and the M6 obstructions added as the new power-grid stage adds
+them, global-routed all 85,341 nets without overflow (four threads, four
+extra iterations, 1 minute 42 seconds; no pin access run first)::
+
+   M2   1477355   458519   31.04%   0 / 0 / 0
+   M3   1778945   379887   21.35%   0 / 0 / 0
+   M4   1421230   478393   33.66%   0 / 0 / 0
+   M5   1330656   234239   17.60%   0 / 0 / 0
+   M6    892487   239826   26.87%   0 / 0 / 0
+   M7   3610614   174850    4.84%   0 / 0 / 0
+   total wire length 1,304,844 um (1,452,515 um with the overflow)
+
+This was a scratch run (``/tmp``), not the stage itself; its repair, the
+pin access and the stage's reports did not run. The top is being built
+again from synthesis with the committed scripts (``build/lisr_top``):
+TOP-RERUN-STATE
 
 Build folder
 ------------

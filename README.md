@@ -44,7 +44,10 @@ from their pins; each pin's buffer now stands under it and its net is
 do-not-touch. Second, the global router blocks the layer above a macro's
 highest obstruction, so M7 had no capacity over the partitions. The top now
 reads a copy of the partition abstract without its M6 obstruction, and
-blocks M6 over each partition itself. TOP_STATE
+blocks M6 over each partition itself. With that pair, a scratch global
+route of the earlier top database routed all 85,341 nets without overflow
+in under two minutes (`runs/layout-fourth-pass.rst`). The top is being
+built again from synthesis with the committed scripts.
 
 Open items:
 
@@ -136,7 +139,7 @@ The project's own checks, beside the sign-off command:
 
 | check | target | state |
 | --- | --- | --- |
-| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | partition: passes on the placed database (`runs/scan-shift.rst`); top: not run, no final database |
+| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | partition: passes on the final database (`runs/layout-fourth-pass.rst`) and on the placed one (`runs/scan-shift.rst`); top: not run, no final database |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes (`runs/four-state.rst`) |
 | flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement | `scripts/flat_timing.py`, in `make signoff` | not run on layout: no routed database yet; fails on its bad inputs (`runs/clock-and-vt-checks.rst`) |
 | SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | not run on final netlists; fails on its bad inputs |
