@@ -237,7 +237,27 @@ extra iterations, 1 minute 42 seconds; no pin access run first)::
 This was a scratch run (``/tmp``), not the stage itself; its repair, the
 pin access and the stage's reports did not run. The top is being built
 again from synthesis with the committed scripts (``build/lisr_top``):
-TOP-RERUN-STATE
+placement: WNS -3.8 ps, TNS -23.4 ps (estimated); clock tree (eight
+threads): the balance ended with the top's registers at 497.0 to 588.7 ps
+and the partitions' at 524.5 to 559.4 ps (estimated, within 595 ps and
+100 ps), WNS -23.3 ps, TNS -907.6 ps, hold +9.4 ps after 2,133 hold buffers,
+108,635 um2. Its global route (``flow/lisr_top/groute.tcl``, eight
+threads) had no overflow after five extra iterations in 2 minutes
+45 seconds::
+
+   M2   1477202   461747   31.26%   0 / 0 / 0
+   M3   1778945   387205   21.77%   0 / 0 / 0
+   M4   1421230   478191   33.65%   0 / 0 / 0
+   M5   1330656   235676   17.71%   0 / 0 / 0
+   M6    892487   234179   26.24%   0 / 0 / 0
+   M7   3610614   168796    4.67%   0 / 0 / 0
+   total wire length 1,304,511 um, 85,255 nets
+
+The stage then stopped: with no congestion left the router writes no
+congestion report, and the stage's count of overflow by region opened it
+without checking. The stage now takes a missing report as no congestion
+and says so; it was started again at twelve threads.
+TOP-GR2-STATE
 
 Build folder
 ------------

@@ -218,7 +218,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0 markers after seven iterations; sign-off drc passes
      - 6,866 (60%)
      - Fourth layout pass: partition sign-off, top global route
-   * - ``build/lisr_top``, port buffers under their pins
+   * - ``build/lisr_top_pass4``, port buffers under their pins
      - top
      - global route, repair stopped
      - -27.1 after the clock tree
@@ -227,4 +227,14 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 4,303, none in the spine
      - not run
      - 108,643 (75%, partitions included)
+     - Fourth layout pass: partition sign-off, top global route
+   * - ``build/lisr_top``, top abstract without M6, M6 blocked at the top
+     - top
+     - global route
+     - -23.3 after the clock tree
+     - -907.6
+     - +9.4 ps (estimated)
+     - 0
+     - not run
+     - 108,635 (75%, partitions included)
      - Fourth layout pass: partition sign-off, top global route

@@ -19,19 +19,25 @@ file mkdir $reports
 # global route
 source [file dirname [info script]]/layers.tcl
 pin_access
+file delete $reports/congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 # overflow in the spine and elsewhere
 lassign [spine_box $block] - spine_bottom - spine_top
 set overflow [dict create spine 0 elsewhere 0]
 set congested [dict create spine 0 elsewhere 0]
-set report [open $reports/congestion.rpt]
-foreach {- amount y1 y2} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\) - \([\d.]+, ([\d.]+)\)} [read $report]] {
-  set place [expr {($y1 + $y2) / 2 >= $spine_bottom && ($y1 + $y2) / 2 <= $spine_top ? "spine" : "elsewhere"}]
-  dict incr overflow $place $amount
-  dict incr congested $place
+# the router writes the report only when congestion remains: with none left it wrote no file (fourth pass)
+if {[file exists $reports/congestion.rpt]} {
+  set report [open $reports/congestion.rpt]
+  foreach {- amount y1 y2} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\) - \([\d.]+, ([\d.]+)\)} [read $report]] {
+    set place [expr {($y1 + $y2) / 2 >= $spine_bottom && ($y1 + $y2) / 2 <= $spine_top ? "spine" : "elsewhere"}]
+    dict incr overflow $place $amount
+    dict incr congested $place
+  }
+  close $report
+} else {
+  puts "no congestion report: the router left no congestion"
 }
-close $report
 dict for {place amount} $overflow {
   puts "overflow $place: $amount in [dict get $congested $place] gcells"
 }

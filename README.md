@@ -46,8 +46,10 @@ highest obstruction, so M7 had no capacity over the partitions. The top now
 reads a copy of the partition abstract without its M6 obstruction, and
 blocks M6 over each partition itself. With that pair, a scratch global
 route of the earlier top database routed all 85,341 nets without overflow
-in under two minutes (`runs/layout-fourth-pass.rst`). The top is being
-built again from synthesis with the committed scripts.
+in under two minutes (`runs/layout-fourth-pass.rst`). Built again from
+synthesis with the committed scripts, the top's own global route has no
+overflow either (2 minutes 45 seconds); its clock tree puts the sinks of
+both levels at 497.0 to 588.7 ps (estimated, within 595 ps and 100 ps).
 
 Open items:
 
@@ -60,9 +62,9 @@ Open items:
 - The top: detailed route, repair, final database, GDS, sign-off, flat
   timing, scan shift through its chains and the SLVT share on final
   netlists have not run. Clock insertion is measured only on estimates:
-  after the top's tree, the sinks of both levels span 493.7 to 581.9 ps
+  after the top's tree, the sinks of both levels span 497.0 to 588.7 ps
   (slow corner), within 595 ps and 100 ps.
-- Top timing after its clock tree: WNS -27.1 ps, TNS -964 ps (estimated),
+- Top timing after its clock tree: WNS -23.3 ps, TNS -908 ps (estimated),
   after setup repair at the worst endpoint only. The enables of the texel
   return buffer's clock gates come straight from the `texret_*` input ports,
   and `issue*_ready` is formed from the single core reset register. Both are
@@ -91,13 +93,13 @@ Everything measured on layout rests on the abstract SRAM model
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
 | partition timing, slow corner | 1.176 ns | sign-off: setup +9.8 ps, hold +3.9 ps, every slack item met (flow extraction: WNS +119.9 ps, hold +10.1 ps) | `build/lisr_bank`, `runs/layout-fourth-pass.rst`, `runs/signoff.csv` |
-| top timing at the slow corner | 1.176 ns | WNS -27.1 ps, TNS -963.9 ps, hold +9.2 ps after the clock tree (estimated parasitics) | `build/lisr_top_pass4`, `runs/layout-fourth-pass.rst` |
+| top timing at the slow corner | 1.176 ns | WNS -23.3 ps, TNS -907.6 ps, hold +9.4 ps after the clock tree (estimated parasitics) | `build/lisr_top`, `runs/layout-fourth-pass.rst` |
 | SLVT share of cells | at most 28% | partition 11.6%, top 11.3% after placement (both levels 15.9% with the top before placement) | `build/lisr_bank`, `build/lisr_top`, `scripts/vt_share.py` |
 | partition utilization | 54% | 53.9% at the floorplan, 60% of the core after the repair stage (6,866 um2) | `build/lisr_bank` |
 | channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
-| spine height | confirmed by the top's global route | 79.92 um: no overflow in the spine in the fourth pass's global route (4,303 over the partitions, on the north port wires) | `runs/layout-fourth-pass.rst` |
+| spine height | confirmed by the top's global route | 79.92 um: the top's global route has no overflow (fourth pass, with M7 free over the partitions) | `runs/layout-fourth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | sinks of both levels 493.7 to 581.9 ps after the top's tree against the routed partition's latency (slow corner, estimated); not measured on routed layout | `runs/layout-fourth-pass.rst` |
+| clock insertion, skew | 595 ps, 100 ps | sinks of both levels 497.0 to 588.7 ps after the top's tree against the routed partition's latency (slow corner, estimated); not measured on routed layout | `runs/layout-fourth-pass.rst` |
 | static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top: not run, no routed database | `runs/signoff.csv` |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
@@ -121,7 +123,7 @@ illegal macros and unconnected supplies, the partition's floorplan and scan
 check, the early sign-off run of both levels (the partition on its placed
 database, the top on its synthesized netlist), and the top's floorplan check
 (placements, channels, spine, pin sides and layers). `.ci/run` calls it; a
-clean run took 1,573 s on this machine while a top clock-tree run shared it (955 s on an idle machine before the partition placement became routability-driven).
+clean run took 1,390 s on this machine while a top clock-tree run shared it (955 s on an idle machine before the partition placement became routability-driven).
 
 ## Build
 
