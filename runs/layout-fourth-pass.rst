@@ -183,8 +183,9 @@ partitions. ``issue0_data[15]``, whose pin and buffer both stand at
 x = 180.5 um, runs east over ``u_bank1`` at x = 213 to 232 um.
 
 Short global routes of the tree's database with only some nets kept
-(``/tmp`` scratch, two or three threads; the design read back from a DEF of
-the tree's database with the kit's LEFs and a partition abstract):
+(``/tmp`` scratch, two or three threads; the first two on the tree's
+database itself, the others on the design read back from its DEF with the
+kit's LEFs and a variant of the partition abstract):
 
 - the 840 north port nets alone, with the stage's derating: 49,739
   overflow, 28,339 on M3 and 18,701 on M5, vertical runs over the
@@ -257,7 +258,13 @@ The stage then stopped: with no congestion left the router writes no
 congestion report, and the stage's count of overflow by region opened it
 without checking. The stage now takes a missing report as no congestion
 and says so; it was started again at twelve threads.
-TOP-GR2-STATE
+Started again, the stage printed "no congestion report: the router left no
+congestion" and 0 overflow in the spine and elsewhere (2 minutes 25 seconds
+at twelve threads). Its repair on global-route parasitics buffered 14 nets
+for slew and began setup repair at the worst endpoint from WNS -72.1 ps
+(636 failing endpoints, estimated); it had reached -63.1 ps when this pass
+stopped, so the rebuilt top has no ``5_2_groute.odb`` yet, and its detailed
+route has not started.
 
 Build folder
 ------------
