@@ -262,9 +262,9 @@ Started again, the stage printed "no congestion report: the router left no
 congestion" and 0 overflow in the spine and elsewhere (2 minutes 25 seconds
 at twelve threads). Its repair on global-route parasitics buffered 14 nets
 for slew and began setup repair at the worst endpoint from WNS -72.1 ps
-(636 failing endpoints, estimated); it had reached -63.1 ps when this pass
-stopped, so the rebuilt top has no ``5_2_groute.odb`` yet, and its detailed
-route has not started.
+(636 failing endpoints, estimated). It had reached -63.1 ps when it was
+stopped to leave the machine to a clean-checkout CI run, so the rebuilt top
+has no ``5_2_groute.odb`` yet, and its detailed route has not started.
 
 Build folder
 ------------
