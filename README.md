@@ -131,7 +131,7 @@ clean run took 1,390 s on this machine while a top clock-tree run shared it (955
 | --- | --- |
 | `make bank-place` | partition synthesis, floorplan, power grid, scan and placement |
 | `make bank-cts bank-groute bank-route bank-eco bank-final bank-gds` | the partition's clock tree, global and detailed route, timing repair on the routed database, final database with parasitics, and GDS |
-| `make bank-views` | the partition's abstract LEF and timing models, from its final database when there is one |
+| `make bank-views` | the partition's abstract LEF, the top's copy of it without the M6 obstruction (the top blocks M6 over each partition itself, since the global router also blocks the layer above a macro's highest obstruction), and the timing models, from its final database when there is one |
 | `make top-place` | top synthesis with the partitions as macros, floorplan, power grid, scan and placement |
 | `make top-cts top-groute top-route top-eco top-final top-gds` | the top's clock tree and partition trunk, routing, timing repair on the routed database, final database and GDS |
 | `make function-bank function-top` | the sign-off command's function checks |
