@@ -34,7 +34,7 @@ bank-synth: $(BANK_DIR)/1_synth.odb
 
 $(BANK_DIR)/1_synth.odb: $(call signature,$(BANK_DIR)/sig/synth,$(BANK_RTL) $(BANK_CONFIG) constraints/lisr_bank.func.sdc)
 	mkdir -p $(BANK_DIR)/logs
-	$(BANK_FLOW) synth
+	$(BANK_FLOW) -j1 synth
 
 # bank floorplan, power grid and placement
 bank-floorplan: $(BANK_DIR)/2_floorplan.odb
