@@ -50,9 +50,17 @@ set picture [file normalize $reports/spine_congestion.png]
 gui::show "source [file dirname [info script]]/picture.tcl" false
 
 # repair
-# setup at the worst endpoint only: over all endpoints, repair after the tree made no reported progress in
-# 20 minutes, and after the global route it had not ended when the third pass stopped it
-repair_global_route $reports 0
+# slew and capacitance only: setup repair on these parasitics, at the worst endpoint alone, took the slack from
+# -72.1 to -63.1 ps in its first 26 moves and had not ended after the fourth pass's global route; over all
+# endpoints, after the tree, it made no reported progress in 20 minutes. Setup and hold are repaired in the
+# repair stage on extracted parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+check_antennas -report_file $reports/groute_antennas.rpt
 
 # reports
 estimate_parasitics -global_routing
