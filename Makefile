@@ -69,10 +69,10 @@ $(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_2_groute.odb $(call signature,$(BANK_DI
 	DESIGN_DIR=$(BANK_DIR) $(BANK_STAGE) flow/scripts/route.tcl > $(BANK_DIR)/logs/5_3_route.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_3_route.log; false)
 
 # timing repair on extracted parasitics, and the changed nets routed again
-$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco.tcl > $(BANK_DIR)/logs/5_4_eco.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_4_eco.log; false)
 
-$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/final.tcl > $(BANK_DIR)/logs/6_final.log 2>&1 || (tail -20 $(BANK_DIR)/logs/6_final.log; false)
 
 # the kit's cells and the database are merged by the flow's klayout script; the sram's layout is an empty abstract

@@ -8,22 +8,19 @@ source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/fill.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
 read_db $dir/5_3_route.odb
 set block [ord::get_db_block]
 set reports $dir/reports
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 set extra {}
 if {[info exists ::env(BANK_VIEWS)]} {
   set extra [list lisr_bank [dict create slow $::env(BANK_VIEWS)/lisr_bank_slow.lib fast $::env(BANK_VIEWS)/lisr_bank_fast.lib]]
 }
 read_corner_libraries $extra
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # hold repair may use the kit's delay cells, which the platform's *xp* pattern bars; repair_timing left -24.1 ps
@@ -32,9 +29,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 source [file dirname [info script]]/../$design/layers.tcl
 
-# extracted parasitics
+# extracted parasitics, then the constraints, whose port budgets count from the routed clock arrivals
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
+load_extracted_parasitics $reports/5_4_eco.routed.spef
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -65,8 +65,17 @@ remove_fillers
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-# the top repairs setup at its worst endpoint only, as after its tree and global route
-repair_setup_hold 0 10 5 [dict get {lisr_bank 100 lisr_top 0} $design]
+if {$design eq "lisr_top"} {
+  # the top repairs setup over all endpoints for a bounded number of moves: on its global-route database, 144
+  # moves at one thread in 4.5 minutes took TNS from -21.6 to -19.7 ns and left WNS at -71.0 ps (fourth pass),
+  # so an unbounded repair would hold up the hold repair and the route that follow
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100 -max_iterations 300
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  repair_setup_hold 0 10 5
+}
 unset_case_analysis [get_ports scan_en]
 mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
 # the srams' data pins get a wider margin, for the estimates of the changed nets: with 10 ps, one read -14.7 ps
@@ -134,7 +143,7 @@ check_antennas -report_file $reports/eco_antennas.rpt
 write_db $dir/5_4_eco.odb
 
 # reports on the new wiring
-extract_parasitics -ext_model_file $rules
+load_extracted_parasitics $reports/5_4_eco.rerouted.spef
 puts "after repair"
 report_stage
 unset_case_analysis [get_ports scan_en]

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
@@ -20,8 +21,7 @@ if {[info exists ::env(BANK_VIEWS)]} {
 read_corner_libraries $extra
 set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $dir/6_final.spef
+load_extracted_parasitics $dir/6_final.spef
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 write_sdc $dir/6_final.sdc
