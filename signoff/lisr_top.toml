@@ -35,6 +35,11 @@ lef = "$bank_dir/views/lisr_bank.lef"
 gds = "$bank_dir/6_final.gds"
 lib = { slow = "$bank_dir/views/lisr_bank_slow.lib", typical = "$bank_dir/views/lisr_bank_typical.lib", fast = "$bank_dir/views/lisr_bank_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["issue0_data[63]", "issue1_data[63]", "issue2_data[63]", "issue3_data[63]", "texret_data[261]", "texret_data[262]", "texret_data[263]", "texret_data[264]", "texret_data[265]", "texret_data[266]", "texret_data[267]", "texret_data[268]", "texret_data[269]", "texret_data[270]", "texret_data[271]"]
+reason = "reserved bits that the design ignores: bit 63 of the issue word and bits 271 to 261 of the texel return (Interface, issue and texel return formats)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

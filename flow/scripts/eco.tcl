@@ -66,10 +66,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 if {$design eq "lisr_top"} {
-  # the top repairs setup over all endpoints for a bounded number of moves: on its global-route database, 144
-  # moves at one thread in 4.5 minutes took TNS from -21.6 to -19.7 ns and left WNS at -71.0 ps (fourth pass),
-  # so an unbounded repair would hold up the hold repair and the route that follow
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100 -max_iterations 300
+  # the top repairs no setup here: its misses on the routed database (-103.9 ps, 716 endpoints) are the
+  # allocator's logic depth and the lateness of gated clock branches, and a repair of all endpoints on these
+  # parasitics had not finished its first ten moves in 16 minutes (fifth pass)
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   set_case_analysis 0 [get_ports scan_en]
