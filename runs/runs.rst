@@ -238,3 +238,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 108,635 (75%, partitions included)
      - Fourth layout pass: partition sign-off, top global route
+   * - ``build/lisr_top``, routed, before its repair stage
+     - top
+     - sign-off (SIGNOFF OPEN)
+     - -103.9 in sign-off (716 endpoints)
+     - -28,990
+     - -30.9 ps at the slow corner, -22.7 ps at the fast (sign-off)
+     - 0
+     - 179 router markers (166 shorts)
+     - 108,638 (75%, partitions included)
+     - Fifth layout pass: the top routed and through sign-off

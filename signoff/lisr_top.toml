@@ -47,12 +47,6 @@ modes = ["func"]
 reason = "the core reset is asynchronous at the pin and synchronized at both edges before any register uses it"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan flops, so the reset reaches them through their scan mux"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_control_crossing.request", "u_ring.u_control_crossing.acknowledge", "u_ring.u_counter_crossing.request", "u_ring.u_counter_crossing.acknowledge"]
 reason = "four-phase request and acknowledge between ring_clk and clk"

@@ -9,7 +9,11 @@ set block [ord::get_db_block]
 
 # hand-off files
 # written ahead of extraction, which drops the router's patches
-file copy -force $dir/5_4_eco.odb $dir/6_final.odb
+if {[info exists ::env(BANK_VIEWS)]} {
+  source [file dirname [info script]]/../lisr_top/abstract.tcl
+  restore_partition_obstruction $block $::env(BANK_VIEWS)/lisr_bank.lef
+}
+write_db $dir/6_final.odb
 write_def $dir/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $dir/6_final.v
 

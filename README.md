@@ -37,40 +37,48 @@ typical corner), and slew at the 31 loads of one register-file net (347 ps
 against 320 ps at the slow corner), which the flow's own extraction reads
 under the limit (`runs/layout-fourth-pass.rst`).
 
-The top has not been routed. Its global route overflowed on the 844 north
-port wires over the partitions. Two causes were found and fixed. First, the
-global placer kept buffers on those wires, which stood up to 23 um aside
-from their pins; each pin's buffer now stands under it and its net is
-do-not-touch. Second, the global router blocks the layer above a macro's
-highest obstruction, so M7 had no capacity over the partitions. The top now
-reads a copy of the partition abstract without its M6 obstruction, and
-blocks M6 over each partition itself. With that pair, a scratch global
-route of the earlier top database routed all 85,341 nets without overflow
-in under two minutes (`runs/layout-fourth-pass.rst`). Built again from
-synthesis with the committed scripts, the top's own global route has no
-overflow either (2 minutes 45 seconds); its clock tree puts the sinks of
-both levels at 497.0 to 588.7 ps (estimated, within 595 ps and 100 ps).
+The top has been routed (fifth pass, `runs/layout-fifth-pass.rst`). Its
+global route has no overflow. Its detailed route took 85 minutes at twelve
+threads and left 179 markers, mostly signal wires against the supply rails
+in the spine. A sign-off run of the routed top before its repair stage reads
+SIGNOFF OPEN. Setup misses by 103.9 ps at 716 endpoints: the allocator's
+logic depth, with gated clock branches about 100 ps later than the free ones
+on the routed parasitics. Hold misses by 30.9 ps on the issue-port paths.
+The other misses are IR drop, slew, three shorts and clock slew at the
+reset tree. Sign-off passes design, bench, coverage, equiv, gatesim, grid,
+placement, power and the constraint checks there. Scan shift through the
+top's 37 chains, with the partition's netlist linked in, passes on the same
+database.
+
+The repair and final stages now read the extracted parasitics back from
+SPEF into each corner, and read the constraints after them. The session's
+own extraction had timed the routed top at +81.7 ps where sign-off reads
+-103.9 ps, and had chosen the port budgets' reference register from
+unrouted clock arrivals.
 
 Open items:
 
+- Top setup: -103.9 ps at 716 endpoints (sign-off, slow corner), in the
+  request crossbar's dispatch and queue registers and the allocator. The
+  worst path has 1,139 ps of logic and 105 ps of clock skew against it. The
+  remedies are the gated branches' balance in the clock tree stage and the
+  allocator's depth in the RTL.
+- Top hold, slew, IR drop, shorts and clock slew: see `signoff/pending`.
+  The repair stage, run on the routed top with the new extraction order,
+  added 427 hold buffers and 304 delay cells and read hold +8.3 ps before
+  routing again.
+- Top `rtl` check: 1,242 of 8,685 registers' next states differ from the
+  RTL. Fifteen registers of the merge unit's texel buffer have no partner
+  in the netlist, and the 576 write-port registers after them do not match.
+  `equiv` passes on the same netlist. This has not been traced yet.
 - Gate-level simulation of the partition's netlists: with the bench's first
   random initial state, two assertions of the top's RTL fire at 1 ns, before
   the core reset has passed its synchronizer. The other three initial states
   pass all tests. The fix is a reset-seen guard on those assertions, an RTL
   change kept for the next revision, since it resynthesizes the top
   (`signoff/pending`).
-- The top: detailed route, repair, final database, GDS, sign-off, flat
-  timing, scan shift through its chains and the SLVT share on final
-  netlists have not run. Clock insertion is measured only on estimates:
-  after the top's tree, the sinks of both levels span 497.0 to 588.7 ps
-  (slow corner), within 595 ps and 100 ps.
-- Top timing after its clock tree: WNS -23.3 ps, TNS -908 ps (estimated),
-  after setup repair at the worst endpoint only. The enables of the texel
-  return buffer's clock gates come straight from the `texret_*` input ports,
-  and `issue*_ready` is formed from the single core reset register. Both are
-  RTL depth, the first candidates for the next RTL revision.
-- The design is about 364,000 cells against the plan's 225,000 (an
-  estimate). The top alone has 67,971 logic cells (74,602 in all), above the
+- The design is about 364,000 cells after synthesis, and 382,624 in the
+  routed netlists, against the plan's 225,000 (an estimate). The top alone has 67,971 logic cells (74,602 in all), above the
   51,000 that the sign-off size check allows for its planned 34,000, mostly
   in the two-stage allocator. This stands in `signoff/pending`. Eight banks
   stay, because the locked throughput of 16.0 needs them.
@@ -82,7 +90,8 @@ Open items:
   stage's route, and one register clock pin over the clock slew limit
   (`signoff/pending`). The flow's extraction does not see the first; the
   second comes from the clock nets being routed again with the rest.
-- `make signoff` has not run complete, since the top does not route yet.
+- `make signoff` has not run complete in one go: the stages and checks ran
+  one by one in this pass.
 
 Figures come from the runs named below, made on this commit's RTL and scripts.
 Everything measured on layout rests on the abstract SRAM model
@@ -93,14 +102,14 @@ Everything measured on layout rests on the abstract SRAM model
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
 | partition timing, slow corner | 1.176 ns | sign-off: setup +9.8 ps, hold +3.9 ps, every slack item met (flow extraction: WNS +119.9 ps, hold +10.1 ps) | `build/lisr_bank`, `runs/layout-fourth-pass.rst`, `runs/signoff.csv` |
-| top timing at the slow corner | 1.176 ns | WNS -23.3 ps, TNS -907.6 ps, hold +9.4 ps after the clock tree (estimated parasitics) | `build/lisr_top`, `runs/layout-fourth-pass.rst` |
-| SLVT share of cells | at most 28% | partition 11.6%, top 11.3% after placement (both levels 15.9% with the top before placement) | `build/lisr_bank`, `build/lisr_top`, `scripts/vt_share.py` |
+| top timing at the slow corner | 1.176 ns | sign-off on the routed top before repair: setup -103.9 ps (716 endpoints, TNS -28,990 ps), hold -30.9 ps (slow corner) and -22.7 ps (fast corner) | `build/lisr_top`, `runs/layout-fifth-pass.rst` |
+| SLVT share of cells | at most 28% | 14.3% at both levels on the final netlists (partition 14.3%, top 14.3%; the top before its repair stage) | `build/lisr_bank`, `build/lisr_top`, `scripts/vt_share.py` |
 | partition utilization | 54% | 53.9% at the floorplan, 60% of the core after the repair stage (6,866 um2) | `build/lisr_bank` |
 | channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
 | spine height | confirmed by the top's global route | 79.92 um: the top's global route has no overflow (fourth pass, with M7 free over the partitions) | `runs/layout-fourth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
 | clock insertion, skew | 595 ps, 100 ps | sinks of both levels 497.0 to 588.7 ps after the top's tree against the routed partition's latency (slow corner, estimated); not measured on routed layout | `runs/layout-fourth-pass.rst` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top: not run, no routed database | `runs/signoff.csv` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top: VDD 3.03%, VSS 7.19% (50.3 mV at a row of output port buffers on the spine's north edge), both over | `runs/signoff.csv`, `runs/layout-fifth-pass.rst` |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
 
