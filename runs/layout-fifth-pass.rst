@@ -140,3 +140,24 @@ hold +8.3 ps on the routed parasitics with estimates for the changed nets.
 It repairs no setup at the top: an all-endpoint repair on SPEF parasitics
 had not finished its first ten moves in 16 minutes. 2,779 cells changed,
 so every signal wire is routed again.
+
+Flat timing and clock insertion
+-------------------------------
+
+``scripts/flat_timing.py`` read the two sign-off runs' netlists and
+parasitics (the top before its repair stage, the signed-off partition) and
+timed both levels flat:
+
+- slow corner: setup -103.9 ps (TNS -28,516 ps), hold -58.1 ps
+  (TNS -16,114 ps); 52,612 register clock pins at 459.5 to 576.6 ps, a skew
+  of 117.1 ps (late) against the 100 ps limit, within the 595 ps insertion
+  limit; the top's own sinks span 477.6 to 576.6 ps, the partitions'
+  459.5 to 545.3 ps.
+- fast corner: setup +186.7 ps, hold -23.8 ps (TNS -1,878 ps); insertion
+  304.0 to 390.5 ps, skew 86.5 ps.
+- 221 drivers had no parasitics in the flat session, which the script
+  counts as a failure; they were not traced.
+
+Hold across the partitions' boundary is worse flat (-58.1 ps at the slow
+corner) than at the top alone (-30.9 ps), and the skew misses its limit;
+both follow from the same lateness of the top's gated branches.

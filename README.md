@@ -108,7 +108,7 @@ Everything measured on layout rests on the abstract SRAM model
 | channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
 | spine height | confirmed by the top's global route | 79.92 um: the top's global route has no overflow (fourth pass, with M7 free over the partitions) | `runs/layout-fourth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | sinks of both levels 497.0 to 588.7 ps after the top's tree against the routed partition's latency (slow corner, estimated); not measured on routed layout | `runs/layout-fourth-pass.rst` |
+| clock insertion, skew | 595 ps, 100 ps | flat on both routed levels (the top before its repair stage), slow corner: 459.5 to 576.6 ps, skew 117.1 ps, over the skew limit | `scripts/flat_timing.py`, `runs/layout-fifth-pass.rst` |
 | static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top: VDD 3.03%, VSS 7.19% (50.3 mV at a row of output port buffers on the spine's north edge), both over | `runs/signoff.csv`, `runs/layout-fifth-pass.rst` |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
