@@ -82,12 +82,17 @@ Sign-off of the routed top before repair
 
 The routed database was taken as the repair stage's output unchanged (the
 stage's own path when no cell changes), and the final stage and GDS merge
-ran on it. ``signoff run signoff/lisr_top.toml`` (five jobs) then read:
+ran on it. ``signoff run signoff/lisr_top.toml`` (five jobs, 2 hours 40
+minutes, most of it the deck on the GDS) read SIGNOFF FAIL: eleven checks
+failed only because pending rows written before the top was routed no
+longer had anything under them, and those rows are now removed; the rest
+was open. It read:
 
 - pass: lock, design, bench (15 of 15), coverage, equiv (6 of 6 without
   the pending row), gatesim (22 of 22 without the pending row: the gate-
   level runs of the final top pass), grid, placement, antenna, parasitics,
-  corners and power. Their pending rows are removed.
+  corners, power, sdc, constrained, exceptions and mutants (2 of 2). Their
+  pending rows are removed.
 - slack: setup -103.9 ps at the slow corner (716 of 19,458 endpoints, 29.0 ns
   in all), from ``u_request_xbar/g_queue[3].u_queue.g_entry[1].stored[5]``
   to ``u_request_xbar/u_allocator/starve_core[0]``; hold -30.9 ps (slow),
@@ -112,7 +117,24 @@ ran on it. ``signoff run signoff/lisr_top.toml`` (five jobs) then read:
   listed under ``[[allow]]``.
 - crossings: the entry for ``rst_n`` in shift mode matched nothing, since
   the command does not search shift mode. It was taken out.
+- drc: the kit's deck on 304 of the die's 1,519 windows found one M6 bend,
+  four M7 bends and eight M7 spacing errors, all along the spine's north
+  edge (y = 192 to 195 um), where the router's markers are too.
+- rtl: 1,242 of 8,685 registers' next states differ from the RTL. Fifteen
+  registers of the merge unit's texel buffer (``done``, ``second``,
+  ``older``, credit and busy bits) have no partner in the netlist, and the
+  576 write-port registers after them are unmatched; ``equiv`` passes on
+  the same netlist. Not traced yet.
+- clocks: clock slew 98.2 ps at the typical corner (60 ps limit) at 12
+  register clock pins of the reset tree's stages near the partitions.
+- levels: the partition's own run reads SIGNOFF OPEN.
+- record: ``runs/signoff.csv`` has no figures for the top; the run was not
+  made with ``--record``.
 - size: 67,971 logic cells against 51,000, as before.
+
+Its figures: power 150.73 mW for the whole design (each partition at the
+16.43 mW of its own run; estimated, abstract SRAM model), 11,076 um2 of the
+top's own cells, 1,159,900 um of wire, 40,902 timed endpoints.
 
 Setup misses
 ------------
@@ -139,7 +161,19 @@ and 304 ``HB2xp67`` cells (``mend_hold``), and read setup -100.3 ps and
 hold +8.3 ps on the routed parasitics with estimates for the changed nets.
 It repairs no setup at the top: an all-endpoint repair on SPEF parasitics
 had not finished its first ten moves in 16 minutes. 2,779 cells changed,
-so every signal wire is routed again.
+so every signal wire was routed again (ten threads, about two hours beside
+the sign-off run; 155 markers left after eleven iterations).
+
+Extracted and read back from SPEF, the rerouted top reads setup -137.4 ps
+(TNS -26,446 ps) and hold -28.1 ps: the route undid the hold repair and
+lost 33.5 ps of setup. The stage destroys the clock nets' wires with the
+rest, so the tree is routed again, and the constraints choose the port
+budgets' reference register again from the new arrivals; which of the two
+moved the figures was not measured. Keeping the clock nets' wires in the
+stage is the next step; the partition's clock-slew row points the same
+way. This database (``build/lisr_top/5_4_eco.odb``) has no final database,
+GDS or sign-off run; the sign-off figures above are those of the routed
+top before repair.
 
 Flat timing and clock insertion
 -------------------------------
@@ -155,6 +189,8 @@ timed both levels flat:
   459.5 to 545.3 ps.
 - fast corner: setup +186.7 ps, hold -23.8 ps (TNS -1,878 ps); insertion
   304.0 to 390.5 ps, skew 86.5 ps.
+- shift mode: setup +532.5 ps (slow) and +758.9 ps (fast), hold as in
+  functional mode.
 - 221 drivers had no parasitics in the flat session, which the script
   counts as a failure; they were not traced.
 
