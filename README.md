@@ -66,7 +66,9 @@ Open items:
 - Top hold, slew, IR drop, shorts and clock slew: see `signoff/pending`.
   The repair stage, run on the routed top with the new extraction order,
   added 427 hold buffers and 304 delay cells and read hold +8.3 ps before
-  routing again.
+  routing again. Once routed again, with the clock nets among the rerouted
+  wires, it read setup -137.4 ps and hold -28.1 ps: the next step is to keep
+  the clock nets' wires in that stage.
 - Top `rtl` check: 1,242 of 8,685 registers' next states differ from the
   RTL. Fifteen registers of the merge unit's texel buffer have no partner
   in the netlist, and the 576 write-port registers after them do not match.
