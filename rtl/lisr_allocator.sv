@@ -32,6 +32,7 @@ module lisr_allocator #(
 
   logic [2:0]                          cycle;
   logic [3:0][NUM_BANKS-1:0]           own;
+  logic [7:0]                          owner_phase;
   logic [3:0]                          last_drop;
   logic [3:0]                          last_oldest;
   logic [3:0]                          t_due;
@@ -601,12 +602,15 @@ module lisr_allocator #(
   end
 
   // rotation owners of the next cycle
+  // core p owns bank b when the cycle is 2p + b modulo 8, so one register for each phase serves every pair
   always_ff @(posedge clk) begin
+    owner_phase <= 8'd1 << (rst ? 3'd0 : cycle + 3'd1);
+  end
+
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        logic [2:0] phase;
-        phase = (rst ? 3'd0 : cycle + 3'd1) - 3'(b);
-        own[p][b] <= ~phase[0] & (phase[2:1] == 2'(p));
+        own[p][b] = owner_phase[(2 * p + b) % 8];
       end
     end
   end
@@ -621,9 +625,17 @@ module lisr_allocator #(
     end
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // allocation checks
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       for (int p = 0; p < 4; p++) begin
         assert ($countones({pick[p], pick_drop[p]}) <= 1)
           else $error("core %0d takes two components", p);

@@ -83,8 +83,16 @@ module lisr_issue_queue (
     end
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       for (int i = 0; i < 4; i++) begin
         assert (valid_next[i] == (entry_valid[i] & (remaining_next[i] != '0)))
           else $error("entry %0d freed with components left, or kept with none", i);
@@ -104,8 +112,9 @@ module lisr_issue_queue (
       .gated_clk   (gated_clk)
     );
 
+    // the count field is taken when the entry is written and never read from the entry
     always_ff @(posedge gated_clk) begin
-      stored <= issue_data[62:0];
+      stored <= {issue_data[62:ISSUE_COUNT+3], 3'd0, issue_data[ISSUE_COUNT-1:0]};
     end
 
     assign entry_data[i] = stored;

@@ -158,8 +158,16 @@ module lisr_merge (
     end
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       for (int port = 0; port < 4; port++) begin
         assert (!second_hit[port] || first_valid[port])
           else $error("second half on port %0d without its first half", port);

@@ -414,22 +414,30 @@ module lisr_offer_stage #(
     end
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // offer checks
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (!rst && starving[p]) begin
+      if (!rst && reset_seen && starving[p]) begin
         assert (oldest_position_bank[p] == oldest_bank[p])
           else $error("core %0d starves on a bank other than its oldest position's", p);
       end
       for (int r = 0; r < 4; r++) begin
-        if (!rst && entry_valid[p][r]) begin
+        if (!rst && reset_seen && entry_valid[p][r]) begin
           assert (pending[p][r] == (quad_pending[quad[p][r]] | (last_position & (last_quad == quad[p][r]))))
             else $error("core %0d entry %0d pending differs from the scoreboard", p, r);
           assert (entry_has_w[p][r] == quad_has_w[quad[p][r]])
             else $error("core %0d entry %0d w state differs from the scoreboard", p, r);
         end
         for (int i = 0; i < 4; i++) begin
-          if (!rst && i != r && entry_valid[p][r] && entry_valid[p][i]) begin
+          if (!rst && reset_seen && i != r && entry_valid[p][r] && entry_valid[p][i]) begin
             assert (same_quad[p][r][i] == (quad[p][r] == quad[p][i]))
               else $error("core %0d entries %0d and %0d quad match is stale", p, r, i);
           end

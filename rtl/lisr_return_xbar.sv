@@ -86,9 +86,17 @@ module lisr_return_xbar #(
     end
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // the allocator sends at most one component per sub-core per cycle, so a lane never has two sources
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       for (int lane = 0; lane < 8; lane++) begin
         assert ($countones(steer[lane]) <= 1)
           else $error("return lane %0d driven by more than one bank", lane);

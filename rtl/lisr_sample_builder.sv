@@ -361,9 +361,17 @@ module lisr_sample_builder (
     };
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // s and t of one sample arrive on one sub-core in consecutive cycles, and samples start at most once a cycle
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert ($countones(s_first_hit) <= 1)
         else $error("two sample s components in one cycle");
       assert ((|s_second_hit) == stage1_valid && $countones(s_second_hit) <= 1)

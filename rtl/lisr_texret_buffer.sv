@@ -22,7 +22,7 @@ module lisr_texret_buffer (
   logic [3:0]         known;
   logic [3:0]         second;
   logic [3:0]         done;
-  logic [3:0]         older [4];
+  logic [3:0][3:0]    older;
   logic [4:0]         ticket [4];
   logic [1:0]         core [4];
   logic [6:0]         dest [4];
@@ -215,8 +215,16 @@ module lisr_texret_buffer (
     assign texel[entry] = data;
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!accept || (accept_onehot & busy) == '0)
         else $error("texel return accepted into a busy entry");
       for (int port = 0; port < 4; port++) begin

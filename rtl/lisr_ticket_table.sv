@@ -68,9 +68,17 @@ module lisr_ticket_table (
   assign lookup_entry = entry[lookup_ticket];
   assign {lookup_core, lookup_dest, lookup_mask, lookup_quad} = lookup_entry;
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // the request crossbar holds a credit for every ticket in use
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!allocate || !(&busy))
         else $error("ticket allocated with none free");
       assert (!release_valid || busy[release_ticket])

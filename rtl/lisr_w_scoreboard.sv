@@ -54,9 +54,17 @@ module lisr_w_scoreboard (
     end
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // a position is never dispatched while its quad is pending, so it never meets its own arrival
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(position_valid && arrive_valid && position_quad == arrive_quad))
         else $error("position of quad %0d dispatched in the cycle its w arrives", position_quad);
     end
