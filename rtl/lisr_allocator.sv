@@ -32,7 +32,6 @@ module lisr_allocator #(
 
   logic [2:0]                          cycle;
   logic [3:0][NUM_BANKS-1:0]           own;
-  logic [7:0]                          owner_phase;
   logic [3:0]                          last_drop;
   logic [3:0]                          last_oldest;
   logic [3:0]                          t_due;
@@ -602,15 +601,12 @@ module lisr_allocator #(
   end
 
   // rotation owners of the next cycle
-  // core p owns bank b when the cycle is 2p + b modulo 8, so one register for each phase serves every pair
   always_ff @(posedge clk) begin
-    owner_phase <= 8'd1 << (rst ? 3'd0 : cycle + 3'd1);
-  end
-
-  always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        own[p][b] = owner_phase[(2 * p + b) % 8];
+        logic [2:0] phase;
+        phase = (rst ? 3'd0 : cycle + 3'd1) - 3'(b);
+        own[p][b] <= ~phase[0] & (phase[2:1] == 2'(p));
       end
     end
   end

@@ -25,6 +25,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after global placement"
 
+[[retimed]]
+registers = ["u_request_xbar.u_allocator.own"]
+reason = "the 32 rotation-owner registers hold eight distinct next states, and synthesis merges some of the equal ones, keeping either name of a pair; one register a phase would take 56 ps from the allocator's paths after placement"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
