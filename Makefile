@@ -69,7 +69,7 @@ $(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_2_groute.odb $(call signature,$(BANK_DI
 	DESIGN_DIR=$(BANK_DIR) $(BANK_STAGE) flow/scripts/route.tcl > $(BANK_DIR)/logs/5_3_route.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_3_route.log; false)
 
 # timing repair on extracted parasitics, and the changed nets routed again
-$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco.tcl > $(BANK_DIR)/logs/5_4_eco.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_4_eco.log; false)
 
 $(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)
@@ -134,6 +134,7 @@ ci: function-bank function-top ci-flow
 
 # full sign-off
 # every level from its sources to GDS, the sign-off command on each, then the project's own checks;
+# each sign-off run writes its figures to runs/signoff.csv
 # each check runs even when an earlier one failed, and the target fails if any did
 SIGNOFF_DIR ?= build/signoff
 
@@ -143,8 +144,8 @@ signoff:
 	$(MAKE) bank-views
 	$(MAKE) top-gds
 	status=0; \
-	signoff run signoff/lisr_bank.toml --out $(SIGNOFF_DIR)/lisr_bank -j $(THREADS) || status=1; \
-	signoff run signoff/lisr_top.toml --out $(SIGNOFF_DIR)/lisr_top -j $(THREADS) || status=1; \
+	signoff run signoff/lisr_bank.toml --record --out $(SIGNOFF_DIR)/lisr_bank -j $(THREADS) || status=1; \
+	signoff run signoff/lisr_top.toml --record --out $(SIGNOFF_DIR)/lisr_top -j $(THREADS) || status=1; \
 	scripts/flat_timing.py --top-out $(SIGNOFF_DIR)/lisr_top --bank-out $(SIGNOFF_DIR)/lisr_bank --out $(SIGNOFF_DIR)/flat || status=1; \
 	scripts/vt_share.py --top $(TOP_DIR)/6_final.v --partition $(BANK_DIR)/6_final.v || status=1; \
 	$(MAKE) check-floorplan check-top-floorplan || status=1; \

@@ -19,6 +19,14 @@ check_unconstrained
 # scan swap
 scan_swap $block scan_en
 
+# tie cells
+# one for each load, as the stock floorplan gives them: one tie cell that synthesis shared among 121 constant
+# outputs of the offer stage reached 848 ps of slew at sign-off
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6
 write_db $::env(TOP_DIR)/4_1_global_place.odb

@@ -1,9 +1,7 @@
 # timing repair on the routed database
-# the misses left after the global route are repaired on extracted parasitics; when a cell changed, every signal
-# wire is routed again from a new global route. Routing again only the nets of changed cells, after an
-# incremental global route, left the detailed router with connectivity breaks on 127 nets that had not been
-# released, and it ended in a segmentation fault (third layout pass); the partition routes from scratch in
-# about 12 minutes
+# the misses left after the global route are repaired on extracted parasitics, and only the nets of changed cells
+# are routed again; every other net keeps its wires, clock nets among them. Routed again from scratch, the top's
+# clock arrivals moved by up to 36 ps and its setup slack by 33.5 ps (fifth layout pass)
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
@@ -30,8 +28,13 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 source [file dirname [info script]]/../$design/layers.tcl
 
 # extracted parasitics, then the constraints, whose port budgets count from the routed clock arrivals
-define_process_corner -ext_model_index 0 X
-load_extracted_parasitics $reports/5_4_eco.routed.spef
+# extracted in a session of its own, which leaves the wires in memory as routed
+set routed_spef $reports/5_4_eco.routed.spef
+exec env EXTRACT_DB=$dir/5_3_route.odb EXTRACT_SPEF=$routed_spef \
+  openroad -no_init -no_splash -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $routed_spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
@@ -57,6 +60,7 @@ set before [cell_state $block]
 
 # repair
 remove_fillers
+global_route -start_incremental
 # slew on the extracted wires: after the partition's first repair, the sign-off slew check found 74 pins over
 # 320 ps at the slow corner (up to 344 ps, in the register file), which the global route's estimates had not
 # shown; the margin keeps the new wiring of the changed nets below the limit
@@ -109,15 +113,29 @@ dict for {name state} $before {
 puts "eco: $changed cells added, removed, moved, resized or reconnected"
 
 if {$changed == 0} {
-  # the routed database stands: the extraction above has dropped the router's patches from the one in memory
   file copy -force $dir/5_3_route.odb $dir/5_4_eco.odb
   exit
 }
 
-# every signal wire again, from a new global route
+# nets of changed cells
+# a net loses its wires when a pin on it was added, removed, moved or resized
+set touched [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach net [lindex $state 3] { dict set touched $net 1 }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+  }
+}
+dict for {name state} $before {
+  if {[dict exists $after $name]} continue
+  foreach net [lindex $state 3] { dict set touched $net 1 }
+}
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+foreach name [dict keys $touched] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -125,14 +143,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $destroyed nets destroyed"
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 filler_placement [filler_masters]
 check_placement -verbose
 check_supply $block
 
 # ten iterations at most, as in the first route; what is left is listed by the sign-off routing check
+# the router leaves the kept wires alone in its first iterations
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
