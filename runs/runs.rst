@@ -248,3 +248,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 179 router markers (166 shorts)
      - 108,638 (75%, partitions included)
      - Fifth layout pass: the top routed and through sign-off
+   * - ``build/lisr_top``, repair stage routed again from scratch, ``make signoff``
+     - top
+     - sign-off (SIGNOFF FAIL, open items only after two obsolete pending rows)
+     - -140.3 in sign-off (703 endpoints)
+     - -26,540
+     - -25.9 ps at the slow corner, -15.0 ps at the fast (sign-off)
+     - 0
+     - 188 router violations (107 shorts)
+     - 108,611 (75%, partitions included)
+     - Sixth layout pass: the first complete make signoff
+   * - repair stage keeping the wires of unchanged nets, on the fifth pass's routed top (scratch folder)
+     - top
+     - repair stage routed, no final stage
+     - -187.4 (flow, from SPEF)
+     - -27,461
+     - -2.9 ps (flow, from SPEF)
+     - not reported
+     - 143 router markers
+     - 108,710 (75%, partitions included)
+     - Sixth layout pass: the first complete make signoff
