@@ -51,6 +51,19 @@ Verdicts
      - FOUR-STATE PASS
      -
 
+The run's own lines::
+
+    SIGNOFF OPEN lisr_bank (not signed off): 24 passed; open: gatesim, clocks,
+      electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL lisr_top (not signed off): 18 passed; failed: macros, record; open:
+      size, rtl, routing, ir, drc, lvs, slack, clocks, electrical, levels; ...
+    func  SS  setup   -113.6 ps (TNS -26009.2)  hold    -51.9 ps (TNS -3397.9)  unannotated drivers 221  FAIL
+    func  FF  setup    161.7 ps (TNS 0.0)  hold    -15.9 ps (TNS -119.8)  unannotated drivers 221  FAIL
+    FAIL func SS: skew 122.7 ps is above 100 ps
+    VT SHARE PASS
+    SCAN PASS
+    FOUR-STATE PASS: no control output of lisr_top unknown after reset
+
 After the RTL changes below, ``signoff run signoff/lisr_bank.toml
 --record`` ran again on the same partition (five jobs, 25 minutes) and read
 SIGNOFF OPEN with 25 checks passed, gatesim among them (22 of 22); open:
@@ -230,6 +243,40 @@ two ``HB4xp67`` delay cells on the input port's long wire, one of them
 taking 317.8 ps at a slew of 366 ps. Delay cells that stand next to their
 loads, or a lighter delay cell on the input ports, are the next step. That
 database has no final stage or sign-off run.
+
+Top placement from the committed RTL
+------------------------------------
+
+``make top-place TOP_DIR=build/lisr_top_next THREADS=8`` built the top
+again from synthesis with the committed RTL and flow, up to placement, as a
+first look for the next pass (174 tie cells after the tie repair). Its
+setup repair began at -272.7 ps and ended after 3,600 moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top placement
+     - worst slack
+     - TNS
+     - failing endpoints
+   * - fifth pass
+     - -3.8 ps
+     - -23.4 ps
+     - 4
+   * - with one owner register for each phase (taken back)
+     - -55.8 ps
+     - -7,512 ps
+     - 371
+   * - committed RTL and flow
+     - -34.9 ps
+     - -1,469 ps
+     - 132
+
+The worst endpoint is the allocator's ``starve_core[2]``. Why the committed
+build places worse than the fifth pass was not analysed. The RTL changes
+and the tie cells are not expected to touch that path's logic (the
+earlier netlist's allocator read none of the count bits), so differences in
+placement are the first suspect.
 
 Not run
 -------

@@ -78,6 +78,10 @@ the rtl check was run again on the same layout):
   removes).
 - The top's global-placement stage gives each tie load its own tie cell.
 
+A top placement built from the committed RTL and flow reads -34.9 ps after
+its setup repair (132 endpoints, in the allocator), against -3.8 ps in the
+fifth pass. The cause has not been analysed.
+
 Open items:
 
 - Top setup: the failing endpoints are the request crossbar's dispatch
