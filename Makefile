@@ -57,11 +57,12 @@ $(BANK_DIR)/4_place.odb: $(BANK_DIR)/3_pdn.odb $(call signature,$(BANK_DIR)/sig/
 	$(BANK_STAGE) flow/lisr_bank/place.tcl > $(BANK_DIR)/logs/4_place.log 2>&1 || (tail -20 $(BANK_DIR)/logs/4_place.log; false)
 
 # bank clock tree, routing and final database
-.PHONY: bank-cts bank-groute bank-route bank-eco bank-final bank-gds
+.PHONY: bank-cts bank-groute bank-route bank-eco bank-slew bank-final bank-gds
 bank-cts: $(BANK_DIR)/5_1_cts.odb
 bank-groute: $(BANK_DIR)/5_2_groute.odb
 bank-route: $(BANK_DIR)/5_3_route.odb
 bank-eco: $(BANK_DIR)/5_4_eco.odb
+bank-slew: $(BANK_DIR)/5_5_slew.odb
 bank-final: $(BANK_DIR)/6_final.odb
 bank-gds: $(BANK_DIR)/6_final.gds
 
@@ -81,7 +82,14 @@ $(BANK_DIR)/5_4_1_eco_groute.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(B
 $(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_4_1_eco_groute.odb $(call signature,$(BANK_DIR)/sig/eco_route,flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco_route.tcl > $(BANK_DIR)/logs/5_4_eco.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_4_eco.log; false)
 
-$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)
+# slew and capacitance again on the extraction of the repair round's route, and the changed nets routed again
+$(BANK_DIR)/5_5_1_slew_groute.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/slew,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+	ECO_ROUND=slew DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco.tcl > $(BANK_DIR)/logs/5_5_1_slew_groute.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_5_1_slew_groute.log; false)
+
+$(BANK_DIR)/5_5_slew.odb: $(BANK_DIR)/5_5_1_slew_groute.odb $(call signature,$(BANK_DIR)/sig/slew_route,flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+	ECO_ROUND=slew DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco_route.tcl > $(BANK_DIR)/logs/5_5_slew.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_5_slew.log; false)
+
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_5_slew.odb $(call signature,$(BANK_DIR)/sig/final,flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/final.tcl > $(BANK_DIR)/logs/6_final.log 2>&1 || (tail -20 $(BANK_DIR)/logs/6_final.log; false)
 
 # the kit's cells and the database are merged by the flow's klayout script; the sram's layout is an empty abstract

@@ -52,6 +52,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# far sinks: registers that placement left away from the rest of their leaf
+# at 40 um the seventh pass's tree had six such leaves, of the entry and setup registers, up to 62.5 um long
+split_far_clock_sinks $block 40.0 BUFx4_ASAP7_75t_SL
+detailed_placement
+
 # clock slew
 # the builder sizes its buffers against the library's slew limit; a leaf of the setup registers (eight pins
 # behind a BUFx12) read 63.3 and 63.5 ps at the typical corner in sign-off, in two builds, against 60 ps

@@ -31,6 +31,12 @@ if {$obs_start >= 0} {
   set obs_end [string first "  END\n" $abstract $obs_start]
   set obs [string range $abstract $obs_start $obs_end]
   set trimmed [regsub {    LAYER M6 ;\n(     RECT [^\n]*\n)+} $obs {}]
+  # each obstruction covers the partition's whole outline in the top's copy: the abstract bloats the occupied area,
+  # whose west end moved from 1.681 to 1.093 um between two routes of the same floorplan, and the top's synthesis
+  # follows this file's content, so the top waited for the partition's route; the pins lie on the south edge,
+  # inside the obstructions either way, and the top routes nothing over a partition below M7
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $abstract -> width height]} { error "bank views: no SIZE in the abstract" }
+  set trimmed [regsub -all {RECT [^;]*;} $trimmed "RECT  0 0 $width $height ;"]
   set top_abstract [string replace $abstract $obs_start $obs_end $trimmed]
 }
 puts "top abstract: M6 obstruction [expr {$top_abstract eq $abstract ? "none to take out" : "taken out"}]"

@@ -56,6 +56,13 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# far sinks: registers that placement left away from the rest of their leaf
+# the seventh pass's tree had leaves whose registers lay 55 to 84 um from the leaf buffer: the reset tree's stage
+# registers by the partitions, the dispatch valid registers, and the return crossbar's lane1_valid[2], which
+# launched the worst setup path at global route 100 ps after its capture register, behind a BUFx24 of 88.5 ps
+split_far_clock_sinks $block 40.0 BUFx4_ASAP7_75t_SL
+detailed_placement
+
 # clock slew
 # the builder sizes its buffers against the library's slew limit: the upper levels of the ungated registers' tree
 # reached their 88 leaf buffers with slews of 95 to 126 ps, and the reset tree's stage registers by the partitions

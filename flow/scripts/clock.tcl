@@ -117,3 +117,67 @@ proc size_clock_buffers {block limit {passes 3}} {
     if {$resized == 0} break
   }
 }
+
+# far clock sinks
+# a sink far from its net's driver sees the slew of the long wire to it: a register of the partition's setup stage,
+# 52.6 um from its leaf's BUFx12 while the leaf's other seven sinks lay within 10 um of it, read 63.46 ps at the
+# typical corner in sign-off against the 60 ps limit, and upsizing the driver moved the estimate only from 43.7 to
+# 40.4 ps; each register, clock gate or macro clock pin farther than the distance (Manhattan, centre to centre)
+# from its driver gets a buffer beside it, shared with the net's other far sinks within a fifth of that distance,
+# so that the long wire drives one small input
+proc split_far_clock_sinks {block distance cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [inst_centre [$driver getInst]] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} continue
+      lassign [inst_centre [$iterm getInst]] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / $dbu > $distance} {
+        lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    # greedy groups: each ungrouped far sink takes the others near it
+    while {[llength $far]} {
+      lassign [lindex $far 0] name x y
+      set group [list $name]
+      set rest {}
+      foreach sink [lrange $far 1 end] {
+        lassign $sink other ox oy
+        if {(abs($ox - $x) + abs($oy - $y)) / $dbu <= $distance / 5.0} {
+          lappend group $other
+        } else {
+          lappend rest $sink
+        }
+      }
+      lappend groups [list [$net getName] $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set far $rest
+    }
+  }
+  set inserted 0
+  foreach entry $groups {
+    lassign $entry net_name pins x y
+    set pin_list {}
+    foreach name $pins { lappend pin_list [sta::find_pin $name] }
+    insert_buffer -buffer_cell $cell -load_pins $pin_list -location [list $x $y] \
+      -buffer_name clk_far_$inserted -net_name clk_far_net_$inserted
+    # the command appends a number to the names given, so the new net is found from a load pin
+    set new_net [[sta::sta_to_db_pin [lindex $pin_list 0]] getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq $net_name} { error "split_far_clock_sinks: no new net at [lindex $pins 0]" }
+    $new_net setSigType CLOCK
+    puts [format "clock far sinks: %s, %d pins at (%.1f, %.1f) behind %s" $net_name [llength $pins] $x $y [$new_net getName]]
+    incr inserted
+  }
+  puts "clock far sinks: $inserted buffers"
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

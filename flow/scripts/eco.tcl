@@ -2,6 +2,11 @@
 # the misses left after the global route are repaired on extracted parasitics, and only the nets of changed cells
 # are routed again; every other net keeps its wires, clock nets among them. Routed again from scratch, the top's
 # clock arrivals moved by up to 36 ps and its setup slack by 33.5 ps (fifth layout pass)
+# two rounds: the repair round (ECO_ROUND=repair, from 5_3_route) repairs slew, setup and hold; the slew round
+# (ECO_ROUND=slew, from the repair round's 5_4_eco) repairs slew and capacitance again on the extraction of the
+# repair round's route, since the nets that the repair round routed again had been repaired on estimates: in the
+# seventh pass's partition, sign-off read 555.8 ps at a register's D pin behind an INVx1 whose net was routed
+# again after the last slew repair, and 324.4 ps at five clock gates' SE pins, against the 320 ps limit
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
@@ -10,7 +15,20 @@ source [file dirname [info script]]/parasitics.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
-read_db $dir/5_3_route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "repair"}]
+if {$round eq "repair"} {
+  set input 5_3_route
+  set output 5_4_1_eco_groute
+  set routed_name 5_4_eco
+} elseif {$round eq "slew"} {
+  set input 5_4_eco
+  set output 5_5_1_slew_groute
+  set routed_name 5_5_slew
+} else {
+  error "eco: unknown round $round"
+}
+file delete $dir/$output.unchanged
+read_db $dir/$input.odb
 set block [ord::get_db_block]
 set reports $dir/reports
 
@@ -29,8 +47,8 @@ source [file dirname [info script]]/../$design/layers.tcl
 
 # extracted parasitics, then the constraints, whose port budgets count from the routed clock arrivals
 # extracted in a session of its own, which leaves the wires in memory as routed
-set routed_spef $reports/5_4_eco.routed.spef
-exec env EXTRACT_DB=$dir/5_3_route.odb EXTRACT_SPEF=$routed_spef \
+set routed_spef $reports/$routed_name.routed.spef
+exec env EXTRACT_DB=$dir/$input.odb EXTRACT_SPEF=$routed_spef \
   openroad -no_init -no_splash -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $routed_spef
@@ -61,6 +79,13 @@ set before [cell_state $block]
 # repair
 remove_fillers
 global_route -start_incremental
+if {$round eq "slew"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "slew and capacitance before the round"
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+} else {
 # slew on the extracted wires: after the partition's first repair, the sign-off slew check found 74 pins over
 # 320 ps at the slow corner (up to 344 ps, in the register file), which the global route's estimates had not
 # shown; the margin keeps the new wiring of the changed nets below the limit
@@ -108,6 +133,7 @@ set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement -verbose
 puts "after repair, on the routed parasitics and estimates for the changed nets"
@@ -124,8 +150,12 @@ dict for {name state} $before {
 }
 puts "eco: $changed cells added, removed, moved, resized or reconnected"
 
+# with nothing changed, the route stage copies the input database as its output
 if {$changed == 0} {
-  file copy -force $dir/5_3_route.odb $dir/5_4_eco.odb
+  file copy -force $dir/$input.odb $dir/$output.odb
+  set marker [open $dir/$output.unchanged w]
+  puts $marker $input
+  close $marker
   exit
 }
 
@@ -156,9 +186,9 @@ foreach name [dict keys $touched] {
 }
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-write_guides $dir/5_4_1_eco_groute.guide
+write_guides $dir/$output.guide
 
 filler_placement [filler_masters]
 check_placement -verbose
 check_supply $block
-write_db $dir/5_4_1_eco_groute.odb
+write_db $dir/$output.odb

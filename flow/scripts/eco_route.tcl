@@ -8,8 +8,27 @@ source [file dirname [info script]]/parasitics.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
-read_db $dir/5_4_1_eco_groute.odb
-read_guides $dir/5_4_1_eco_groute.guide
+# the repair round's route (5_4_eco) or the slew round's (5_5_slew), as in flow/scripts/eco.tcl
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "repair"}]
+if {$round eq "repair"} {
+  set input 5_4_1_eco_groute
+  set output 5_4_eco
+  set report_name eco
+} elseif {$round eq "slew"} {
+  set input 5_5_1_slew_groute
+  set output 5_5_slew
+  set report_name slew
+} else {
+  error "eco_route: unknown round $round"
+}
+# a round that changed nothing left its input as it was
+if {[file exists $dir/$input.unchanged]} {
+  puts "eco: no cell changed in the round; [string trim [exec cat $dir/$input.unchanged]] kept as routed"
+  file copy -force $dir/$input.odb $dir/$output.odb
+  exit
+}
+read_db $dir/$input.odb
+read_guides $dir/$input.guide
 set block [ord::get_db_block]
 set reports $dir/reports
 source [file dirname [info script]]/../$design/layers.tcl
@@ -31,18 +50,18 @@ if {$release} {
 
 # ten iterations at most, as in the first route; what is left is listed by the sign-off routing check
 # the router leaves the kept wires alone in its first iterations
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/${report_name}_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
   if {$release || ![string match *DRT-1231* $message]} { error $message }
   puts "eco: $message; routing again with every signal net released"
-  exec env ECO_RELEASE_SIGNALS=1 openroad -no_init -no_splash -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+  exec env ECO_RELEASE_SIGNALS=1 ECO_ROUND=$round openroad -no_init -no_splash -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
   exit
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${report_name}_antennas.rpt
 # written ahead of extraction, which drops the router's patches
-write_db $dir/5_4_eco.odb
+write_db $dir/$output.odb
 
 # reports on the new wiring
 set extra {}
@@ -51,7 +70,7 @@ if {$design eq "lisr_top"} {
 }
 read_corner_libraries $extra
 define_process_corner -ext_model_index 0 X
-load_extracted_parasitics $reports/5_4_eco.rerouted.spef
+load_extracted_parasitics $reports/$output.rerouted.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]

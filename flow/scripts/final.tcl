@@ -4,7 +4,7 @@ source [file dirname [info script]]/parasitics.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
-read_db $dir/5_4_eco.odb
+read_db $dir/5_5_slew.odb
 set block [ord::get_db_block]
 
 # hand-off files
