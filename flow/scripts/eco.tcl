@@ -94,22 +94,8 @@ if {$round eq "slew"} {
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-if {$design eq "lisr_top"} {
-  # the top repairs no setup here: its misses on the routed database (-103.9 ps, 716 endpoints) are the
-  # allocator's logic depth and the lateness of gated clock branches, and a repair of all endpoints on these
-  # parasitics had not finished its first ten moves in 16 minutes (fifth pass)
-  # hold on the input paths at the registers, as in the clock-tree stage
-  # on the fifth pass this repair put HB4xp67 cells at the drivers of the long port wires, and the one on
-  # texret_data[244] took 318 ps of setup
-  unset_case_analysis [get_ports scan_en]
-  mend_hold 10 6 HB2xp67_ASAP7_75t_R 70 * [all_inputs -no_clocks]
-  set held [hold_nets [input_wire_nets $block]]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  release_nets $held
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  repair_setup_hold 0 10 5
-}
+# setup and hold as each level needs them (flow/lisr_bank/eco_repair.tcl, flow/lisr_top/eco_repair.tcl)
+source [file dirname [info script]]/../$design/eco_repair.tcl
 unset_case_analysis [get_ports scan_en]
 mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
 # the srams' data pins get a wider margin, for the estimates of the changed nets: with 10 ps, one read -14.7 ps

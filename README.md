@@ -133,10 +133,10 @@ clean run took 1,390 s on this machine while a top clock-tree run shared it (955
 | target | what it builds |
 | --- | --- |
 | `make bank-place` | partition synthesis, floorplan, power grid, scan and placement |
-| `make bank-cts bank-groute bank-route bank-eco bank-final bank-gds` | the partition's clock tree, global and detailed route, timing repair on the routed database (with its own database after the incremental global route, `5_4_1_eco_groute`), final database with parasitics, and GDS |
-| `make bank-views` | the partition's abstract LEF, the top's copy of it without the M6 obstruction (the top blocks M6 over each partition itself, since the global router also blocks the layer above a macro's highest obstruction), and the timing models, from its final database when there is one |
+| `make bank-cts bank-groute bank-route bank-eco bank-slew bank-final bank-gds` | the partition's clock tree, global and detailed route, timing repair on the routed database (with its own database after the incremental global route, `5_4_1_eco_groute`), a second round of slew and capacitance repair on the extraction of that route (`5_5_1_slew_groute`, `5_5_slew`), final database with parasitics, and GDS |
+| `make bank-views` | the partition's abstract LEF, the top's copy of it (without the M6 obstruction, which the top puts over each partition itself, since the global router also blocks the layer above a macro's highest obstruction, and with each obstruction over the whole outline, so that the top's synthesis does not follow the partition's route), and the timing models, from its final database when there is one; a view is copied over only where its content changed, so the top's clock tree, which follows the partition's insertion, is not built again for the same partition |
 | `make top-place` | top synthesis with the partitions as macros, floorplan, power grid, scan and placement |
-| `make top-cts top-groute top-route top-eco top-final top-gds` | the top's clock tree and partition trunk, routing, timing repair on the routed database, final database and GDS |
+| `make top-cts top-groute top-route top-eco top-slew top-final top-gds` | the top's clock tree and partition trunk, routing, timing repair on the routed database, the second slew round, final database and GDS |
 | `make function-bank function-top` | the sign-off command's function checks |
 | `make signoff` | every level to GDS, the sign-off command on both (with `--record`, which writes `runs/signoff.csv`), flat timing, the scan shift through every chain, the four-state reset check and the hand-off views |
 | `make views` | the hand-off views of both levels from their final databases into `build/views` (`VIEWS_DIR`): GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of both modes and the pin order |
