@@ -318,3 +318,33 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0 router markers after the repair stage's route
      - 
      - Seventh layout pass: closure changes judged at placement and clock tree
+   * - ``build/lisr_bank``: far-sink clock buffers and the slew round, from the clock tree on the seventh pass's placement
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff-r8b/lisr_bank``)
+     - +18.97 (every slack item met)
+     - 0
+     - +9.48
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 5,508.7 (cells)
+     - Eighth layout pass: the partition signed off, the top built again to its detailed route
+   * - ``build/lisr_top``: two-column rail stacks, far-sink clock buffers, obstruction over the partition's outline
+     - top
+     - global route
+     - -49.5
+     - -2,041
+     - -8.4
+     - 0
+     - not routed
+     - 108,743 (75%, partitions included)
+     - Eighth layout pass: the partition signed off, the top built again to its detailed route
+   * - ``build/lisr_top_t9``: the same placement against the seventh pass's partition views
+     - top
+     - global route
+     - -26.9
+     - -2,442
+     - -4.5
+     - 0
+     - detailed route stopped in its first iteration
+     - not recorded
+     - Eighth layout pass: the partition signed off, the top built again to its detailed route

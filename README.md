@@ -19,63 +19,60 @@ runs and a record of each run that decided something.
 
 ## Status
 
-The design is not signed off. The last complete `make signoff` is the sixth
-pass (`runs/layout-sixth-pass.rst`): the partition read SIGNOFF OPEN on two
-slew items, and the top SIGNOFF FAIL on setup (-140.3 ps), hold, slew,
-clock slew, IR drop and the north edge's routing, DRC and LVS. Flat timing
-failed on setup, hold and skew (122.7 ps). Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is not signed off as a whole. The partition is: built again in
+the eighth pass (`runs/layout-eighth-pass.rst`), it reads SIGNOFF PASS from
+the sign-off command, 28 checks passed, setup +18.97 ps and hold +9.48 ps at
+its budgets (`runs/signoff-lisr_bank-eighth-pass.txt`). The top is not: its
+last sign-off run is the sixth pass's (`runs/layout-sixth-pass.rst`),
+SIGNOFF FAIL on setup (-140.3 ps), hold, slew, clock slew, IR drop and the
+north edge's routing, DRC and LVS, and flat timing failed on setup, hold
+and skew (122.7 ps). Every miss stands in `signoff/pending` with its figure
+and cause.
 
-The seventh pass (`runs/layout-seventh-pass.rst`) changed the causes found
-in that run and judged each change at placement, the clock tree and the
-global route. None of it has been through the sign-off command yet.
+The seventh and eighth passes changed those causes at their source
+(`runs/layout-seventh-pass.rst`, `runs/layout-eighth-pass.rst`):
 
 - The allocator's second stage starts from registered request masks, with
   the same cycle behaviour, proved equal to the frozen RTL
   (`runs/allocator-timing.rst`). The bench, coverage, mutant and four-state
   checks pass with the figures of the frozen RTL.
-- The top's wire estimates follow its routed extraction: on the sixth
-  pass's routed netlist, placement now reads -140.2 ps where the route
-  read -140.3 ps (`runs/estimate-calibration.rst`).
+- The top's wire estimates follow its routed extraction
+  (`runs/estimate-calibration.rst`).
 - The clock plan (plan, Clock tree) puts every sink of both levels in one
   window, with the top balanced to the routed partition's median register
-  (`runs/clock-plan.rst`).
+  (`runs/clock-plan.rst`). Registers far from their leaf get a clock buffer
+  of their own, which cured the partition's clock-slew miss.
 - The partition's minimum budgets come from measured hops and the clock
   window (plan, Minimum delays), and the top mends input-port hold with
   delay cells at the register pins.
 - The M7 straps run unbroken over the north port band, and the edge rail
-  under the port buffers has its vias: a separate analysis reads 0.73% and
-  0.78% of drop, 1.19% and 1.30% at the plan's bumps, which the sign-off
-  configuration now uses (`runs/north-edge-and-grid.rst`).
-- The repair stage keeps the wires of unchanged nets and releases every
-  signal net only where the router stops on a kept net (DRT-1231).
+  under the port buffers has its vias (`runs/north-edge-and-grid.rst`). The
+  rail stacks to M7 have two columns of cuts, so that their M3 landings no
+  longer block the tracks under every strap, where the top's routes ended
+  with M3 shorts.
+- The repair stage keeps the wires of unchanged nets, repairs the top's
+  setup on its routed extraction, and a second round repairs slew on the
+  extraction of the nets that it routed again.
 
-The top built from these (`build/lisr_top8`) reads -3.1 ps after
-placement, -17.1 ps after the clock tree (hold +9.1 ps) and -33.5 ps after
-the global route (TNS -2.39 ns, hold -8.9 ps, no overflow), worst on the
-sample builder's `ds_dy` alignment and on `issue1_valid` into the offer
-stage, no longer in the allocator. The sixth pass's placement on the same
-estimates read -37.0 ps. A trial sign-off run of the partition after the
-new repair stage passes every slack and clocks item with the new budgets,
-and fails electrical on 36 scan-enable pins at 332 ps, which the repair
-stage now repairs after its hold repairs. The partition built again from
-synthesis with the new budgets passes every slack item too, and fails on two
-nets that the repair stage routed again after its last slew repair and on
-one clock leaf at 63.46 ps (limit 60 ps).
+The top of the eighth pass (`build/lisr_top`) reads -2.0 ps after
+placement, -17.8 ps after the clock tree (hold +9.6 ps) and -49.5 ps after
+the global route (TNS -2.04 ns, hold -8.4 ps, no overflow), worst on
+`texret_valid` into a clock gate's enable in the merge buffer. Its clock
+window on the clock tree's estimate is 479.0 to 553.7 ps (74.7 ps) over
+both levels.
 
 Open:
 
-- The top has not been routed and signed off with these changes, so its
-  setup, hold, clock slew, IR, routing, DRC and LVS stand as in the sixth
-  pass. The M3 markers under the M7 straps in the spine are not changed.
+- The top of the eighth pass has not been through its repair round and
+  the sign-off command, so its setup, hold, clock slew, IR, routing, DRC and
+  LVS stand as in the sixth pass.
 - Flat timing and the clock window have not been measured on routed levels
-  of the seventh pass. On the global route's estimate every sink of both
-  levels lies at 479.3 to 558.4 ps, 79.1 ps wide against the plan's 80 ps,
-  with the eight partition pins 17.6 ps apart against the plan's 6 ps.
+  since the sixth pass.
 - A clean `make signoff` with every stage of both levels takes longer than
-  one working session on this machine (the top's detailed route alone about
-  1.5 to 2 hours, and its repair stage can route again), so the deciding run
-  has not been made.
+  one working session on this machine (the partition about 2.5 hours, the
+  top about 6 hours to its GDS, the sign-off runs about 2.5 hours); the
+  build folders carry it from one session to the next, since each stage is
+  redone only when its sources' content changes.
 - 206 cells without loads, left by module-wise synthesis, stay in the top's
   netlist.
 - Mutant survivors at the top (28 of 30, control 19 of 20): the status
@@ -95,14 +92,14 @@ on the abstract SRAM model (`fakeram_256x64`) and is an estimate.
 | --- | --- | --- | --- |
 | throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
-| partition timing, slow corner | 1.176 ns | sign-off: setup +9.8 ps, hold +3.9 ps, every slack item met (flow extraction: WNS +119.9 ps, hold +10.1 ps) | `build/lisr_bank`, `runs/layout-fourth-pass.rst`, `runs/signoff.csv` |
-| top timing at the slow corner | 1.176 ns | sign-off on the routed top of the sixth pass after its repair stage: setup -140.3 ps (703 endpoints, TNS -26.5 ns), hold -25.9 ps (slow corner) and -15.0 ps (fast corner); seventh pass, not routed: -3.1 ps placed, -17.1 ps after the clock tree, -33.5 ps after the global route (flow estimates) | `runs/layout-sixth-pass.rst`, `runs/layout-seventh-pass.rst` |
+| partition timing, slow corner | 1.176 ns | sign-off, eighth pass: setup +18.97 ps, hold +9.48 ps, every slack item met, SIGNOFF PASS (flow extraction: setup +19.0 ps, hold +9.5 ps) | `build/signoff-r8b/lisr_bank`, `runs/layout-eighth-pass.rst`, `runs/signoff.csv` |
+| top timing at the slow corner | 1.176 ns | sign-off on the routed top of the sixth pass after its repair stage: setup -140.3 ps (703 endpoints, TNS -26.5 ns), hold -25.9 ps (slow corner) and -15.0 ps (fast corner); eighth pass, before its repair round: -2.0 ps placed, -17.8 ps after the clock tree, -49.5 ps after the global route (flow estimates) | `runs/layout-sixth-pass.rst`, `runs/layout-eighth-pass.rst` |
 | SLVT share of cells | at most 28% | 14.3% over both levels on the final netlists (partition 14.3%, top 14.2%) | `make signoff`, `runs/layout-sixth-pass.rst` |
-| partition utilization | 54% | 53.9% at the floorplan, 60% of the core after the repair stage (6,866 um2) | `build/lisr_bank` |
+| partition utilization | 54% | 53.9% at the floorplan, 61% of the core after the slew round (6,955 um2, eighth pass) | `build/lisr_bank` |
 | channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
 | spine height | confirmed by the top's global route | 79.92 um: the top's global route has no overflow (fourth pass, with M7 free over the partitions) | `runs/layout-fourth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | flat on both routed levels of the sixth pass, slow corner: 468.0 to 590.8 ps, skew 122.7 ps, over the skew limit; seventh pass at its global route: 479.3 to 558.4 ps (estimate) | `scripts/flat_timing.py` in `make signoff`, `runs/layout-sixth-pass.rst`, `runs/layout-seventh-pass.rst` |
+| clock insertion, skew | 595 ps, 100 ps | flat on both routed levels of the sixth pass, slow corner: 468.0 to 590.8 ps, skew 122.7 ps, over the skew limit; seventh pass at its global route: 479.3 to 558.4 ps (estimate); eighth pass after its clock tree: 479.0 to 553.7 ps (estimate) | `scripts/flat_timing.py` in `make signoff`, `runs/layout-sixth-pass.rst`, `runs/layout-seventh-pass.rst`, `runs/layout-eighth-pass.rst` |
 | static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top, sixth pass: VDD 3.03%, VSS 7.19%, both over; the mended grid in a separate analysis: 0.78% and 0.73%, 1.30% and 1.19% at the plan's bumps (not a sign-off figure) | `runs/layout-sixth-pass.rst`, `runs/north-edge-and-grid.rst` |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
