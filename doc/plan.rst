@@ -711,6 +711,19 @@ partitions' median register. Then every branch of the top that arrives more
 than 18 ps before that median, a gated branch at its gate's clock pin and an
 ungated one at its leaf buffer, is lifted by BUFx2 delay buffers.
 
+Far sinks
+^^^^^^^^^
+
+At both levels, a register, clock gate or SRAM clock pin that lies more than
+40 um from its clock net's driver gets a BUFx4 of its own beside it, shared
+with the net's other far sinks within 8 um of it, before the buffers are
+sized and the branches balanced. Placement leaves some registers of a gated
+group far from the rest, and the builder still puts them on the group's
+leaf: a setup register 52.6 um from its leaf's BUFx12 read 63.46 ps of clock
+slew in the partition's sign-off, which a larger driver did not mend, since
+the slew lay in the wire. Behind their own buffer such registers arrive
+about 15 ps after their leaf's others (Eighth layout pass).
+
 Useful skew
 ^^^^^^^^^^^
 
