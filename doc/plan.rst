@@ -722,7 +722,7 @@ group far from the rest, and the builder still puts them on the group's
 leaf: a setup register 52.6 um from its leaf's BUFx12 read 63.46 ps of clock
 slew in the partition's sign-off, which a larger driver did not mend, since
 the slew lay in the wire. Behind their own buffer such registers arrive
-about 15 ps after their leaf's others (Eighth layout pass).
+about 15 ps after their leaf's others (record: Eighth layout pass: the partition signed off, the top built again to its detailed route).
 
 Useful skew
 ^^^^^^^^^^^
