@@ -152,23 +152,30 @@ ci: function-bank function-top ci-flow
 # full sign-off
 # every level from its sources to GDS, the sign-off command on each, then the project's own checks;
 # each sign-off run writes its figures to runs/signoff.csv
+# the partition's sign-off run goes on beside the top's build, since the top needs only the partition's views
+# the line that runs the checks calls make by name: a line that names $(MAKE) runs even under make -n, and with
+# it a dry run started the partition's sign-off run
 # each check runs even when an earlier one failed, and the target fails if any did
 SIGNOFF_DIR ?= build/signoff
+BANK_SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
 signoff:
 	$(MAKE) bank-gds
 	$(MAKE) bank-views
-	$(MAKE) top-gds
+	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run signoff/lisr_bank.toml --record --out $(SIGNOFF_DIR)/lisr_bank -j $(THREADS) || status=1; \
+	signoff run signoff/lisr_bank.toml --record --out $(SIGNOFF_DIR)/lisr_bank -j $(BANK_SIGNOFF_JOBS) > $(SIGNOFF_DIR)/lisr_bank.out 2>&1 & bank_run=$$!; \
+	make top-gds || { wait $$bank_run; cat $(SIGNOFF_DIR)/lisr_bank.out; exit 1; }; \
+	wait $$bank_run || status=1; \
+	cat $(SIGNOFF_DIR)/lisr_bank.out; \
 	signoff run signoff/lisr_top.toml --record --out $(SIGNOFF_DIR)/lisr_top -j $(THREADS) || status=1; \
 	scripts/flat_timing.py --top-out $(SIGNOFF_DIR)/lisr_top --bank-out $(SIGNOFF_DIR)/lisr_bank --out $(SIGNOFF_DIR)/flat || status=1; \
 	scripts/vt_share.py --top $(TOP_DIR)/6_final.v --partition $(BANK_DIR)/6_final.v || status=1; \
-	$(MAKE) check-floorplan check-top-floorplan || status=1; \
-	$(MAKE) scan-bank scan-top || status=1; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) views || status=1; \
+	make check-floorplan check-top-floorplan || status=1; \
+	make scan-bank scan-top || status=1; \
+	make four-state || status=1; \
+	make views || status=1; \
 	exit $$status
 
 # hand-off views
