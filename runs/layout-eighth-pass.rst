@@ -142,6 +142,18 @@ read (slow corner, flow estimates with the calibrated wire values)::
    global route    no overflow (spine 0, elsewhere 0), M7 4.5%
                    worst slack max -49.5   worst slack min -8.4  tns max -2041.4
 
+   detailed route  0 violations after ten iterations, 94 minutes at 14 threads (beside a CI run and part
+                   of a partition sign-off run); 1,138,107 um of wire
+   detailed route, violations by iteration: 51,758  14,726  13,168  1,164  160  31  19  17  17  0
+
+The top routes clean for the first time. The seventh pass's route of the
+same design on the grid with seven-column rail stacks (``build/lisr_top8``)
+read 56,194, 18,177, 17,719, 2,091, 624, 335 and 204 violations in its
+first seven iterations and still 106 after its ninth, 97 of them M3
+shorts, the kind that the sixth pass's markers placed on the stacks'
+landings; here the M3 markers fell from 1,920 after the third iteration to
+229, 36 and 12, and none was left.
+
 The clock-tree stage mended 660 input-port hold pins with HB2xp67 cells at
 the registers and added 1,226 hold buffers. On its placement estimate the
 top's 8,565 register clock pins arrive at 479.0 to 553.7 ps, the eight
@@ -161,8 +173,8 @@ counts from (518.5 ps), so the 640 ps budget leaves 300.4 ps for the path's
 349.8 ps, of which the NAND2x2 after the port's buffer takes 137 ps. The path's next
 entry at hold is ``texret_data[46]`` into the same texel register (-8.4 ps).
 The repair round now repairs setup over every failing endpoint on the routed
-extraction (``flow/lisr_top/eco_repair.tcl``); that round has not run on
-this top yet.
+extraction (``flow/lisr_top/eco_repair.tcl``); that round, the slew round,
+the final stage and the sign-off command have not run on this top yet.
 
 Trial top
 ---------

@@ -330,12 +330,12 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - Eighth layout pass: the partition signed off, the top built again to its detailed route
    * - ``build/lisr_top``: two-column rail stacks, far-sink clock buffers, obstruction over the partition's outline
      - top
-     - global route
+     - detailed route (flow figures from the global route)
      - -49.5
      - -2,041
      - -8.4
      - 0
-     - not routed
+     - 0 router markers
      - 108,743 (75%, partitions included)
      - Eighth layout pass: the partition signed off, the top built again to its detailed route
    * - ``build/lisr_top_t9``: the same placement against the seventh pass's partition views

@@ -59,13 +59,14 @@ placement, -17.8 ps after the clock tree (hold +9.6 ps) and -49.5 ps after
 the global route (TNS -2.04 ns, hold -8.4 ps, no overflow), worst on
 `texret_valid` into a clock gate's enable in the merge buffer. Its clock
 window on the clock tree's estimate is 479.0 to 553.7 ps (74.7 ps) over
-both levels.
+both levels. Its detailed route ended with 0 violations, the first clean
+route of the top.
 
 Open:
 
-- The top of the eighth pass has not been through its repair round and
-  the sign-off command, so its setup, hold, clock slew, IR, routing, DRC and
-  LVS stand as in the sixth pass.
+- The top of the eighth pass is routed but has not been through its repair
+  round, its slew round and the sign-off command, so its setup, hold, clock
+  slew, IR, DRC and LVS stand as in the sixth pass.
 - Flat timing and the clock window have not been measured on routed levels
   since the sixth pass.
 - A clean `make signoff` with every stage of both levels takes longer than
