@@ -42,9 +42,11 @@ Changes
        (``-max_columns 2``)
      - with seven columns (one every 78 nm of the 0.544 um strap) each
        stack's M3 landing spanned 0.5 um, so under every strap M3 was
-       blocked at every second rail over about 14 tracks; the top's routes
-       of the sixth and seventh passes ended with 84 and 97 M3 shorts on
-       these landings in the spine. The stack's single V5 cut (11.8 ohm)
+       blocked at every second rail over about 14 tracks; the sixth pass's
+       route of the top ended with 84 M3 shorts on these landings in the
+       spine, and the seventh pass's still had 97 M3 shorts after its ninth
+       iteration, when the session's stop ended it (the comment in
+       ``flow/lisr_top/pdn.tcl`` says both routes ended so). The stack's single V5 cut (11.8 ohm)
        was already its largest resistance, so a stack goes from about 20 to
        39 ohm
      - 520b718
