@@ -13,7 +13,24 @@ read_db $bank_dir/$stage.odb
 puts "views from $bank_dir/$stage.odb"
 
 # abstract
+# each obstruction covers the partition's whole outline: the bloated occupied area moves with every route (its west
+# end from 1.681 to 1.093 um between two routes of the same floorplan), and the top's synthesis follows the
+# abstract's content, so the top waited for the partition's route; the pins lie on the south edge, inside the
+# obstructions either way, and the top routes nothing over a partition below M7
 write_abstract_lef -bloat_occupied_layers $views/lisr_bank.lef
+set source [open $views/lisr_bank.lef]
+set abstract [read $source]
+close $source
+set obs_start [string first "  OBS\n" $abstract]
+if {$obs_start >= 0} {
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $abstract -> width height]} { error "bank views: no SIZE in the abstract" }
+  set obs_end [string first "  END\n" $abstract $obs_start]
+  set obs [regsub -all {RECT [^;]*;} [string range $abstract $obs_start $obs_end] "RECT  0 0 $width $height ;"]
+  set abstract [string replace $abstract $obs_start $obs_end $obs]
+  set sink [open $views/lisr_bank.lef w]
+  puts -nonewline $sink $abstract
+  close $sink
+}
 
 # the top's copy of the abstract leaves out the M6 obstruction, which the top puts back as a routing obstruction
 # of its own over each partition (flow/lisr_top/pdn.tcl)
@@ -21,22 +38,11 @@ write_abstract_lef -bloat_occupied_layers $views/lisr_bank.lef
 # no capacity over the partitions, routed the north port wires on M3 and M5 there (a single north net alone took
 # M3 over u_bank1), and the fourth pass's top global route ended with 4,303 overflow; with the obstruction on
 # M1 to M5 only, and M6 blocked at the top, the same net ran straight down M7
-set source [open $views/lisr_bank.lef]
-set abstract [read $source]
-close $source
 # an abstract from before routing may have no M6 obstruction, and is then copied as it is
-set obs_start [string first "  OBS\n" $abstract]
 set top_abstract $abstract
 if {$obs_start >= 0} {
   set obs_end [string first "  END\n" $abstract $obs_start]
-  set obs [string range $abstract $obs_start $obs_end]
-  set trimmed [regsub {    LAYER M6 ;\n(     RECT [^\n]*\n)+} $obs {}]
-  # each obstruction covers the partition's whole outline in the top's copy: the abstract bloats the occupied area,
-  # whose west end moved from 1.681 to 1.093 um between two routes of the same floorplan, and the top's synthesis
-  # follows this file's content, so the top waited for the partition's route; the pins lie on the south edge,
-  # inside the obstructions either way, and the top routes nothing over a partition below M7
-  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $abstract -> width height]} { error "bank views: no SIZE in the abstract" }
-  set trimmed [regsub -all {RECT [^;]*;} $trimmed "RECT  0 0 $width $height ;"]
+  set trimmed [regsub {    LAYER M6 ;\n(     RECT [^\n]*\n)+} [string range $abstract $obs_start $obs_end] {}]
   set top_abstract [string replace $abstract $obs_start $obs_end $trimmed]
 }
 puts "top abstract: M6 obstruction [expr {$top_abstract eq $abstract ? "none to take out" : "taken out"}]"
