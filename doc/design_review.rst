@@ -248,6 +248,28 @@ the vias of the rail next to each partition, where the north port buffers
 stand. The straps now run unbroken (record: North edge and power grid of
 the top). Covered by the next routed top (pending).
 
+Shown by the release run
+------------------------
+
+The release run of release 1.0 (record: Release 1.0: the eighth pass's top
+through its repair rounds and sign-off) covered the north edge and the
+power grid. The routed top has no router marker, the sign-off command's
+LVS trace and its IR check at the plan's bumps pass (VDD 1.39%, VSS 1.35%
+against 2.5%), and the kit's deck finds no error on the 304 windows that it ran. Clock slew passes at every clock pin of
+the top.
+
+The allocator did not reach its margin. The routed top misses setup by
+52.1 ps at 180 endpoints after its repair rounds, on the loop from the
+ticket credits' ``available`` and the merge's ``hold_req`` through the
+grant and pick into the next request masks, about 1,070 ps of logic in
+30 levels. Setup repair on the routed extraction gained 9.7 ps, and routing
+its changed nets again took 15.6 ps back.
+
+The repair rounds size buffers by what ``repair_design`` finds on the
+extraction, and it misses the slew that long wires add after a strong
+driver. The sign-off command reads 81 load pins over 320 ps on nets where
+the driver's own slew is about 80 ps, and the slew round found 19 nets.
+
 Suspected but not shown
 -----------------------
 

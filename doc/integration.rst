@@ -9,13 +9,11 @@ outline and its supply pins on M9. The partition's views are handed over as
 well, since the top's timing and layout rest on them.
 
 The design is not signed off. The views and figures below come from the
-layout of the fifth pass (``build/lisr_bank`` and ``build/lisr_top``, the top
-after its repair stage), which was built from the RTL before the last
-changes listed in the README, and from its sign-off run, recorded in
-Sixth layout pass: the first complete make signoff. They will be replaced by
-those of the release run. Every figure that involves the SRAMs rests on the
-abstract ``fakeram_256x64`` model and is an estimate (see Estimates and open
-items).
+release run of release 1.0 (record: Release 1.0: the eighth pass's top
+through its repair rounds and sign-off), on the final databases in
+``build/lisr_bank`` and ``build/lisr_top``. Every figure that involves the
+SRAMs rests on the abstract ``fakeram_256x64`` model and is an estimate (see
+Estimates and open items).
 
 Views
 -----
@@ -44,8 +42,9 @@ the constraints that its timing models were written from
        placements
      - the flow's ``bank-gds`` and ``top-gds`` stages, copied
    * - LEF abstract
-     - ``lisr_bank.lef``, and ``lisr_bank.top.lef`` without the M6
-       obstruction, which the top used
+     - ``lisr_bank.lef``, with every obstruction over the whole outline,
+       and ``lisr_bank.top.lef`` without the M6 obstruction, which the top
+       was placed and routed with
      - ``lisr_top.lef``
      - ``write_abstract_lef``
    * - Liberty, one corner each
@@ -317,10 +316,11 @@ word held until its acknowledge returns.
 
 The partition's budgets are one set for all eight placements, counted from
 the mean clock arrival at the partition's registers. Each maximum comes from
-the corner bank's spine hop at SS and each minimum from the nearest bank's hop
-at FF, with the top's register up to 50 ps from the partition's mean arrival.
-The derivation is in the Lenticular-ISR plan, sections Port budgets and
-Derivation.
+the corner bank's spine hop at SS. Each minimum comes from the shortest
+measured hop at SS or FF, less the 80 ps clock window and the derates on the
+unshared clock paths, so a negative minimum lets the pin change before the
+partition's mean clock edge. The derivation is in the Lenticular-ISR plan,
+sections Port budgets and Minimum delays.
 
 .. list-table:: Partition port budgets (ps)
    :header-rows: 1
@@ -330,47 +330,67 @@ Derivation.
      - mode
      - max
      - min
-   * - ``rst``, ``req_valid``, ``req_data``
+     - shortest measured hop
+   * - ``rst``
      - input
-     - func
+     - func and shift
      - 550
-     - 25
+     - -35
+     - 44.7 at FF
+   * - ``req_valid``, ``req_data``
+     - input
+     - func and shift
+     - 550
+     - -25
+     - 55.0 at FF
    * - ``w_valid``, ``w_quad``, ``w_half``, ``w_data``
      - input
-     - func
+     - func and shift
      - 580
-     - 25
+     - -25
+     - 52.2 at FF
    * - ``setup_valid``, ``setup_entry``, ``setup_data``
      - input
-     - func
+     - func and shift
      - 550
-     - 25
-   * - ``setup_ready``, ``res_valid``, ``res_data``, ``err_parity``,
-       ``err_tag``
+     - -30
+     - 47.6 at FF
+   * - ``setup_ready``
      - output
-     - func
+     - func and shift
      - 480
-     - -25
+     - -95
+     - 43.5 at SS
+   * - ``res_valid``, ``res_data``, ``err_parity``, ``err_tag``
+     - output
+     - func and shift
+     - 480
+     - -100
+     - 44.1 at SS
    * - ``scan_en``, ``scan_in``
      - input
      - func
      - 550
-     - 25
+     - -25
+     - 53.8 at FF
    * - ``scan_out``
      - output
      - func
      - 480
      - -25
+     - 
    * - ``scan_en``, ``scan_in``
      - input
      - shift
      - 4,600
-     - 0
+     - -25
+     - 
    * - ``scan_out``
      - output
      - shift
      - 4,600
      - 0
+     - 
 
 Clocks
 ------
@@ -385,9 +405,8 @@ both levels.
 
 The figures below were measured by flat timing of both routed levels
 (``scripts/flat_timing.py``, parasitics of each level from its sign-off
-extraction) in the run recorded in Sixth layout pass: the first complete
-make signoff. Insertion is the late arrival and includes the trunk. They
-will be replaced by the release run's figures.
+extraction) in the release run. Insertion is the late arrival and includes
+the trunk.
 
 .. list-table:: ``clk`` insertion by placement (ps)
    :header-rows: 1
@@ -400,76 +419,79 @@ will be replaced by the release run's figures.
      - FF latest
    * - ``u_bank0``
      - 5,517
-     - 468.0
-     - 526.1
-     - 321.5
-     - 366.5
+     - 480.1
+     - 544.8
+     - 325.3
+     - 372.3
    * - ``u_bank1``
      - 5,517
-     - 469.5
-     - 527.6
-     - 322.0
-     - 367.0
+     - 484.0
+     - 548.7
+     - 328.3
+     - 375.3
    * - ``u_bank2``
      - 5,517
-     - 502.0
-     - 560.0
-     - 350.6
-     - 395.6
+     - 495.0
+     - 559.7
+     - 337.3
+     - 384.3
    * - ``u_bank3``
      - 5,517
-     - 488.2
-     - 546.3
-     - 339.3
-     - 384.2
+     - 493.5
+     - 558.2
+     - 336.5
+     - 383.5
    * - ``u_bank4``
      - 5,517
-     - 468.1
-     - 526.1
-     - 321.6
-     - 366.5
+     - 480.5
+     - 545.2
+     - 325.7
+     - 372.7
    * - ``u_bank5``
      - 5,517
-     - 469.4
-     - 527.5
-     - 322.0
-     - 366.9
+     - 484.9
+     - 549.6
+     - 329.1
+     - 376.1
    * - ``u_bank6``
      - 5,517
-     - 499.8
-     - 557.9
-     - 348.7
-     - 393.6
+     - 497.2
+     - 561.9
+     - 339.4
+     - 386.3
    * - ``u_bank7``
      - 5,517
-     - 488.4
-     - 546.4
-     - 339.4
-     - 384.3
+     - 494.1
+     - 558.8
+     - 337.1
+     - 384.0
    * - top's own registers
-     - 8,476
-     - 488.3
-     - 590.8
-     - 310.7
-     - 399.8
+     - 8,565
+     - 473.8
+     - 573.3
+     - 312.6
+     - 374.6
    * - all
-     - 52,612
-     - 468.0
-     - 590.8
-     - 310.7
-     - 399.8
+     - 52,701
+     - 473.8
+     - 573.3
+     - 312.6
+     - 386.3
 
-The skew is 122.7 ps at SS, over the limit, and 89.2 ps at FF, both from the
-late analysis (112.8 ps and 77.4 ps from the early one). Insertion stays
-within 595 ps. A partition's sinks are its 5,515 flip-flops and two SRAMs.
-Within the partition alone, its sign-off run reads a clock arrival of
-255.2 ps at SS and 160.0 ps at FF from its own clock pin, with 54.9 ps of
-skew.
+The skew is 99.5 ps at SS, inside the 100 ps limit, and 73.8 ps at FF, both
+from the late analysis (89.5 ps and 62.9 ps from the early one). Insertion
+stays within 595 ps. A partition's sinks are its 5,515 flip-flops and two
+SRAMs, and each partition's latest sink is ``u_setup.q[84]``, which has a
+clock buffer of its own. The top's latest sinks are the dispatch registers,
+which the clock plan puts 20 ps after the median (Lenticular-ISR plan,
+section Clock tree). Within the partition alone, its sign-off run reads a
+clock arrival of 255.4 ps at SS and 160.7 ps at FF from its own clock pin,
+with 61.0 ps of skew.
 
 ``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the south edge and
 reaches only the top's ring node, its control registers and the ring side
-of the crossings, 155 flip-flops in all. In the same run their insertion was
-160.8 to 167.7 ps at SS and 101.7 to 107.9 ps at FF. In the shift mode both
+of the crossings, 155 flip-flops in all. In the top's sign-off run their
+mean insertion was 145.9 ps at SS and 91.2 ps at FF. In the shift mode both
 clocks run at 10 ns.
 
 Resets
@@ -529,11 +551,16 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
      - ``clk``
      - 1,379
      - inverted
-   * - 32 to 35
+   * - 32 to 34
      - top
      - ``clk``
-     - 2,119
+     - 2,141
      - inverted
+   * - 35
+     - top
+     - ``clk``
+     - 2,142
+     - true
    * - 36
      - top
      - ``ring_clk``
@@ -541,9 +568,9 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
      - inverted
 
 SDFHx1 has only an inverted output, so a chain of odd length delivers its
-input inverted. The longest chain shifts in 2,119 cycles, 21.2 us at 100 MHz.
-The chains hold 52,751 flip-flops in all. ``make scan-bank scan-top`` shifted
-a pattern through every chain of the final databases in the sixth pass and
+input inverted. The longest chain shifts in 2,142 cycles, 21.4 us at 100 MHz.
+The chains hold 52,840 flip-flops in all. ``make scan-bank scan-top`` shifted
+a pattern through every chain of the release run's final databases and
 passed. The partition's chains were stitched by clock gate and location in
 its placement stage (record Scan shift through the placed partition).
 
@@ -561,11 +588,11 @@ them.
 The specification allows 3% of static drop per rail, shared as 0.5% inside a
 partition and 2.5% in the top. The plan's supply model is a bump on a 50 um
 grid for each rail, each bump a 16 um pad over the M9 straps (Lenticular-ISR
-plan, section Power grid and IR drop). The sign-off runs below did not apply
-it. The top's configuration gives the sign-off command no supply sources, so
-it fed each rail along the whole length of every one of its M9 strap pins,
-and the partition along its M6 strap pins. The top's figures are therefore
-lower than the bump model would give.
+plan, section Power grid and IR drop). The top's sign-off run feeds each rail
+at the points where the bumps land on its M9 straps, three on each strap
+under a pad (189 for VDD, 180 for VSS, ``signoff/lisr_top.bumps.toml``,
+written by ``make bump-sources``). The partition's run feeds its rails along
+its M6 strap pins.
 
 .. list-table:: Static IR drop, sign-off, typical corner, 0.7 V
    :header-rows: 1
@@ -578,17 +605,13 @@ lower than the bump model would give.
    * - partition
      - its M6 strap pins
      - 0.30% (2.1 mV)
-     - 0.36% (2.5 mV)
+     - 0.35% (2.5 mV)
      - 0.5%
    * - top
-     - its M9 strap pins, full length
-     - 3.03% (21.2 mV)
-     - 7.19% (50.3 mV)
+     - the plan's bumps on its M9 straps
+     - 1.39% (9.7 mV)
+     - 1.35% (9.4 mV)
      - 2.5%
-
-The top's VSS drop peaks at a row of output port buffers on the spine's north
-edge (x = 289 to 291 um, y = 191.16 um), and its VDD drop at ``u_bank2``'s
-supply pin.
 
 Power was estimated by the sign-off command at the typical corner, 0.7 V,
 with the activity of the testbench's sustained workload run
@@ -604,14 +627,14 @@ Liberty power of each SRAM, as the specification counts it.
      - clock, own cells
      - leakage, own cells
    * - partition, one placement
-     - 16.43
+     - 16.57
      - 9.88 (two SRAMs)
-     - 1.61
-     - 0.39
+     - 1.60
+     - 0.40
    * - top, with eight partitions
-     - 150.98
-     - 131.45 (eight partitions)
-     - 4.48
+     - 153.14
+     - 132.56 (eight partitions)
+     - 5.01
      - 0.26
 
 Latency and throughput
@@ -624,10 +647,8 @@ the specification's limit, as the pipeline is built to give (Lenticular-ISR
 plan, section Pipeline and latency). A sample's texture request leaves 19
 cycles after its issue transfer. The sustained workload (``test=workload``)
 writes 16.00 pixel-components per cycle, with four writes in every cycle from
-cycle 459 to cycle 1,073. These are RTL runs of the bench in the sign-off run
-of the sixth pass. The top's gate-level runs of the bench passed in that
-run, and the partition's passed in its second sign-off run on the committed
-RTL.
+cycle 459 to cycle 1,073. These are RTL runs of the bench in the release run's sign-off runs, in which
+the gate-level runs of the bench on both levels' final netlists passed too.
 
 .. list-table:: Measured latency (cycles)
    :header-rows: 1
@@ -662,13 +683,11 @@ skew at the SRAM clock pins, the partitions' and top's timing models, power,
 IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
-against flat timing, an LVS of the hand-off GDS apart from the sign-off run's,
-and any view of a layout built from the committed RTL. The top placed again
-from the committed RTL reads -34.9 ps of setup after its repair, against
--3.8 ps in the fifth pass, and has not been routed.
+against flat timing, and an LVS of the hand-off GDS apart from the sign-off
+run's.
 
-These items are open in the sign-off runs of the sixth pass and stand in the
-pending list with the figures below.
+These items are open in the release run and stand in the pending list with
+the figures below.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -676,31 +695,17 @@ pending list with the figures below.
    * - item
      - figure
    * - top setup, slow corner
-     - -140.3 ps at 703 of 19,458 endpoints (TNS -26.5 ns), mostly the request
-       crossbar's dispatch registers and the queues' ``entry_remaining``
+     - -52.1 ps at 180 of 19,636 endpoints (TNS -4.26 ns), on the
+       allocator's loop from the ticket credits and the merge's hold request
+       into the next request masks, the dispatch words and the queues'
+       ``entry_remaining``
    * - top hold
-     - -25.9 ps at the slow corner, -15.0 ps at the fast corner, on issue-port
-       paths into the queue entries
+     - -1.6 ps at the fast corner, ``texret_data[56]`` into the merge
+       buffer's texel register
+   * - top slew
+     - 81 load pins over 320 ps at the slow corner, up to 368.6 ps, on
+       buffered nets with many loads in the return crossbar, the offer stage
+       and the reciprocal
    * - flat timing, both levels
-     - setup -113.6 ps and hold -51.9 ps at SS, hold -15.9 ps at FF, 221
-       drivers without parasitics
-   * - clock skew across both levels
-     - 122.7 ps at SS against 100 ps
-   * - top IR drop
-     - VDD 3.03% and VSS 7.19% against 2.5%
-   * - top routing, DRC and LVS
-     - 188 router violations, 12 deck errors along the spine's north edge, and
-       two shorts between port nets and the supply nets there
-   * - top clock slew
-     - 108.0 ps against 60 ps at 29 reset-tree register clock pins
-   * - top slew and capacitance
-     - 272 pins up to 848 ps against 320 ps behind one shared tie cell, one
-       pin at 26.6 fF against 23.04 fF
-   * - top size
-     - 67,971 logic cells against the 51,000 that the sign-off check allows
-   * - partition slew
-     - 31 loads of one register-file net at up to 347 ps against 320 ps
-   * - partition clock slew
-     - one register clock pin at 63.3 ps against 60 ps
-   * - levels
-     - the top cannot count the partition as passed while it is open
+     - setup -52.1 ps at SS in the functional mode, the top's miss above;
+       hold, the shift mode and the fast corner pass

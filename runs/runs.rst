@@ -348,3 +348,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - detailed route stopped in its first iteration
      - not recorded
      - Eighth layout pass: the partition signed off, the top built again to its detailed route
+   * - ``build/lisr_bank``: release run, the eighth pass's partition again in ``make signoff``
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff/lisr_bank``)
+     - +18.97 (every slack item met)
+     - 0
+     - +9.48
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 5,508.7 (cells)
+     - Release 1.0: the eighth pass's top through its repair rounds and sign-off
+   * - ``build/lisr_top``: release run, repair and slew rounds on the eighth pass's route, final stage again after the abstract's obstructions
+     - top
+     - sign-off (SIGNOFF FAIL on six obsolete pending rows, else OPEN, ``build/signoff/lisr_top``)
+     - -52.1 (flow: -52.1)
+     - -4,262
+     - -1.6 (fast corner)
+     - 0
+     - 0 router markers; routing and lvs pass, drc passes on 304 windows
+     - 108,853 (75%, partitions included)
+     - Release 1.0: the eighth pass's top through its repair rounds and sign-off

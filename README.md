@@ -9,7 +9,7 @@ The top level (`lisr_top`) holds the request and return crossbars, the shared
 reciprocal, the sample builder, the merge and the control ring in a spine
 between the two rows of partitions.
 
-![placed top level](runs/lisr_top-placed.png)
+![routed top level with its eight partitions](runs/lisr_top-routed.png)
 
 The specification is `doc/plan.rst` with `doc/reciprocal.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings and the runs
@@ -19,91 +19,75 @@ runs and a record of each run that decided something.
 
 ## Status
 
-The design is not signed off as a whole. The partition is: built again in
-the eighth pass (`runs/layout-eighth-pass.rst`), it reads SIGNOFF PASS from
-the sign-off command, 28 checks passed, setup +18.97 ps and hold +9.48 ps at
-its budgets (`runs/signoff-lisr_bank-eighth-pass.txt`). The top is not: its
-last sign-off run is the sixth pass's (`runs/layout-sixth-pass.rst`),
-SIGNOFF FAIL on setup (-140.3 ps), hold, slew, clock slew, IR drop and the
-north edge's routing, DRC and LVS, and flat timing failed on setup, hold
-and skew (122.7 ps). Every miss stands in `signoff/pending` with its figure
-and cause.
+Release 1.0 is not signed off. Its release run (`runs/release-1.0.rst`)
+built both levels with the flow of commit 9507601 and ran the sign-off
+command on each. The partition reads SIGNOFF PASS. The top reads
+SIGNOFF FAIL, whose only misses outside the pending list were six pending
+rows that the run made obsolete and that are now removed; without them it
+reads SIGNOFF OPEN on setup, hold and slew. Every miss stands in
+`signoff/pending` with its figure and cause, and the integration notes list
+them.
 
-The seventh and eighth passes changed those causes at their source
-(`runs/layout-seventh-pass.rst`, `runs/layout-eighth-pass.rst`):
+Closed in the release run, at both levels unless named: routing (0 router
+markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
+drop at the plan's bumps, clock slew, capacitance, hold in flat timing,
+clock insertion and skew (473.8 to 573.3 ps, 99.5 ps at the slow corner), the
+bench (16.00 pixel-components per cycle, latency 16 on every bank),
+coverage, mutants, scan shift, four-state and the SLVT share.
 
-- The allocator's second stage starts from registered request masks, with
-  the same cycle behaviour, proved equal to the frozen RTL
-  (`runs/allocator-timing.rst`). The bench, coverage, mutant and four-state
-  checks pass with the figures of the frozen RTL.
-- The top's wire estimates follow its routed extraction
-  (`runs/estimate-calibration.rst`).
-- The clock plan (plan, Clock tree) puts every sink of both levels in one
-  window, with the top balanced to the routed partition's median register
-  (`runs/clock-plan.rst`). Registers far from their leaf get a clock buffer
-  of their own, which cured the partition's clock-slew miss.
-- The partition's minimum budgets come from measured hops and the clock
-  window (plan, Minimum delays), and the top mends input-port hold with
-  delay cells at the register pins.
-- The M7 straps run unbroken over the north port band, and the edge rail
-  under the port buffers has its vias (`runs/north-edge-and-grid.rst`). The
-  rail stacks to M7 have two columns of cuts, so that their M3 landings no
-  longer block the tracks under every strap, where the top's routes ended
-  with M3 shorts.
-- The repair stage keeps the wires of unchanged nets, repairs the top's
-  setup on its routed extraction, and a second round repairs slew on the
-  extraction of the nets that it routed again.
+Open, in `signoff/pending`:
 
-The top of the eighth pass (`build/lisr_top`) reads -2.0 ps after
-placement, -17.8 ps after the clock tree (hold +9.6 ps) and -49.5 ps after
-the global route (TNS -2.04 ns, hold -8.4 ps, no overflow), worst on
-`texret_valid` into a clock gate's enable in the merge buffer. Its clock
-window on the clock tree's estimate is 479.0 to 553.7 ps (74.7 ps) over
-both levels. Its detailed route ended with 0 violations, the first clean
-route of the top.
+- Top setup, -52.1 ps at the slow corner at 180 endpoints, on the
+  allocator's loop from the ticket credits' `available` and the merge's
+  `hold_req` into the next request masks. Setup repair on the routed
+  extraction did not close it.
+- Top hold, -1.6 ps at the fast corner on one input-port bit
+  (`texret_data[56]`).
+- Top slew, 81 load pins over 320 ps at the slow corner, up to 368.6 ps, on
+  buffered nets with many loads, which the slew round does not see.
+- Flat timing fails on the same setup miss.
 
-Open:
+Also open: a `make signoff` from an empty build folder takes longer than a
+working session on this machine (about 11 hours in all), so the release run
+resumed from build folders that the committed flow had built, and each stage
+is redone only when its sources' content changes. The flow files repeat a
+few blocks between the two levels (place, clock tree, floorplan and power
+grid headers), left unfolded because each fold redoes both levels from
+synthesis. 189 cells without loads, left by module-wise synthesis, stay in
+the top's netlist. Mutant survivors at the top (28 of 30, control 19 of 20):
+the status counters' clock-gate enable stuck on, which only costs power; a
+flush in the halving step that the next adder treats as zero; and the setup
+router's ready timing, which the interface leaves free.
 
-- The top of the eighth pass is routed but has not been through its repair
-  round, its slew round and the sign-off command, so its setup, hold, clock
-  slew, IR, DRC and LVS stand as in the sixth pass.
-- Flat timing and the clock window have not been measured on routed levels
-  since the sixth pass.
-- A clean `make signoff` with every stage of both levels takes longer than
-  one working session on this machine (the partition about 2.5 hours, the
-  top about 6 hours to its GDS, the sign-off runs about 2.5 hours); the
-  build folders carry it from one session to the next, since each stage is
-  redone only when its sources' content changes.
-- 206 cells without loads, left by module-wise synthesis, stay in the top's
-  netlist.
-- Mutant survivors at the top (28 of 30, control 19 of 20): the status
-  counters' clock-gate enable stuck on, which only costs power; a flush in
-  the halving step that the next adder treats as zero; and the setup router's
-  ready timing, which the interface leaves free.
+The design is 393,464 placed cells over the top and eight partitions against
+the plan's 225,000 (an estimate). Eight banks stay, because the locked
+throughput of 16.0 needs them.
 
-The design is about 364,000 cells after synthesis against the plan's
-225,000 (an estimate). The top's planned size follows its first synthesis
-(70,000), and the size check passes at both levels (top 74,602 cells). Eight
-banks stay, because the locked throughput of 16.0 needs them.
-
-Figures come from the runs named below. Everything measured on layout rests
-on the abstract SRAM model (`fakeram_256x64`) and is an estimate.
+Figures come from the release run on the databases of commit 9507601 unless
+the table says otherwise. Everything measured on layout rests on the abstract SRAM model
+(`fakeram_256x64`) and is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | bench `test=workload` |
-| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | bench `test=latency` |
-| partition timing, slow corner | 1.176 ns | sign-off, eighth pass: setup +18.97 ps, hold +9.48 ps, every slack item met, SIGNOFF PASS (flow extraction: setup +19.0 ps, hold +9.5 ps) | `build/signoff-r8b/lisr_bank`, `runs/layout-eighth-pass.rst`, `runs/signoff.csv` |
-| top timing at the slow corner | 1.176 ns | sign-off on the routed top of the sixth pass after its repair stage: setup -140.3 ps (703 endpoints, TNS -26.5 ns), hold -25.9 ps (slow corner) and -15.0 ps (fast corner); eighth pass, before its repair round: -2.0 ps placed, -17.8 ps after the clock tree, -49.5 ps after the global route (flow estimates) | `runs/layout-sixth-pass.rst`, `runs/layout-eighth-pass.rst` |
-| SLVT share of cells | at most 28% | 14.3% over both levels on the final netlists (partition 14.3%, top 14.2%) | `make signoff`, `runs/layout-sixth-pass.rst` |
-| partition utilization | 54% | 53.9% at the floorplan, 61% of the core after the slew round (6,955 um2, eighth pass) | `build/lisr_bank` |
-| channels between partitions | at most 12 um | 10.368 um | `build/lisr_top` floorplan |
-| spine height | confirmed by the top's global route | 79.92 um: the top's global route has no overflow (fourth pass, with M7 free over the partitions) | `runs/layout-fourth-pass.rst` |
-| port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained, early sign-off passes | `make top-early` |
-| clock insertion, skew | 595 ps, 100 ps | flat on both routed levels of the sixth pass, slow corner: 468.0 to 590.8 ps, skew 122.7 ps, over the skew limit; seventh pass at its global route: 479.3 to 558.4 ps (estimate); eighth pass after its clock tree: 479.0 to 553.7 ps (estimate) | `scripts/flat_timing.py` in `make signoff`, `runs/layout-sixth-pass.rst`, `runs/layout-seventh-pass.rst`, `runs/layout-eighth-pass.rst` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | partition: sign-off ir passes; top, sixth pass: VDD 3.03%, VSS 7.19%, both over; the mended grid in a separate analysis: 0.78% and 0.73%, 1.30% and 1.19% at the plan's bumps (not a sign-off figure) | `runs/layout-sixth-pass.rst`, `runs/north-edge-and-grid.rst` |
-| code coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
-| cells | about 225,000 planned (estimate) | 364,000 after synthesis: partition 36,184 (x 8), top 74,610 | `build/lisr_bank`, `build/lisr_top` |
+| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 (four writes in every cycle from 459 to 1,073) | release run, bench `test=workload` in the top's sign-off run |
+| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | release run, bench `test=latency` |
+| partition timing, slow corner | 1.176 ns | setup +18.97 ps, hold +9.48 ps (fast corner), every slack item met: SIGNOFF PASS | release run, `build/signoff/lisr_bank` |
+| top timing, slow corner | 1.176 ns | setup -52.1 ps at 180 of 19,636 endpoints (TNS -4.26 ns), the allocator's loop; hold -1.6 ps at one input-port path (fast corner) | release run, `build/signoff/lisr_top` |
+| flat timing, both levels, SS and FF, both modes | met | setup -52.1 ps at SS in func mode, the top's miss; hold +8.1 ps (SS) and +7.0 ps (FF); shift mode passes; every driver with loads annotated | release run, `scripts/flat_timing.py` |
+| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 473.8 to 573.3 ps at SS, skew 99.5 ps; 312.6 to 386.3 ps at FF, skew 73.8 ps | release run, `scripts/flat_timing.py` |
+| slew, capacitance | 320 ps, the cells' limits | partition: pass; top: 81 pins over 320 ps at SS, up to 368.6 ps; capacitance passes | release run, sign-off `electrical` |
+| clock slew | 60 ps | pass at both levels | release run, sign-off `clocks` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top at the plan's bumps VDD 1.39%, VSS 1.35% | release run, sign-off `ir` |
+| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | release run, sign-off `routing`, `drc`, `lvs` |
+| power, sustained workload, typical corner | estimate | partition 16.57 mW; top with eight partitions 153.14 mW | release run, sign-off `power` |
+| SLVT share of cells | at most 28% | 14.1% over both levels (partition 13.8%, top's own cells 15.0%) | release run, `scripts/vt_share.py` |
+| scan | every chain shifts | 37 chains at the top, 4 in the partition, 52,840 flip-flops: pass | release run, `make scan-bank scan-top` |
+| partition utilization | 54% | 53.9% synthesized, 57.3% placed, 60.7% of the core after the slew round | release run, `make check-floorplan`, sign-off `placement` |
+| channels between partitions | at most 12 um | 10.368 um | `make check-top-floorplan` |
+| spine height | confirmed by the top's global route | 79.92 um, no overflow in the top's global route | eighth pass, `runs/layout-eighth-pass.rst` |
+| port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained; the top's sign-off `slack` and `sdc` items judge them | release run |
+| code coverage | 90% of lines and branches | 100% and 100% at both levels | release run, sign-off `coverage` |
+| cells | about 225,000 planned (estimate) | 393,464 placed over the top and eight partitions (partition 38,551, top's own 85,056) | release run, `scripts/vt_share.py` |
 
 ## Tools
 
@@ -124,7 +108,7 @@ illegal macros and unconnected supplies, the partition's floorplan and scan
 check, the early sign-off run of both levels (the partition on its placed
 database, the top on its synthesized netlist), and the top's floorplan check
 (placements, channels, spine, pin sides and layers). `.ci/run` calls it; a
-clean run took 1,390 s on this machine while a top clock-tree run shared it (955 s on an idle machine before the partition placement became routability-driven).
+clean run took 1,642 s on this machine while the top's sign-off run shared it (955 s on an idle machine before the partition placement became routability-driven).
 
 ## Build
 
@@ -145,10 +129,10 @@ The project's own checks, beside the sign-off command:
 
 | check | target | state |
 | --- | --- | --- |
-| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on both final databases, the top's 37 chains with the partition's netlist linked in (`runs/layout-sixth-pass.rst`) |
-| four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes (`runs/four-state.rst`) |
-| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics | `scripts/flat_timing.py`, in `make signoff` | fails on the routed levels of the sixth pass: setup, hold and skew (`runs/layout-sixth-pass.rst`); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks/annotation_missing_net`) |
-| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the final netlists, 14.3% (`runs/layout-sixth-pass.rst`); fails on its bad inputs |
+| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on both final databases of the release run, the top's 37 chains with the partition's netlist linked in (`runs/release-1.0.rst`) |
+| four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes in the release run (`runs/four-state.rst`, `runs/release-1.0.rst`) |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics | `scripts/flat_timing.py`, in `make signoff` | fails in the release run on setup only (-52.1 ps, the top's miss); hold, the shift mode, insertion and skew pass (`runs/release-1.0.rst`); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks/annotation_missing_net`) |
+| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the final netlists of the release run, 14.1% (`runs/release-1.0.rst`); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
 
 Clock-pin slew is not measured by an own script, since the constraints set no
