@@ -263,7 +263,13 @@ The allocator did not reach its margin. The routed top misses setup by
 ticket credits' ``available`` and the merge's ``hold_req`` through the
 grant and pick into the next request masks, about 1,070 ps of logic in
 30 levels. Setup repair on the routed extraction gained 9.7 ps, and routing
-its changed nets again took 15.6 ps back.
+its changed nets again took 15.6 ps back. The second stage is therefore
+restructured again with the same cycle behaviour: the credit is folded into
+the registered sample mask and each bank goes to the bidder that no other
+bidder blocks (record: Allocator timing, Credit mask and flat grant). The
+unit estimate gains 68 to 213 ps on the loop's endpoint groups. The texel
+buffer's clock-gate enables no longer come from ``texret_valid`` (record:
+Texel buffer clock-gate enables). Covered by the next top build (pending).
 
 The repair rounds size buffers by what ``repair_design`` finds on the
 extraction, and it misses the slew that long wires add after a strong

@@ -684,7 +684,8 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's.
+run's. The allocator and the texel buffer were changed after release 1.0 to
+remove the top's worst paths, and no view has been built from that RTL.
 
 These items are open in the release run and stand in the pending list with
 the figures below.

@@ -176,7 +176,10 @@ registers, mask and quad. The merge writes it as two register-file writes in
 cycles in which no interpolated result uses that port, and frees the ticket
 after the second write. ``texret_ready`` is taken from the buffer's count,
 including a return still on its way from the east end, and never from the
-incoming data.
+incoming data. The texel register of the lowest free entry loads the return
+word in every cycle, taken or not, so its clock gate's enable comes from the
+entries' busy flags alone and not from ``texret_valid`` or the reset. A free
+entry's texel is never read.
 
 Setup path
 ~~~~~~~~~~

@@ -15,6 +15,8 @@ module lisr_allocator #(
   input  logic [4:0]                          arrive_quad,
   input  logic [NUM_BANKS-1:0]                bank_busy,
   input  logic                                credit_available,
+  input  logic                                credit_kept,
+  input  logic                                credit_taken,
   input  logic [3:0]                          hold_req,
   output logic [3:0][3:0]                     take_entry,
   output logic [3:0][7:0]                     take_component,
@@ -91,6 +93,7 @@ module lisr_allocator #(
   logic [4:0]                          token_quad;
 
   logic [3:0][NUM_BANKS-1:0]           bid;
+  logic [3:0][NUM_BANKS-1:0][3:0]      blocker;
   logic [3:0][NUM_BANKS-1:0]           grant;
   logic [3:0][NUM_BANKS-1:0]           winner_of;
   logic [3:0]                          drop_any;
@@ -110,6 +113,7 @@ module lisr_allocator #(
   logic [3:0]                          wait_full;
   logic [3:0]                          wait_clear;
   logic                                starve_release;
+  logic [3:0][NUM_BANKS-1:0]           starve_free;
   logic [3:0]                          starve_core_next;
   logic                                starve_active_next;
   logic [NUM_BANKS-1:0]                t_reserved_next;
@@ -257,7 +261,7 @@ module lisr_allocator #(
         request_attribute[p][b] = attribute & attribute_open[p][b];
         request_position[p][b] = offer_valid[p][b] & offer_position[p][b]
                                  & (position_open[p][b] | (starved_position_open[p][b] & offer_oldest[p][b]));
-        request_sample[p][b] = offer_valid[p][b] & offer_sample[p][b] & sample_open[p][b] & credit_available;
+        request_sample[p][b] = offer_valid[p][b] & offer_sample[p][b] & sample_open[p][b];
       end
     end
     claim = '0;
@@ -280,12 +284,13 @@ module lisr_allocator #(
   end
 
   // sample token, one s per cycle with the t bank kept free
+  // banks of one parity are owned in a cycle, so the bank after an owned one is never
+  // claimed and a core's own sample needs no claim at all
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [NUM_BANKS-1:0] t_free;
-      t_free = t_open & ~claim;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        sample_bank[p][b] = request_sample[p][b] & (own[p][b] | ~claim[b]) & t_free[(b + 1) % NUM_BANKS];
+        sample_bank[p][b] = request_sample[p][b] & t_open[(b + 1) % NUM_BANKS]
+                            & (own[p][b] | (~claim[b] & ~claim[(b + 1) % NUM_BANKS]));
         sample_t_bank[p][(b + 1) % NUM_BANKS] = sample_bank[p][b];
       end
       sample_own[p] = |(sample_bank[p] & own[p]);
@@ -316,6 +321,17 @@ module lisr_allocator #(
     end
   end
 
+  // bidders that beat each core at each bank, from the rotation alone
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int q = 0; q < 4; q++) begin
+          blocker[p][b][q] = ~own[p][b] & (own[q][b] | ahead[p][q]);
+        end
+      end
+    end
+  end
+
   // bank grant, rotation owner first
   // hold_req arrives late, so a held core still claims its own bank and may win a
   // token, and only its bids are withdrawn. a bank kept free for a t takes no bid,
@@ -329,16 +345,12 @@ module lisr_allocator #(
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [3:0] bidders;
-      logic [3:0] owner_bid;
-      logic [3:0] winner;
       for (int p = 0; p < 4; p++) begin
         bidders[p] = bid[p][b];
-        owner_bid[p] = bid[p][b] & own[p][b];
       end
-      winner = owner_bid | (first_from(bidders, ahead) & {4{owner_bid == '0}});
       for (int p = 0; p < 4; p++) begin
-        winner_of[p][b] = winner[p];
-        grant[p][b] = winner[p] & ~sample_reserved[b];
+        winner_of[p][b] = bid[p][b] & ~|(bidders & blocker[p][b]);
+        grant[p][b] = winner_of[p][b] & ~sample_reserved[b];
       end
     end
   end
@@ -571,7 +583,8 @@ module lisr_allocator #(
   end
 
   // request masks of the next cycle
-  // a sample request already excludes a starving core, so the t bank's mask needs no core
+  // a sample request already excludes a starving core, so the t bank's mask needs no core.
+  // the sample mask also holds the next cycle's credit, to keep the credit register off the requests
   always_comb begin
     t_reserved_next = '0;
     starve_bank_next = '0;
@@ -580,6 +593,19 @@ module lisr_allocator #(
       starve_bank_next = starve_bank_next | (oldest_bank_next[p] & {NUM_BANKS{starve_core_next[p]}});
     end
     free_next = ~bank_take & ~t_reserved_next;
+  end
+
+  // cores and banks that no starvation holds, from the next starving core directly
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic [3:0] starve_here;
+        for (int q = 0; q < 4; q++) begin
+          starve_here[q] = (q == p) | oldest_bank_next[q][b];
+        end
+        starve_free[p][b] = ~|(starve_core_next & starve_here);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -593,10 +619,12 @@ module lisr_allocator #(
       for (int p = 0; p < 4; p++) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
           logic core_free;
+          logic credit_free;
           core_free = ~took_sample[p] & free_next[b];
+          credit_free = sample_taken ? credit_taken : credit_kept;
           attribute_open[p][b] <= core_free & (starve_core_next[p] == starve_bank_next[b]);
-          sample_open[p][b] <= core_free & ~starve_core_next[p] & ~starve_bank_next[b];
-          position_open[p][b] <= core_free & ~starve_core_next[p] & ~starve_bank_next[b] & ~position_taken & ~starve_active_next;
+          sample_open[p][b] <= core_free & starve_free[p][b] & credit_free;
+          position_open[p][b] <= core_free & starve_free[p][b] & ~position_taken & ~starve_active_next;
           starved_position_open[p][b] <= core_free & starve_core_next[p] & ~position_taken;
         end
       end

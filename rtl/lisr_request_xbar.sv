@@ -28,6 +28,8 @@ module lisr_request_xbar #(
   logic                             arrive_valid;
   logic [4:0]                       arrive_quad;
   logic                             credit_available;
+  logic                             credit_kept;
+  logic                             credit_taken;
   logic [3:0][3:0]                  take_entry;
   logic [3:0][7:0]                  take_component;
   logic [3:0]                       take_last;
@@ -80,6 +82,8 @@ module lisr_request_xbar #(
     .arrive_quad      (arrive_quad),
     .bank_busy        (disp_valid),
     .credit_available (credit_available),
+    .credit_kept      (credit_kept),
+    .credit_taken     (credit_taken),
     .hold_req         (hold_req),
     .take_entry       (take_entry),
     .take_component   (take_component),
@@ -105,11 +109,13 @@ module lisr_request_xbar #(
   );
 
   lisr_ticket_credits u_credits (
-    .clk       (clk),
-    .rst       (rst),
-    .take      (sample_taken),
-    .give      (credit_return),
-    .available (credit_available)
+    .clk             (clk),
+    .rst             (rst),
+    .take            (sample_taken),
+    .give            (credit_return),
+    .available       (credit_available),
+    .available_kept  (credit_kept),
+    .available_taken (credit_taken)
   );
 
   // dispatch registers

@@ -197,13 +197,15 @@ module lisr_texret_buffer (
   end
 
   // texels
+  // the lowest free entry loads in every cycle, taken or not, to keep texret_valid and the
+  // reset off the gate enable. a free entry's texel is never read.
   for (genvar entry = 0; entry < 4; entry++) begin : g_texel
     logic         texel_clk;
     logic [255:0] data;
 
     lisr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept && accept_onehot[entry]),
+      .enable      (accept_onehot[entry]),
       .test_enable (scan_en),
       .gated_clk   (texel_clk)
     );

@@ -3,7 +3,9 @@ module lisr_ticket_credits (
   input  logic rst,
   input  logic take,
   input  logic give,
-  output logic available
+  output logic available,
+  output logic available_kept,
+  output logic available_taken
 );
 
   import lisr_pkg::*;
@@ -23,8 +25,11 @@ module lisr_ticket_credits (
     end
   end
 
-  // available is registered so that the allocator's sample requests start from a flip-flop, and take
-  // only selects between the two next values
+  // next values of available without and with a take in this cycle, which the allocator
+  // also folds into its registered sample masks
+  assign available_kept = credits_next != '0;
+  assign available_taken = credits_next > 6'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       taken <= 1'b0;
@@ -33,7 +38,7 @@ module lisr_ticket_credits (
     end else begin
       taken <= take;
       credits <= credits_next;
-      available <= take ? (credits_next > 6'd1) : (credits_next != '0);
+      available <= take ? available_taken : available_kept;
     end
   end
 

@@ -18,6 +18,7 @@ module lisr_tb;
   localparam int SPEC_LATENCY = 16;
   localparam int MAX_LATENCY = 16;
   localparam int SAMPLE_LATENCY = 19;
+  localparam int STARVATION_CYCLES = 8;
   localparam int STALL_LIMIT = 2000;
   localparam int BURST_RETURNS = 8;
   localparam real RING_PERIOD = 10.0;
@@ -206,6 +207,15 @@ module lisr_tb;
   int texture_delay_max = 24;
   bit texture_hold = 1'b0;
   bit burst_mode = 1'b0;
+  int issue_barrier_open = 255;
+
+  // attributes that must be written within a bound while no ticket credit is free
+  bit         bound_armed = 1'b0;
+  bit [3:0]   bound_open = '0;
+  bit [3:0]   bound_seen = '0;
+  int         bound_accept [4];
+  logic [4:0] bound_quad [4];
+  logic [6:0] bound_register [4];
 
   // texture unit
   bit           ticket_busy [TICKETS] = '{default: 1'b0};
@@ -514,6 +524,9 @@ module lisr_tb;
   // barrier rules
   function automatic bit issue_barrier_ok(int port, int index);
     int last;
+    if (int'(issue_line[port][index][71:64]) > issue_barrier_open) begin
+      return 1'b0;
+    end
     if (issue_line[port][index][72]) begin
       return 1'b1;
     end
@@ -560,6 +573,39 @@ module lisr_tb;
     return best == port;
   endfunction
 
+  // one-component attributes accepted while the credits are out
+  task automatic track_bound_accept(input int port, input logic [63:0] request);
+    if (request[0] || request[1] || request[32:30] != 3'd0) begin
+      return;
+    end
+    if (bound_open[port]) begin
+      report_error($sformatf("issue%0d: a second attribute accepted while the credits are out", port));
+    end
+    bound_open[port] = 1'b1;
+    bound_seen[port] = 1'b1;
+    bound_accept[port] = cycle;
+    bound_quad[port] = request[6:2];
+    bound_register[port] = request[39:33];
+  endtask
+
+  task automatic track_bound_write(input int port, input logic [143:0] word);
+    if (bound_open[port] && word[143:139] == bound_quad[port] && word[134:128] == bound_register[port]) begin
+      $display("credits out: port %0d attribute written %0d cycles after its request", port,
+               cycle - bound_accept[port]);
+      bound_open[port] = 1'b0;
+    end
+  endtask
+
+  task automatic check_bound_overdue();
+    for (int p = 0; p < 4; p++) begin
+      if (bound_open[p] && cycle - bound_accept[p] > SPEC_LATENCY + STARVATION_CYCLES) begin
+        report_error($sformatf("rfwrite%0d: attribute not written within %0d cycles while its sample waits for a credit",
+                               p, SPEC_LATENCY + STARVATION_CYCLES));
+        bound_open[p] = 1'b0;
+      end
+    end
+  endtask
+
   // setup and issue drivers
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -596,6 +642,9 @@ module lisr_tb;
             latency_port = p;
             latency_accept = cycle;
             latency_request = issue_line[p][issue_next[p]][63:0];
+          end
+          if (bound_armed) begin
+            track_bound_accept(p, issue_line[p][issue_next[p]][63:0]);
           end
           last_accept_cycle = cycle;
           issue_next[p]++;
@@ -759,6 +808,7 @@ module lisr_tb;
       if (rfwrite_valid[p] && !quiet) begin
         check_write(p, rfwrite_data[p]);
         track_texel_write(p, rfwrite_data[p]);
+        track_bound_write(p, rfwrite_data[p]);
         last_write_cycle = cycle;
         progress_cycle = cycle;
         if (latency_pending && latency_port == p && !latency_request[0]) begin
@@ -773,6 +823,8 @@ module lisr_tb;
         end
       end
     end
+
+    check_bound_overdue();
 
     // texture requests
     if (texreq_valid && !quiet) begin
@@ -1268,11 +1320,60 @@ module lisr_tb;
     end
   endtask
 
+  // a sample that waits for a credit holds back no younger attribute of its sub-core, which is then
+  // the oldest eligible component and goes within the starvation bound
+  task automatic test_credits();
+    int wait_cycles;
+    load_case("credits");
+    texture_hold = 1'b1;
+    issue_barrier_open = 0;
+    traffic_on = 1'b1;
+
+    // barrier 0 takes every credit
+    wait_cycles = 0;
+    while (tickets_full_cycle < 0) begin
+      @(posedge clk);
+      wait_cycles++;
+      if (texreq_seen == texreq_count || wait_cycles > 20000) begin
+        abort_run($sformatf("the credits case never held %0d requests: %s", TICKETS, traffic_state()));
+      end
+    end
+
+    // barrier 1 while the returns are held
+    bound_seen = '0;
+    bound_armed = 1'b1;
+    issue_barrier_open = 255;
+    wait_cycles = 0;
+    while (issue_next[0] + issue_next[1] + issue_next[2] + issue_next[3] <
+           issue_count[0] + issue_count[1] + issue_count[2] + issue_count[3] || bound_open != '0) begin
+      @(posedge clk);
+      wait_cycles++;
+      if (wait_cycles > 2 * STALL_LIMIT) begin
+        abort_run($sformatf("barrier 1 of the credits case was not taken: %s", traffic_state()));
+      end
+    end
+    bound_armed = 1'b0;
+    if (bound_seen != 4'hF) begin
+      report_error($sformatf("attributes measured while the credits were out on ports %b only", bound_seen));
+    end
+    if (texreq_after_hold != 0) begin
+      report_error($sformatf("%0d texture requests sent with no free credit", texreq_after_hold));
+    end
+
+    texture_hold = 1'b0;
+    texture_delay_min = 0;
+    texture_delay_max = 30;
+    wait_traffic();
+    check_case_counters("credits");
+  endtask
+
   task automatic test_sample();
     int writes_before;
     int requests_before;
     int held;
     int wait_cycles;
+
+    test_credits();
 
     // returns held and then sent back to back while the write ports are busy with interpolation
     load_case("burst");

@@ -527,6 +527,49 @@ def reset_post():
     return sample_traffic(case, 0, 4, 88)
 
 
+def credits():
+    # sub-core 0 takes every ticket in barrier 0 while the testbench holds the returns, and the
+    # testbench keeps barrier 1 back until then. each sub-core then sends a sample, which waits for
+    # a credit, and one attribute on the bank of its s
+    case = Case("credits", 11)
+    fill = [case.primitive(0) for index in range(4)]
+    probes = []
+    for port, bank in enumerate(case.random.sample(range(8), 4)):
+        sample_base, sample_tag = case.primitive(0, bank=(bank - 1) % 8)
+        attribute_base, attribute_tag = case.primitive(0, bank=(bank - 3) % 8)
+        where = {"quad_x": case.random.randrange(16), "quad_y": case.random.randrange(16),
+                 "mask": case.random.randint(1, 15)}
+        probes.append((sample_base, sample_tag, attribute_base, attribute_tag, where))
+
+    # registers 0 to 39 take interpolated values, the rest texels
+    for port, (sample_base, sample_tag, attribute_base, attribute_tag, where) in enumerate(probes):
+        case.request(port, 0, position=1, quad=8 * port + 7, slot=sample_base, count=0, dest=0,
+                     tag=sample_tag, **where)
+
+    positioned = []
+    for index, (base, tag) in enumerate(fill):
+        where = {"quad_x": case.random.randrange(16), "quad_y": case.random.randrange(16),
+                 "mask": case.random.randint(1, 15)}
+        case.request(0, 0, position=1, quad=index, slot=base, count=7, dest=1 + 8 * index, tag=tag, **where)
+        positioned.append((index, where))
+
+    # no two samples give the same texels, so the testbench can tell their writes apart
+    choices = [(quad, primitive, offset) for quad in range(4) for primitive in range(4) for offset in range(1, 7)]
+    for index, (quad, primitive, offset) in enumerate(case.random.sample(choices, 32)):
+        where = positioned[quad][1]
+        base, tag = fill[primitive]
+        case.request(0, 0, op=1, quad=quad, slot=base + offset, dest=40 + 2 * index, tag=tag,
+                     texture=case.random.randrange(128), **where)
+
+    for port, (sample_base, sample_tag, attribute_base, attribute_tag, where) in enumerate(probes):
+        case.request(port, 1, op=1, quad=8 * port + 7, slot=sample_base + 1, dest=110, tag=sample_tag,
+                     texture=case.random.randrange(128), **where)
+        case.request(port, 1, quad=8 * port + 7, slot=attribute_base + 3, count=0, dest=33, tag=attribute_tag,
+                     **where)
+    return case
+
+
 if __name__ == "__main__":
-    for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post):
+    for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post,
+                  credits):
         save(build())

@@ -28,6 +28,13 @@ reads SIGNOFF OPEN on setup, hold and slew. Every miss stands in
 `signoff/pending` with its figure and cause, and the integration notes list
 them.
 
+The allocator and the texel buffer were changed after the release run to
+remove the top's worst paths (records: Allocator timing, Credit mask and
+flat grant; Texel buffer clock-gate enables). Both changes keep the cycle
+behaviour, proved from reset, and the function checks pass on them with a
+new bench case for the ticket credits, but no layout has been built from
+them yet, so the release's figures do not cover them.
+
 Closed in the release run, at both levels unless named: routing (0 router
 markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
 drop at the plan's bumps, clock slew, capacitance, hold in flat timing,
