@@ -368,3 +368,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0 router markers; routing and lvs pass, drc passes on 304 windows
      - 108,853 (75%, partitions included)
      - Release 1.0: the eighth pass's top through its repair rounds and sign-off
+   * - ``build/lisr_top_next``: the top from synthesis with the allocator's credit mask and flat grant and the texel buffer's new gate enables, against the release run's partition views
+     - top
+     - placement
+     - -3.6 (before its repair -212.7 at ``issue1_ready``), worst ``issue1_valid`` into the offer stage's ``entry_has_w[5]``
+     - -14.8
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - Allocator timing (Credit mask and flat grant); the release run's top read -2.0 (TNS -11.3) at the same stage
