@@ -76,14 +76,14 @@ $(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_2_groute.odb $(call signature,$(BANK_DI
 	DESIGN_DIR=$(BANK_DIR) $(BANK_STAGE) flow/scripts/route.tcl > $(BANK_DIR)/logs/5_3_route.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_3_route.log; false)
 
 # timing repair on extracted parasitics, and the changed nets routed again
-$(BANK_DIR)/5_4_1_eco_groute.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/lisr_bank/eco_repair.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/5_4_1_eco_groute.odb: $(BANK_DIR)/5_3_route.odb $(call signature,$(BANK_DIR)/sig/eco,flow/scripts/eco.tcl flow/scripts/load_slew.tcl flow/lisr_bank/eco_repair.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco.tcl > $(BANK_DIR)/logs/5_4_1_eco_groute.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_4_1_eco_groute.log; false)
 
 $(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_4_1_eco_groute.odb $(call signature,$(BANK_DIR)/sig/eco_route,flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco_route.tcl > $(BANK_DIR)/logs/5_4_eco.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_4_eco.log; false)
 
 # slew and capacitance again on the extraction of the repair round's route, and the changed nets routed again
-$(BANK_DIR)/5_5_1_slew_groute.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/slew,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
+$(BANK_DIR)/5_5_1_slew_groute.odb: $(BANK_DIR)/5_4_eco.odb $(call signature,$(BANK_DIR)/sig/slew,flow/scripts/eco.tcl flow/scripts/load_slew.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/fill.tcl flow/scripts/repair.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)
 	ECO_ROUND=slew DESIGN_DIR=$(BANK_DIR) DESIGN_NAME=lisr_bank $(BANK_STAGE) flow/scripts/eco.tcl > $(BANK_DIR)/logs/5_5_1_slew_groute.log 2>&1 || (tail -20 $(BANK_DIR)/logs/5_5_1_slew_groute.log; false)
 
 $(BANK_DIR)/5_5_slew.odb: $(BANK_DIR)/5_5_1_slew_groute.odb $(call signature,$(BANK_DIR)/sig/slew_route,flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/lisr_bank/layers.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl constraints/lisr_bank.func.sdc)

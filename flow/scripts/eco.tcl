@@ -12,6 +12,7 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/fill.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/load_slew.tcl
 
 set dir $::env(DESIGN_DIR)
 set design $::env(DESIGN_NAME)
@@ -84,6 +85,9 @@ if {$round eq "slew"} {
   puts "slew and capacitance before the round"
   report_check_types -max_slew -max_capacitance -violators
   repair_design -slew_margin 10 -cap_margin 10
+  # the kit's Liberty limit of 320 ps at every corner, with 5% to spare: the flow's timer read the release run's
+  # 81 load pins as sign-off did, within 0.1 ps
+  mend_load_slew 320 5 BUFx4f_ASAP7_75t_L load_slew_s $reports/$routed_name.load_slew.rpt
   set_case_analysis 0 [get_ports scan_en]
 } else {
 # slew on the extracted wires: after the partition's first repair, the sign-off slew check found 74 pins over
@@ -118,6 +122,7 @@ set_case_analysis 0 [get_ports scan_en]
 # the partition's sign-off run, and 331 ps on the flow's own extraction of the same database
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+mend_load_slew 320 5 BUFx4f_ASAP7_75t_L load_slew_r $reports/$routed_name.load_slew.rpt
 set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement
