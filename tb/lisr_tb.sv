@@ -228,6 +228,12 @@ module lisr_tb;
   int           texreq_after_hold = 0;
   logic [1:0]   ticket_owed [TICKETS] = '{default: '0};
   logic [3:0]   ticket_mask [TICKETS];
+  int           ticket_return_cycle [TICKETS] = '{default: 0};
+  int           ticket_first_cycle [TICKETS] = '{default: 0};
+  int           ticket_done_cycle [TICKETS] = '{default: 0};
+  int           ticket_first_port [TICKETS];
+  logic [6:0]   ticket_first_register [TICKETS];
+  logic [4:0]   ticket_first_quad [TICKETS];
 
   // latency measurement
   bit          latency_pending = 1'b0;
@@ -758,16 +764,82 @@ module lisr_tb;
     return values;
   endfunction
 
+  function automatic bit texels_match(int ticket, int second, logic [143:0] word);
+    return word[138:135] == ticket_mask[ticket] && word[127:0] == texel_write_values(ticket, second);
+  endfunction
+
+  function automatic bit follows_first(int ticket, int port, logic [143:0] word);
+    return ticket_first_port[ticket] == port && word[134:128] == ticket_first_register[ticket] + 7'd1 &&
+           word[143:139] == ticket_first_quad[ticket];
+  endfunction
+
+  function automatic bit same_request(int ticket, int other);
+    return ticket_mask[ticket] == ticket_mask[other] && ticket_coordinates[ticket] == ticket_coordinates[other];
+  endfunction
+
+  task automatic take_first_write(input int ticket, input int port, input logic [143:0] word);
+    ticket_owed[ticket][0] = 1'b0;
+    ticket_first_cycle[ticket] = cycle;
+    ticket_first_port[ticket] = port;
+    ticket_first_register[ticket] = word[134:128];
+    ticket_first_quad[ticket] = word[143:139];
+  endtask
+
+  // the returns of a repeated request carry the same texels, so a second write is matched to its
+  // ticket by the port, register and quad of the first write that it follows
   task automatic track_texel_write(input int port, input logic [143:0] word);
-    for (int half = 0; half < 2; half++) begin
-      for (int t = 0; t < TICKETS; t++) begin
-        if (ticket_owed[t][half] && word[138:135] == ticket_mask[t] && word[127:0] == texel_write_values(t, half)) begin
-          if (half == 1 && ticket_owed[t][0]) begin
-            report_error($sformatf("rfwrite%0d: second write of ticket %0d before its first", port, t));
+    int oldest;
+
+    // second write after its own first
+    for (int t = 0; t < TICKETS; t++) begin
+      if (ticket_owed[t] == 2'b10 && texels_match(t, 1, word) && follows_first(t, port, word)) begin
+        ticket_owed[t] = 2'b00;
+        ticket_done_cycle[t] = cycle;
+        return;
+      end
+    end
+
+    // first write, given to the oldest return with these texels
+    oldest = -1;
+    for (int t = 0; t < TICKETS; t++) begin
+      if (ticket_owed[t][0] && texels_match(t, 0, word) &&
+          (oldest < 0 || ticket_return_cycle[t] < ticket_return_cycle[oldest])) begin
+        oldest = t;
+      end
+    end
+    if (oldest >= 0) begin
+      take_first_write(oldest, port, word);
+      return;
+    end
+
+    // the first write went to another return with the same first half, which then owes it again
+    for (int t = 0; t < TICKETS; t++) begin
+      if (ticket_owed[t] == 2'b11 && texels_match(t, 1, word)) begin
+        for (int u = 0; u < TICKETS; u++) begin
+          if (u != t && ticket_owed[u] == 2'b10 && follows_first(u, port, word) &&
+              ticket_first_cycle[u] > ticket_return_cycle[t] && ticket_mask[u] == ticket_mask[t] &&
+              texel_write_values(u, 0) == texel_write_values(t, 0)) begin
+            ticket_owed[t] = 2'b00;
+            ticket_done_cycle[t] = cycle;
+            ticket_owed[u] = 2'b11;
+            return;
           end
-          ticket_owed[t][half] = 1'b0;
-          return;
         end
+      end
+    end
+
+    // second writes that no first write leads to
+    for (int t = 0; t < TICKETS; t++) begin
+      if (ticket_owed[t][1] && texels_match(t, 1, word)) begin
+        if (ticket_owed[t][0]) begin
+          report_error($sformatf("rfwrite%0d: second write of ticket %0d before its first", port, t));
+        end else begin
+          report_error($sformatf("rfwrite%0d: second write of ticket %0d to reg %0d quad %0d, its first to rfwrite%0d reg %0d quad %0d",
+                                 port, t, word[134:128], word[143:139], ticket_first_port[t], ticket_first_register[t],
+                                 ticket_first_quad[t]));
+        end
+        ticket_owed[t] = 2'b00;
+        return;
       end
     end
   endtask
@@ -846,6 +918,19 @@ module lisr_tb;
         end else if (ticket_busy[ticket]) begin
           report_error($sformatf("ticket %0d reused before its return", ticket));
         end else begin
+          // a return of the same request, written while this one was out, may have been given its writes
+          for (int u = 0; u < TICKETS && ticket_owed[ticket] != '0; u++) begin
+            if (u != ticket && !ticket_busy[u] && ticket_owed[u] == '0 && same_request(u, ticket) &&
+                ticket_done_cycle[u] > ticket_return_cycle[ticket]) begin
+              ticket_owed[u] = ticket_owed[ticket];
+              ticket_return_cycle[u] = ticket_return_cycle[ticket];
+              ticket_first_cycle[u] = ticket_first_cycle[ticket];
+              ticket_first_port[u] = ticket_first_port[ticket];
+              ticket_first_register[u] = ticket_first_register[ticket];
+              ticket_first_quad[u] = ticket_first_quad[ticket];
+              ticket_owed[ticket] = '0;
+            end
+          end
           if (ticket_owed[ticket] != '0) begin
             report_error($sformatf("ticket %0d reused before both writes of its return", ticket));
           end
@@ -881,6 +966,7 @@ module lisr_tb;
       if (texret_offered && texret_ready) begin
         ticket_busy[texret_ticket] = 1'b0;
         ticket_owed[texret_ticket] = 2'b11;
+        ticket_return_cycle[texret_ticket] = cycle;
         tickets_outstanding--;
         texret_done++;
         texret_offered = 1'b0;
