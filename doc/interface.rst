@@ -377,6 +377,11 @@ A free bank ``b`` is first offered to sub-core ``((t - b) / 2) mod 4`` in
 cycles where ``t - b`` is even (``t`` counts cycles modulo 8), and otherwise to
 any sub-core with an eligible component for it.
 
+The oldest eligible component of a sub-core is dispatched within eight cycles
+unless the position spacing, the free bank that a sample's t component needs,
+or a texel write that waits for its sub-core holds it. No bound is given for a
+sample's s component.
+
 The w scoreboard holds a state for each of the 32 quads: no w, pending or
 ready. A position dispatch sets pending, and ten cycles later the quad is
 ready, which is when the reciprocal's broadcast has reached every bank's w
