@@ -151,9 +151,17 @@ proc bank_register_median {} {
   }
   return [expr {$total / [llength $bank_pins] + $bank_insertion_median}]
 }
+# the far sinks' own buffers are left out: in the ninth pass one reset stage register by u_bank3, alone behind its
+# far-sink buffer, came 28 ps after the latest branch of the other registers, set the trunk's delay, and with it the target of every
+# branch, and the tree ended with branches up to 591 ps (slow corner, estimated)
 proc latest_top_branch {} {
   lassign [clock_branch_means clk lisr_bank 1] means
-  return [tcl::mathfunc::max {*}[dict values $means]]
+  set latest {}
+  dict for {head mean} $means {
+    if {$head ne "root" && [string match clk_far_* [[$head getInst] getName]]} continue
+    lappend latest $mean
+  }
+  return [tcl::mathfunc::max {*}$latest]
 }
 proc top_roots {} {
   set roots {}
