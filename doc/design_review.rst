@@ -276,6 +276,29 @@ extraction, and it misses the slew that long wires add after a strong
 driver. The sign-off command reads 81 load pins over 320 ps on nets where
 the driver's own slew is about 80 ps, and the slew round found 19 nets.
 
+Shown by the ninth layout pass
+------------------------------
+
+With the restructured allocator the top's global route reads -52.8 ps, and
+the allocator's loop is no longer among its worst paths. The misses have
+moved to the reciprocal: from the return crossbar's lane valid bits into the
+slope table, over a long wire with two repair buffers, and inside the
+reciprocal from its second stage into its result (record: Ninth layout pass:
+the top with the new allocator, its clock balance and load-pin slew). The
+top is not routed yet, so the allocator's margin after routing is still open
+(pending).
+
+A single register behind a far-sink clock buffer had set the delay of the
+partitions' trunk, which moved every branch's target 26 ps later and left
+the estimated tree up to 591.4 ps, too close to the 595 ps insertion limit
+once routed. The trunk's delay now follows the latest branch of the top's
+other registers (same record).
+
+``repair_design`` changed none of the nets whose load pins read over 320 ps
+on the release top's extraction, so the repair and slew rounds now split the
+loads of each such net and buffer the far half. The partition's rounds found
+no such pin (same record).
+
 Suspected but not shown
 -----------------------
 

@@ -54,7 +54,7 @@ Top clock tree
 --------------
 
 ``build/lisr_top_next`` was placed at THREADS=6 with the flow of commit
-42ff549 (-3.6 ps, TNS -14.8 ns). Its clock tree at THREADS=5 balanced as
+42ff549 (-3.6 ps, TNS -14.8 ps). Its clock tree at THREADS=5 balanced as
 follows (slow corner, estimated)::
 
    clock balance: top's latest branch 558.5 ps, partitions' median register 507.5 ps
@@ -70,7 +70,7 @@ target of every branch by 26 ps, and the release run's sinks had moved up
 to 18 ps later between this estimate and flat timing, which would put the
 latest sinks beyond the specification's 595 ps. The stage's setup repair
 ended at -15.6 ps, its hold repair found 1,415 endpoints (-58.4 ps, on scan
-inputs), and the stage ended at -12.9 ps (TNS -48.8 ns), hold +5.8 ps. Its
+inputs), and the stage ended at -12.9 ps (TNS -48.8 ps), hold +5.8 ps. Its
 database was not written: the stage read its script while it ran, and the
 change to the script below stopped it at its last line
 (``Error: cts.tcl, 215 Ambiguous command name "ls"``).
@@ -103,9 +103,9 @@ reported move after -37.0 ps) and in the hold repair (about 85 minutes).
      - 834
      - 440
    * - setup after the stage's repair
-     - -17.8 ps (TNS -32.5 ns)
-     - -12.9 ps (TNS -48.8 ns)
-     - -9.3 ps (TNS -18.1 ns)
+     - -17.8 ps (TNS -32.5 ps)
+     - -12.9 ps (TNS -48.8 ps)
+     - -9.3 ps (TNS -18.1 ps)
    * - hold
      - +9.6 ps
      - +5.8 ps
@@ -114,3 +114,39 @@ reported move after -37.0 ps) and in the hold repair (about 85 minutes).
      - 1,107
      - 1,415
      - 1,131
+
+Top global route
+----------------
+
+``make top-groute TOP_DIR=build/lisr_top_n2 THREADS=5`` took 18 minutes
+and left no overflow (``overflow spine: 0 in 0 gcells``). After its slew
+repair the stage read::
+
+   worst slack max -52.8
+   worst slack min -19.5
+   tns max -2428.8
+
+against -49.5 ps at the same stage of the eighth pass. The allocator's loop
+is no longer the worst path. The stage's worst path runs from the return
+crossbar's ``lane0_valid[2]`` to the reciprocal's ``stage1_slope[2]``, with
+two BUFx10 repair buffers on a long wire (91.1 and 109.3 ps) and a NAND2x1
+behind them at 154.8 ps. Timed again in a session of its own from the
+stage's database and guides, the same route reads -38.5 ps (TNS -226 ps) at
+11 endpoints, all inside the reciprocal, from ``stage2_inner`` and
+``stage2_remainder`` into ``result``. The two estimates disagree by 14 ps
+and by a factor of ten in TNS, and which of them predicts the route was not
+found out in this pass.
+
+Not run
+-------
+
+The top was not routed in this pass, so its repair and slew rounds, and with
+them the new load-pin step, have not yet run on it, and the sign-off command
+has not judged it. The reciprocal's placement against its neighbours in the
+spine was not read.
+
+.. image:: lisr_top-ninth-placed.png
+
+The placed top of this pass (``build/lisr_top_next/placed.png``, the
+placement stage's density map): the eight partitions above and below the
+spine, whose logic gathers in its middle half.

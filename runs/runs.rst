@@ -378,3 +378,33 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Allocator timing (Credit mask and flat grant); the release run's top read -2.0 (TNS -11.3) at the same stage
+   * - ``build/lisr_top_next``: clock tree of that placement with the committed balance of the eighth pass
+     - top
+     - clock tree (database not written: the stage stopped on its script, changed while it ran)
+     - -12.9
+     - -48.8
+     - +5.8
+     - not routed
+     - not run
+     - 108,672 (75%, partitions included)
+     - Ninth layout pass: the top with the new allocator, its clock balance and load-pin slew
+   * - ``build/lisr_top_n2``: the same placement, the trunk's delay set without the far sinks' buffers
+     - top
+     - global route
+     - -52.8 (clock tree -9.3), worst ``u_return_xbar/lane0_valid[2]`` into the reciprocal's ``stage1_slope[2]``
+     - -2,429
+     - -19.5
+     - 0
+     - not run
+     - 108,608 (74%, partitions included)
+     - Ninth layout pass: the top with the new allocator, its clock balance and load-pin slew; the eighth pass read -49.5 at the same stage
+   * - ``build/lisr_bank``: the partition's repair and slew rounds again with the load-pin step
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff/lisr_bank``)
+     - +18.97
+     - 0
+     - +9.48
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 5,508.7 (cells)
+     - Ninth layout pass: the top with the new allocator, its clock balance and load-pin slew

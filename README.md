@@ -32,8 +32,14 @@ The allocator and the texel buffer were changed after the release run to
 remove the top's worst paths (records: Allocator timing, Credit mask and
 flat grant; Texel buffer clock-gate enables). Both changes keep the cycle
 behaviour, proved from reset, and the function checks pass on them with a
-new bench case for the ticket credits, but no layout has been built from
-them yet, so the release's figures do not cover them.
+new bench case for the ticket credits. The ninth layout pass built the top
+with them to its global route, where it reads -52.8 ps against -49.5 ps for
+the release's top at the same stage, with the allocator's loop no longer
+among the worst paths and the reciprocal's paths in its place (record:
+Ninth layout pass). It is not routed, so the release's figures below do not
+cover these changes. The same pass made the repair and slew rounds buffer
+nets whose load pins read over 304 ps on the extraction, and the partition
+rebuilt with that step reads SIGNOFF PASS again, unchanged.
 
 Closed in the release run, at both levels unless named: routing (0 router
 markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
@@ -51,7 +57,9 @@ Open, in `signoff/pending`:
 - Top hold, -1.6 ps at the fast corner on one input-port bit
   (`texret_data[56]`).
 - Top slew, 81 load pins over 320 ps at the slow corner, up to 368.6 ps, on
-  buffered nets with many loads, which the slew round does not see.
+  buffered nets with many loads, which `repair_design` did not change. The
+  repair and slew rounds now buffer such nets, but no top has been routed
+  with that step yet.
 - Flat timing fails on the same setup miss.
 
 Also open: a `make signoff` from an empty build folder takes longer than a
@@ -115,7 +123,7 @@ illegal macros and unconnected supplies, the partition's floorplan and scan
 check, the early sign-off run of both levels (the partition on its placed
 database, the top on its synthesized netlist), and the top's floorplan check
 (placements, channels, spine, pin sides and layers). `.ci/run` calls it; a
-clean run took 1,642 s on this machine while the top's sign-off run shared it (955 s on an idle machine before the partition placement became routability-driven).
+clean run took 2,318 s on this machine while two of the top's clock-tree runs shared it, and 1,642 s beside the top's sign-off run (955 s on an idle machine before the partition placement became routability-driven).
 
 ## Build
 
