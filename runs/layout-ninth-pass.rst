@@ -137,6 +137,13 @@ stage's database and guides, the same route reads -38.5 ps (TNS -226 ps) at
 and by a factor of ten in TNS, and which of them predicts the route was not
 found out in this pass.
 
+The stage's worst path is set by fanout more than by distance. Its cells
+lie within about 50 um of each other (the return crossbar's cells centre at
+x = 294 um, the reciprocal's halves at 286 and 336 um). The OR4 that forms
+one bit of the upper half's table index drives 216 gates of the slope table
+through two BUFx10 cells of 107 and 109 loads, and the NAND2x1 behind them
+sees the slow edge of that net.
+
 Not run
 -------
 
