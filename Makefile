@@ -140,6 +140,11 @@ FOUR_STATE_DIR ?= build/four-state
 four-state:
 	scripts/four_state.sh $(FOUR_STATE_DIR)
 
+# proof that the reciprocal's operand register keeps the cycle behaviour of the lane select it replaced
+.PHONY: prove-reciprocal-operand
+prove-reciprocal-operand:
+	scripts/prove_reciprocal_operand.sh 967f7a9 build/proof-reciprocal-operand
+
 top-early: $(TOP_DIR)/1_synth.odb
 	signoff run signoff/lisr_top.toml --early $(TOP_DIR)/1_2_yosys.v --out build/signoff-early-top -j 4
 

@@ -37,7 +37,8 @@ Units and data flow
    * - return crossbar
      - top
      - eight bank result buses onto two return lanes per sub-core, read by
-       the merge, the sample builder and the reciprocal
+       the merge and the sample builder (the reciprocal takes positions from
+       the result buses)
      - 3,500
      - about 3,700 (estimate)
    * - reciprocal
@@ -152,7 +153,9 @@ Reciprocal loop
 ~~~~~~~~~~~~~~~
 
 A position component is written to the register file without a multiplication,
-and its two halves also enter the reciprocal from the lanes. The reciprocal
+and its two halves also enter the reciprocal, which takes each from the banks'
+result ports into its operand register in the cycle in which the return
+crossbar loads it into its lane. The reciprocal
 turns 1/w into w for two pixels per cycle and broadcasts each half to every
 bank on the ``w_*`` ports, where it is written into the bank's w table at the
 quad's entry. The w table holds four FP32 values for each of the 32 quads.
@@ -299,7 +302,8 @@ Reciprocal loop
    * - p
      - position component at its bank's ``req_valid``
    * - m = p + 10
-     - first half of the position at ``res_valid``, loaded into the lane
+     - first half of the position at ``res_valid``, loaded into the lane and
+       into the reciprocal's operand register
    * - m + 1 to m + 3
      - three reciprocal stages (see Reciprocal, Pipeline)
    * - m + 4

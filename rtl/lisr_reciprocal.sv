@@ -2,10 +2,8 @@ module lisr_reciprocal (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
-  input  logic [3:0]        lane0_valid,
-  input  logic [4*85-1:0]   lane0_data,
-  input  logic [3:0]        lane1_valid,
-  input  logic [4*85-1:0]   lane1_data,
+  input  logic [7:0]        res_valid,
+  input  logic [8*85-1:0]   res_data,
   output logic              w_valid,
   output logic [4:0]        w_quad,
   output logic              w_half,
@@ -14,26 +12,52 @@ module lisr_reciprocal (
 
   import lisr_pkg::*;
 
-  // position half select
-  // at most one position half is on the lanes in a cycle, so an and-or select is enough
-  logic [7:0]          lane_valid;
-  logic [8*BRES_W-1:0] lane_data;
+  // operand register
+  // a position half is taken straight from the banks' result ports, in the cycle in which the return crossbar
+  // loads it into its lane, so that the first compute stage starts from a register and not from the lanes'
+  // select; each valid result goes to exactly one lane and no lane has two sources (the return crossbar asserts
+  // it), so the banks that carry a position are the lanes that would carry one, and at most one position half
+  // is on the banks in a cycle, so an and-or select is enough
   logic [7:0]          hit;
   logic [BRES_W-1:0]   selected;
   logic                any_hit;
 
-  assign lane_valid = {lane1_valid, lane0_valid};
-  assign lane_data = {lane1_data, lane0_data};
-
   always_comb begin
     selected = '0;
-    for (int k = 0; k < 8; k++) begin
-      hit[k] = lane_valid[k] && lane_data[k*BRES_W+BRES_KIND +: 2] == KIND_POSITION;
-      selected = selected | (lane_data[k*BRES_W +: BRES_W] & {BRES_W{hit[k]}});
+    for (int b = 0; b < 8; b++) begin
+      hit[b] = res_valid[b] && res_data[b*BRES_W+BRES_KIND +: 2] == KIND_POSITION;
+      selected = selected | (res_data[b*BRES_W +: BRES_W] & {BRES_W{hit[b]}});
     end
   end
 
   assign any_hit = |hit;
+
+  logic       operand_valid;
+  logic       clk_operand;
+  logic [4:0] operand_quad;
+  logic       operand_half;
+  logic [63:0] operand_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= any_hit;
+    end
+  end
+
+  lisr_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (any_hit),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
+    operand_quad <= selected[BRES_QUAD +: 5];
+    operand_half <= selected[BRES_HALF];
+    operand_value <= selected[BRES_VALUE +: 64];
+  end
 
   // stage valids
   logic stage1_valid;
@@ -47,7 +71,7 @@ module lisr_reciprocal (
       stage3_valid <= 1'b0;
       w_valid <= 1'b0;
     end else begin
-      stage1_valid <= any_hit;
+      stage1_valid <= operand_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       w_valid <= stage3_valid;
@@ -62,7 +86,7 @@ module lisr_reciprocal (
 
   lisr_clock_gate u_gate_stage1 (
     .clk         (clk),
-    .enable      (any_hit),
+    .enable      (operand_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_stage1)
   );
@@ -97,8 +121,8 @@ module lisr_reciprocal (
   logic        stage3_half;
 
   always_ff @(posedge clk_stage1) begin
-    stage1_quad <= selected[BRES_QUAD +: 5];
-    stage1_half <= selected[BRES_HALF];
+    stage1_quad <= operand_quad;
+    stage1_half <= operand_half;
   end
 
   always_ff @(posedge clk_stage2) begin
@@ -111,6 +135,22 @@ module lisr_reciprocal (
     stage3_half <= stage2_half;
   end
 
+  // the checks start at the first reset, since the flip-flops power up in any state and the reset register
+  // powers up deasserted
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  // the and-or select above needs at most one position half on the banks in a cycle
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
+      assert ($countones(hit) <= 1)
+        else $error("reciprocal: %0d position halves on the banks in one cycle", $countones(hit));
+    end
+  end
+
   // two pixels per cycle
   logic [31:0] lower_result;
   logic [31:0] upper_result;
@@ -119,7 +159,7 @@ module lisr_reciprocal (
     .clk_stage1 (clk_stage1),
     .clk_stage2 (clk_stage2),
     .clk_stage3 (clk_stage3),
-    .operand    (selected[BRES_VALUE +: 32]),
+    .operand    (operand_value[31:0]),
     .result     (lower_result)
   );
 
@@ -127,7 +167,7 @@ module lisr_reciprocal (
     .clk_stage1 (clk_stage1),
     .clk_stage2 (clk_stage2),
     .clk_stage3 (clk_stage3),
-    .operand    (selected[BRES_VALUE+32 +: 32]),
+    .operand    (operand_value[63:32]),
     .result     (upper_result)
   );
 
