@@ -140,6 +140,12 @@ estimate_parasitics -placement
 # or leaf buffer
 # useful skew: the dispatch registers capture the allocator's longest paths and launch only into the partitions'
 # request ports, so their eight gated branches are lifted to 20 ps after the median
+# the reciprocal's third stage (its result and the quad and half beside it) captures the stage's truncated
+# product and offset sum, and launches only into the broadcast register: the ninth pass's global-route database,
+# timed on placement estimates, read -38.5 ps into the result and +866.1 ps out of it, with the result's capture
+# clock 89 ps ahead of the second stage's launch clock (late and early arrivals, derated); that branch is lifted
+# to 35 ps after the median, the latest that the top's branches may reach; a branch is named by its first
+# register, which may be any of the stage's
 source $views/lisr_bank.latency.tcl
 puts "partition insertion from $bank_insertion_stage: $bank_insertion_min to $bank_insertion_max ps, median $bank_insertion_median ps"
 proc bank_register_median {} {
@@ -186,7 +192,7 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 [expr {[bank_register_median] - 10}] 1 20 \
-  {*g_dispatch*stored* 30}
+  {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45}
 estimate_parasitics -placement
 
 report_clock_latency -clock clk
