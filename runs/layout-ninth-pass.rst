@@ -131,11 +131,12 @@ is no longer the worst path. The stage's worst path runs from the return
 crossbar's ``lane0_valid[2]`` to the reciprocal's ``stage1_slope[2]``, with
 two BUFx10 repair buffers on a long wire (91.1 and 109.3 ps) and a NAND2x1
 behind them at 154.8 ps. Timed again in a session of its own from the
-stage's database and guides, the same route reads -38.5 ps (TNS -226 ps) at
-11 endpoints, all inside the reciprocal, from ``stage2_inner`` and
-``stage2_remainder`` into ``result``. The two estimates disagree by 14 ps
-and by a factor of ten in TNS, and which of them predicts the route was not
-found out in this pass.
+stage's database, the same cells read -38.5 ps (TNS -226 ps) at 11
+endpoints, all inside the reciprocal, from ``stage2_inner`` and
+``stage2_remainder`` into ``result``. That session read the guides, but
+``read_guides`` gives the timer no parasitics (``GRT-0008``), so its figure
+rests on placement estimates and is no second global-route estimate (found
+in the tenth pass, record: Tenth layout pass).
 
 The stage's worst path is set by fanout more than by distance. Its cells
 lie within about 50 um of each other (the return crossbar's cells centre at

@@ -408,3 +408,33 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0 router markers; routing, drc and lvs pass
      - 5,508.7 (cells)
      - Ninth layout pass: the top with the new allocator, its clock balance and load-pin slew
+   * - ``build/lisr_top_r10``: the top from synthesis with the reciprocal's operand register and the third stage's lifted clock branch
+     - top
+     - placement
+     - -17.7, worst ``issue2_valid`` into the offer stage's ``entry_has_w[11]``; the reciprocal's first stage +397.6 (ninth pass +86.4)
+     - -24.8
+     - not timed
+     - not routed
+     - not run
+     - 108,301 (74%, partitions included)
+     - Reciprocal operand register; Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
+   * - ``build/lisr_top_r10``: its clock tree and global route
+     - top
+     - global route
+     - -95.4 (clock tree -60.8), worst ``issue2_valid`` into ``entry_has_w[11]``, whose input delay refers to a register 114 ps later
+     - -3,608
+     - -6.9
+     - 0
+     - not run
+     - 108,726 (75%, partitions included)
+     - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed; the ninth pass read -52.8 at the same stage
+   * - ``build/lisr_top_n2``: the ninth pass's top, detailed route and the first repair round
+     - top
+     - repair round on the routed extraction (its route stopped: DRT-1231 sent it back to a full route)
+     - -8.3 after repair (-169.6 before), worst the reciprocal's ``result[19]``
+     - not recorded
+     - -38.3 at the texel-return ports' ticket registers
+     - 0 router violations before the round
+     - not run
+     - not recorded
+     - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed

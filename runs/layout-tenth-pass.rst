@@ -1,0 +1,216 @@
+Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
+==========================================================================================
+
+The ninth pass's top read -52.8 ps at global route, with the worst path in the
+reciprocal's first stage (record: Ninth layout pass). This pass moved the
+reciprocal's position select ahead of a new operand register (record:
+Reciprocal operand register). It also lifted the clock of the reciprocal's third
+stage, and built the top again from synthesis up to its global route
+(``build/lisr_top_r10``). It also routed the ninth pass's top
+(``build/lisr_top_n2``) and ran its first repair round. Every figure on layout
+rests on the abstract SRAM model (``fakeram_256x64``), so each is an estimate.
+The partition was not built again; its views are the release run's.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause
+     - commit
+   * - the reciprocal takes each position half from the banks' result ports
+       into an operand register, in the cycle in which the lanes load it
+     - the first stage's lane select and table lookup (-52.8 ps at the ninth
+       pass's global route)
+     - b15e1e6
+   * - the clock branch of the reciprocal's third stage is lifted to 35 ps
+       after the partitions' median register (useful skew); the stage
+       launches only into the broadcast register
+     - -38.5 ps into ``result`` and +866.1 ps out of it on the ninth pass's
+       global-route database (placement estimates), with the capture clock
+       89 ps ahead of the launch clock
+     - 1bffa49
+
+Placement
+---------
+
+``make top-synth top-floorplan top-pdn top-place TOP_DIR=build/lisr_top_r10
+THREADS=5`` (54 minutes) placed the new top at -17.7 ps (TNS -24.8 ps, 8
+failing endpoints), against -3.6 ps (TNS -14.8 ps, 20 endpoints) for the
+ninth pass. The spine holds 83,064 cells (28.2%), against 82,554. The worst
+path runs from the port ``issue2_valid`` into the offer stage's
+``entry_has_w[11]``. The reciprocal's groups, timed on the placement
+database with ideal clocks, are in the record Reciprocal operand register:
+its first stage went from +86.4 to +397.6 ps.
+
+.. figure:: lisr_top-tenth-placed.png
+
+   Placement density of ``build/lisr_top_r10`` (the placement stage's
+   picture): the spine's cells gather between about a quarter and four
+   fifths of the die's width, and both ends of the spine stay almost empty.
+
+Clock tree
+----------
+
+``make top-cts top-groute TOP_DIR=build/lisr_top_r10 THREADS=5``. The clock
+tree stage took 2 h 9 min (slow corner, estimated)::
+
+   clock balance: top's latest branch 513.3 ps, partitions' median register 507.4 ps
+   clock branches: pass 0, 197 branches, median 459.5 ps, from 395.0 to 542.6 ps, 153 early of 497.4 ps
+   clock branches: pass 3, 197 branches, median 500.3 ps, from 482.7 to 545.7 ps, 0 early of 497.4 ps
+   clock branches: 368 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage, slow corner, estimated
+     - ``build/lisr_top_n2``
+     - ``build/lisr_top_r10``
+   * - branches after the balance
+     - 483.2 to 558.5 ps
+     - 482.7 to 545.7 ps
+   * - delay buffers
+     - 440
+     - 368
+   * - setup after the stage's repair at the worst endpoint
+     - -12.0 ps
+     - -64.2 ps
+   * - stage's end: setup, TNS, hold
+     - -9.3 ps, -18.1 ps, +1.9 ps
+     - -60.8 ps, -831.3 ps, +9.8 ps
+   * - hold endpoints before repair, hold buffers
+     - 1,131
+     - 1,527, 1,841
+
+The stage's worst path is the port path of the placement. It has about
+578 ps of port wire, buffers and logic against a budget of about 589 ps. The
+input delay refers to a queue-entry register whose clock arrives late, while
+the offer stage's register arrives early. The two clocks share only the
+trunk, so both the skew and the 5% derate count in full.
+
+Both clock-tree databases were timed again in one session each, on placement
+estimates with propagated clocks (``report_worst_slack`` and the worst slack
+of each group's D pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``build/lisr_top_n2``
+     - ``build/lisr_top_r10``
+   * - whole top (TNS)
+     - -12.8 ps (-146.3 ps)
+     - -89.1 ps (-1,774.1 ps)
+   * - offer stage
+     - -9.9 ps, 17 failing
+     - -89.1 ps, 51 failing
+   * - dispatch registers
+     - +21.0 ps
+     - +17.9 ps
+   * - reciprocal operand register
+     - (none)
+     - +103.7 ps
+   * - reciprocal first stage
+     - +38.0 ps
+     - +354.2 ps
+   * - reciprocal second stage
+     - +13.4 ps
+     - -0.9 ps, 1 failing
+   * - reciprocal result
+     - -9.3 ps, 5 failing
+     - +16.8 ps
+   * - merge
+     - -12.8 ps, 5 failing
+     - -6.1 ps, 5 failing
+
+The reciprocal's paths are repaired: its first stage gained 316 ps and its
+result 26 ps. In their place the offer stage's port paths lost 79 ps, which
+the RTL change did not touch.
+
+Global route
+------------
+
+The global route took 25 minutes and left no overflow (``overflow spine: 0
+in 0 gcells``). After its slew repair it read::
+
+   worst slack max -95.4
+   worst slack min -6.9
+   tns max -3607.6
+
+The worst path is the same port path. Its input delay now refers to
+``g_queue[0].u_queue.g_entry[2].stored[1]``, at 565.5 ps (late arrival),
+while the capture register ``entry_has_w[11]`` is at 451.7 ps (early
+arrival). The 114 ps between them decide the path. The ninth pass read
+-52.8 ps here.
+
+Not judged in this pass: whether lifting the branches of the port paths'
+capture registers, or placing them nearer to the issue pins, pays for what
+the allocator's loop, which starts at the same registers, would lose.
+
+The ninth pass routed
+---------------------
+
+``make top-route TOP_DIR=build/lisr_top_n2 THREADS=10`` took 1 h 31 min of
+detailed routing and ended with 0 violations. The repair round
+(``flow/scripts/eco.tcl``) then ran by hand on it, at THREADS=8 (54
+minutes). It ran by hand because the working tree's RTL had changed, and
+``make top-eco`` began to build the whole top again, from synthesis. That
+run was stopped at its global placement. It had written new synthesis,
+floorplan and power-grid databases over the ninth pass's. Its placement and
+later databases are the ninth pass's own. On the routed extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair round on ``build/lisr_top_n2``, slow corner
+     - setup
+     - hold
+   * - before repair
+     - -169.6 ps
+     - -38.3 ps
+   * - after ``repair_design`` (59 nets) and setup repair
+     - -8.3 ps at ``u_reciprocal/u_upper/result[19]``
+     -
+   * - after the hold steps
+     - -8.3 ps
+     - -38.3 ps at ``u_merge/u_buffer/ticket[3][1]``
+
+The hold steps put 739, 4 and 213 delay cells at register pins and 302 hold
+buffers elsewhere. They left 17 pins whose setup slack could not take a cell,
+and the worst of these, at the texel-return ports' ticket registers, kept
+-38.3 ps. The load-pin step found 460 pins over 304 ps on 183 nets, buffered
+all 183, and left 48 nets to the port buffers.
+
+The round's detailed route (``flow/scripts/eco_route.tcl``) reached
+DRT-1231 after 17 minutes (``Pin
+u_request_xbar/u_allocator/u_offer/offer_component[223]$_DFF_P_/SE does not
+have access point``). As written, it then released every signal net and
+began a full route again. That route was stopped after its 0th iteration, so
+the CPU could go to the tenth pass's route. The ninth pass's top has no
+routed repair round.
+
+Tenth pass routed
+-----------------
+
+``make top-route TOP_DIR=build/lisr_top_r10 THREADS=14`` began at 00:28 of
+this session's clock. ROUTE_STATUS
+
+Noticed
+-------
+
+- The ninth pass's record says that the global-route database was timed again
+  "from the stage's database and guides". ``read_guides`` gives the timer no
+  parasitics (``GRT-0008 The read_guides command does not allow parasitics
+  estimation from the guides file``). That figure (-38.5 ps) rests on
+  placement estimates of the routed database, so it shows no disagreement
+  with the stage's -52.8 ps.
+- A routed repair round costs more than its repair. On the ninth pass's top,
+  DRT-1231 sent the round's route back to a full route of every net (about
+  1.5 hours at THREADS=14). Routing, two repair rounds, final, GDS and the
+  sign-off run then take about seven hours, more than one session.
+- A make target on one top redoes every stage whose sources changed, even
+  when the stage that was asked for is a later one. Changing the RTL while a
+  top from the older RTL waits for its later stages ties that top to stage
+  runs by hand.
