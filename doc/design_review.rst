@@ -299,6 +299,29 @@ on the release top's extraction, so the repair and slew rounds now split the
 loads of each such net and buffer the far half. The partition's rounds found
 no such pin (same record).
 
+Shown by the tenth layout pass
+------------------------------
+
+The reciprocal now takes each position half from the banks' result ports into
+an operand register, in the cycle in which the return crossbar loads it into
+its lane, so its first stage starts from a register. On the clock-tree
+estimates its first stage gained 316 ps, and its result gained 26 ps once
+the third stage's clock branch was lifted. The cycle behaviour is unchanged
+(records: Reciprocal operand register; Tenth layout pass: the top with the
+reciprocal's operand register, and the ninth pass routed).
+
+The same top read -95.4 ps at global route, on the issue ports' paths into
+the offer stage. Their input delay refers to the register nearest the mean
+arrival of the top's registers. Here that register's clock came 114 ps after
+the capture register's (late against early arrival), and the two share only
+the trunk. The port budget is the specification's. Where the capture
+registers of port paths sit in the clock plan's window is open (same record,
+pending).
+
+On the routed ninth-pass top, the first repair round left hold at -38.3 ps
+at the texel-return ports' ticket registers. A delay cell at those register
+pins would cost more setup slack than the pins have (same record, pending).
+
 Suspected but not shown
 -----------------------
 

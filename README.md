@@ -36,10 +36,20 @@ new bench case for the ticket credits. The ninth layout pass built the top
 with them to its global route, where it reads -52.8 ps against -49.5 ps for
 the release's top at the same stage, with the allocator's loop no longer
 among the worst paths and the reciprocal's paths in its place (record:
-Ninth layout pass). It is not routed, so the release's figures below do not
-cover these changes. The same pass made the repair and slew rounds buffer
+Ninth layout pass). The same pass made the repair and slew rounds buffer
 nets whose load pins read over 304 ps on the extraction, and the partition
-rebuilt with that step reads SIGNOFF PASS again, unchanged.
+rebuilt with that step reads SIGNOFF PASS again, unchanged. Routed, and
+through its first repair round on the extraction, that top reads -8.3 ps and
+hold -38.3 ps at the texel-return ports' ticket registers (record: Tenth
+layout pass).
+
+The reciprocal now takes its operand from a register of its own, with the
+same cycle behaviour, proved with `make prove-reciprocal-operand` (record:
+Reciprocal operand register). The tenth layout pass built the top with it
+to its global route. The reciprocal's paths there are repaired, but the top
+reads -95.4 ps, on the issue ports' paths into the offer stage (record: Tenth
+layout pass). Neither of the two new tops is signed off, so the release's
+figures below do not cover these changes.
 
 Closed in the release run, at both levels unless named: routing (0 router
 markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
@@ -108,7 +118,8 @@ the table says otherwise. Everything measured on layout rests on the abstract SR
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it is signed off. It also needs OpenROAD and
-OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its built-in `read_slang`,
+OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its built-in `read_slang`
+and its `yosys-abc` (equivalence proofs),
 Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7
 platform of OpenROAD-flow-scripts.
 
