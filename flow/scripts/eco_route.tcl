@@ -33,11 +33,34 @@ set block [ord::get_db_block]
 set reports $dir/reports
 source [file dirname [info script]]/../$design/layers.tcl
 
+# wires of every net on the cells of the given pins, clock nets and supplies left alone; a pin is named as the router
+# names it, with its brackets escaped or not
+proc release_pin_cells {block pins} {
+  set released 0
+  foreach pin $pins {
+    set cell [file dirname $pin]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $cell]] }
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $cell]] }
+    if {$inst eq "NULL"} { error "eco: no cell $cell for the pin $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  return $released
+}
+
 # every signal net of unchanged cells keeps its wires, unless an earlier session of this stage failed on one
 # where the router ripped up a kept net in a marker's window, it found no access point for that net's pin and
-# stopped (DRT-1231 at a flop's scan input in the partition); the stage then starts again from its database with
-# every signal net released, and only the clock nets keep their wires
+# stopped (DRT-1231 at a flop's scan input in the partition, 17 minutes into the ninth pass's top); the stage then
+# starts again from its database with the wires of every net on that pin's cell released, up to three cells, and
+# only after that with every signal net released and the clock nets kept: the full release made the ninth pass's
+# top route every net again, about 1.5 hours at 14 threads
 set release [expr {[info exists ::env(ECO_RELEASE_SIGNALS)] && $::env(ECO_RELEASE_SIGNALS)}]
+set release_pins [expr {[info exists ::env(ECO_RELEASE_PINS)] ? $::env(ECO_RELEASE_PINS) : {}}]
 if {$release} {
   set released 0
   foreach net [$block getNets] {
@@ -46,14 +69,23 @@ if {$release} {
     incr released
   }
   puts "eco: wires of $released more signal nets destroyed"
+} elseif {[llength $release_pins]} {
+  puts "eco: [release_pin_cells $block $release_pins] nets released at the cells of [join $release_pins {, }]"
 }
 
 # ten iterations at most, as in the first route; what is left is listed by the sign-off routing check
 # the router leaves the kept wires alone in its first iterations
 if {[catch {detailed_route -output_drc $reports/${report_name}_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
   if {$release || ![string match *DRT-1231* $message]} { error $message }
-  puts "eco: $message; routing again with every signal net released"
-  exec env ECO_RELEASE_SIGNALS=1 ECO_ROUND=$round openroad -no_init -no_splash -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin]} { error "eco: no pin in '$message'" }
+  if {[llength $release_pins] < 3} {
+    puts "eco: $message; routing again with the nets of that pin's cell released"
+    exec env ECO_RELEASE_PINS=[concat $release_pins [list $pin]] ECO_ROUND=$round \
+      openroad -no_init -no_splash -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+  } else {
+    puts "eco: $message; routing again with every signal net released"
+    exec env ECO_RELEASE_SIGNALS=1 ECO_ROUND=$round openroad -no_init -no_splash -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+  }
   exit
 }
 if {![design_is_routed]} {
