@@ -744,6 +744,17 @@ them inside the window and leaves about 15 ps of hold. ``entry_remaining`` and
 ``offer_position`` are ungated and share their leaf buffers with registers
 that launch the same allocator paths, so they get no offset.
 
+The reciprocal's third stage (its ``result`` registers, with ``stage3_quad``
+and ``stage3_half``) captures the stage's truncated product and offset sum
+and launches only into the broadcast register. On the ninth pass's
+global-route database, timed on placement estimates, the paths into it read
+-38.5 ps and the paths out of it +866.1 ps, with its capture clock 89 ps
+ahead of the second stage's launch clock (early against late arrival). Its
+gated branch's goal is set 35 ps after the partitions' median, the latest
+that the top's branches may reach, so it stays inside the window. On the
+tenth pass's clock-tree estimates the paths into it went from -9.3 ps to
++16.8 ps, and its hold slack is 11.2 ps (record: Tenth layout pass).
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
