@@ -145,9 +145,55 @@ while the capture register ``entry_has_w[11]`` is at 451.7 ps (early
 arrival). The 114 ps between them decide the path. The ninth pass read
 -52.8 ps here.
 
-Not judged in this pass: whether lifting the branches of the port paths'
-capture registers, or placing them nearer to the issue pins, pays for what
-the allocator's loop, which starts at the same registers, would lose.
+The clock-tree database was timed again in a session of its own (placement
+estimates, propagated clocks). Of the issue ports' endpoints, 53 fail setup.
+The table gives each group's clock arrival (late, slow corner) and the worst
+setup slack of the paths that leave the group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture group
+     - failing
+     - worst setup in
+     - clock
+     - worst setup out
+   * - offer stage ``entry_has_w[*]``
+     - 15
+     - -89.1 ps
+     - 492.2 ps
+     - +654.0 ps
+   * - offer stage ``entry_pending[*]``
+     - 16
+     - -89.1 ps
+     - 493.5 ps
+     - +279.5 ps
+   * - offer stage ``same_quad[*]``
+     - 8
+     - -14.5 ps
+     - 496.0 ps
+     - +326.4 ps
+   * - queues' entry clock gates (``g_entry[*].u_gate``, enable pin)
+     - 7
+     - -65.6 ps
+     - 387.6 to 389.7 ps
+     - (a gate)
+   * - queues' ``entry_remaining[25..31]``
+     - 7
+     - -14.8 ps
+     - 490.0 to 500.0 ps
+     - +351.7 ps
+
+The offer stage's groups leave with 279 to 654 ps of setup slack. A later
+clock at those registers alone would therefore cost no setup. They share
+leaf buffers with ``offer_position``, which launches the allocator's loop, so
+the branch balance cannot lift them: they would need a delay buffer of their
+own on each leaf net (``insert_buffer -load_pins`` after the tree). The
+queues' entry gates take their enable from the issue ports through logic. A
+gate's clock pin stands ahead of its branch, about 100 ps before the
+registers, so a lifted clock does not help there. An enable that no longer
+depends on the port would, as it did for the texel buffer's gates. Neither
+was tried in this pass.
 
 The ninth pass routed
 ---------------------
