@@ -185,10 +185,13 @@ setup slack of the paths that leave the group:
      - +351.7 ps
 
 The offer stage's groups leave with 279 to 654 ps of setup slack. A later
-clock at those registers alone would therefore cost no setup. They share
-leaf buffers with ``offer_position``, which launches the allocator's loop, so
-the branch balance cannot lift them: they would need a delay buffer of their
-own on each leaf net (``insert_buffer -load_pins`` after the tree). The
+clock at those registers alone would therefore cost no setup. Their 14 leaf
+buffers also drive other registers: the allocator's open masks, ``wait_count``,
+and the offer stage's ``oldest_bank``, ``offer_valid`` and ``offer_precedes``
+(``clknet_leaf_39_clk_regs`` and ``clknet_leaf_43_clk_regs``, for example).
+Those launch the allocator's paths, so the branch balance cannot lift the
+port paths' registers alone. They would need a delay buffer of their own on
+each leaf net (``insert_buffer -load_pins`` after the tree). The
 queues' entry gates take their enable from the issue ports through logic. A
 gate's clock pin stands ahead of its branch, about 100 ps before the
 registers, so a lifted clock does not help there. An enable that no longer
