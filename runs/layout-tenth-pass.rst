@@ -243,8 +243,13 @@ routed repair round.
 Tenth pass routed
 -----------------
 
-``make top-route TOP_DIR=build/lisr_top_r10 THREADS=14`` began at 00:28 of
-this session's clock. ROUTE_STATUS
+``make top-route TOP_DIR=build/lisr_top_r10 THREADS=14`` started at 00:28
+UTC. Its violations fell from 50,907 after the 0th iteration to 14,905, 14,164,
+44, 16, 15 and 15. The ninth pass went from 13,386 to 1,217 at the same
+iteration. At 02:15, after 1 h 47 min, the route was in its sixth iteration,
+and this record was written then. Its database is the next step's input if
+the route ends with 0 violations. The next steps are the repair and slew
+rounds, final, GDS and the sign-off run.
 
 Noticed
 -------
