@@ -244,11 +244,15 @@ Tenth pass routed
 -----------------
 
 ``make top-route TOP_DIR=build/lisr_top_r10 THREADS=14`` started at 00:28
-UTC. Its violations fell from 50,907 after the 0th iteration to 14,905, 14,164,
-44, 16, 15 and 15. The ninth pass went from 13,386 to 1,217 at the same
-iteration. At 02:15, after 1 h 47 min, the route was in its sixth iteration,
-and this record was written then. Its database is the next step's input if
-the route ends with 0 violations. The next steps are the repair and slew
+UTC. Its violations after the 0th to the 9th
+iteration were 50,907, 14,905, 14,164, 1,271, 287, 44, 16, 15, 15 and 1; the
+ninth pass's were 51,202, ..., 13,386, 1,217, 232, 21, 6, 3, 3 and 0. The
+route ended at its iteration limit after 1 h 37 min of detailed routing
+(1 h 48 min for the stage) with one violation left, a short on M3 between
+``u_return_xbar/_2185_`` and VSS at (307.37, 161.44) um
+(``reports/route_drc.rpt``). The stage wrote ``5_3_route.odb``. The repair
+round routes its changed nets again, and the sign-off command's routing item
+judges what is left. The next steps are the repair and slew
 rounds, final, GDS and the sign-off run.
 
 Noticed
