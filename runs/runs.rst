@@ -438,3 +438,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
+   * - ``build/lisr_top_r10``: detailed route
+     - top
+     - detailed route (THREADS=14, 1 h 48 min)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 router violation left at the iteration limit (M3 short of ``u_return_xbar/_2185_`` to VSS)
+     - not recorded
+     - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
