@@ -145,6 +145,11 @@ four-state:
 prove-reciprocal-operand:
 	scripts/prove_reciprocal_operand.sh 967f7a9 build/proof-reciprocal-operand
 
+# proof that the issue queue's write select keeps the logic of the one it replaced
+.PHONY: prove-issue-queue
+prove-issue-queue:
+	scripts/prove_issue_queue.sh e87f3f7 build/proof-issue-queue
+
 top-early: $(TOP_DIR)/1_synth.odb
 	signoff run signoff/lisr_top.toml --early $(TOP_DIR)/1_2_yosys.v --out build/signoff-early-top -j 4
 

@@ -30,15 +30,18 @@ module lisr_issue_queue (
   assign accept = issue_valid & issue_ready;
   assign entry_write = write_entry;
 
+  // the lowest free entry comes from registers alone and is kept as a net of its own, so that issue_valid
+  // reaches each entry's clock-gate enable and write through one gate
+  (* keep *) logic [3:0] lowest_free;
+
   always_comb begin
     free_entry = ~entry_valid;
-    write_entry = '0;
     for (int i = 0; i < 4; i++) begin
-      if (free_entry[i] && write_entry == '0) begin
-        write_entry[i] = accept;
-      end
+      lowest_free[i] = issue_ready & free_entry[i] & ~|(free_entry & 4'((1 << i) - 1));
     end
   end
+
+  assign write_entry = {4{issue_valid}} & lowest_free;
 
   // components still to dispatch
   assign count = issue_data[ISSUE_COUNT +: 3];
