@@ -740,9 +740,19 @@ queues' ``entry_remaining``. The capturing groups have 323 ps and 860 ps of
 setup slack on the paths that leave them but only about 35 ps of hold slack
 on the paths into them. The eight dispatch branches are gated, one gate
 each, so their goal is set 20 ps after the partitions' median, which keeps
-them inside the window and leaves about 15 ps of hold. ``entry_remaining`` and
-``offer_position`` are ungated and share their leaf buffers with registers
-that launch the same allocator paths, so they get no offset.
+them inside the window and leaves about 15 ps of hold. ``offer_position`` is
+ungated and shares its leaf buffers with registers that launch the same
+allocator paths, so it gets no offset.
+
+The issue ports' capture registers (the offer stage's ``entry_has_w``,
+``entry_pending`` and ``same_quad``, and the queues' ``entry_remaining``)
+take each leaf's share of them behind a BUFx4 of their own, and their goal is
+set 35 ps after the partitions' median. The ports' input delay counts from
+the register nearest the mean arrival, which in the tenth pass's tree came
+101 ps after ``entry_has_w``'s early clock, and these registers launch paths
+with at least 279.5 ps of setup slack. ``entry_remaining`` also captures the
+allocator's loop, which gains by the same lift (record: Issue-port capture:
+write select and capture clocks).
 
 The reciprocal's third stage (its ``result`` registers, with ``stage3_quad``
 and ``stage3_half``) captures the stage's truncated product and offset sum

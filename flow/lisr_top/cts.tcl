@@ -191,8 +191,44 @@ for {set step 0} {$step < 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
-balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 [expr {[bank_register_median] - 10}] 1 20 \
-  {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45}
+# the issue ports' capture registers in the offer stage and the queues take their clock from a leaf of their own
+# the ports' input delay counts from the register nearest the mean arrival, late, and the capture register's clock is
+# early: in the tenth pass's tree (slow corner, estimated) the reference came at 534.8 ps, behind a queue entry's
+# gated branch, and entry_has_w's leaf at 433.5 ps early; the issue ports then failed at 53 endpoints, down to
+# -89.1 ps into entry_has_w, and the registers that they reach launch with +279.5 ps (entry_pending) to +654.0 ps
+# (entry_has_w) of setup slack and take hold from the ports with +122.4 ps at the fast corner; the queues'
+# entry_remaining, which the ports reach through the write select, also capture the allocator's loop and launch with
+# +351.7 ps or more; each leaf's share of these registers goes behind a buffer of its own, so that the balance
+# below can lift them by their pattern without lifting the allocator registers on the same leaf
+proc split_clock_leaves {patterns cell} {
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    dict lappend groups [[$iterm getNet] getName] [get_full_name $pin]
+  }
+  set count 0
+  dict for {net pins} $groups {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name clk_port_leaf_$count -net_name clk_port_leaf_$count
+    incr count
+  }
+  puts "issue-port capture registers: [llength [concat {*}[dict values $groups]]] clock pins behind $count leaf buffers"
+}
+set port_capture {u_request_xbar/u_allocator/u_offer/entry_has_w* u_request_xbar/u_allocator/u_offer/entry_pending*
+  u_request_xbar/u_allocator/u_offer/same_quad* u_request_xbar/g_queue*.u_queue.entry_remaining*}
+split_clock_leaves $port_capture BUFx4_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+
+# the issue ports' capture registers are lifted to 35 ps after the median, as the reciprocal's third stage
+set offsets {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45}
+foreach pattern $port_capture { lappend offsets $pattern 45 }
+balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 [expr {[bank_register_median] - 10}] 1 20 $offsets
 estimate_parasitics -placement
 
 report_clock_latency -clock clk
