@@ -77,7 +77,16 @@ if {$release} {
 # the router leaves the kept wires alone in its first iterations
 if {[catch {detailed_route -output_drc $reports/${report_name}_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
   if {$release || ![string match *DRT-1231* $message]} { error $message }
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin]} { error "eco: no pin in '$message'" }
+  # the caught message is the bare id; the pin stands in the router's line of the stage's log, which make writes
+  # to logs/<output>.log (the ninth pass's slew round stopped here on reading the id alone)
+  set log $dir/logs/$output.log
+  set pin {}
+  if {[file exists $log]} {
+    set handle [open $log]
+    foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] { set pin $name }
+    close $handle
+  }
+  if {$pin eq ""} { error "eco: $message, and no pin of it in $log" }
   if {[llength $release_pins] < 3} {
     puts "eco: $message; routing again with the nets of that pin's cell released"
     exec env ECO_RELEASE_PINS=[concat $release_pins [list $pin]] ECO_ROUND=$round \
