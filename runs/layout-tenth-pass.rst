@@ -255,6 +255,114 @@ round routes its changed nets again, and the sign-off command's routing item
 judges what is left. The next steps are the repair and slew
 rounds, final, GDS and the sign-off run.
 
+Tenth pass's repair round
+-------------------------
+
+``make top-eco top-slew top-final top-gds TOP_DIR=build/lisr_top_r10
+THREADS=10`` ran the repair round on the routed top. Slow corner, the flow's
+extraction::
+
+   before repair           worst slack max -68.3   worst slack min -18.9
+   repair_design           68 slew violations, 65 buffers, 2 resized
+   setup repair            359 endpoints, 663 resized (252 up, 411 VT), 35 cloned, 1 buffer
+                           -68.3 to -32.3 ps, 16 endpoints left, worst at u_offer/entry_has_w[11]
+   hold                    1,255 delay cells at register pins from the input ports, 281 hold buffers,
+                           then 158 and 1 delay cells; 1 pin left for its setup slack
+   load-pin slew           356 pins over 304 ps on 148 nets, 148 buffers, 41 nets left to the port buffers
+   changed                 5,224 cells, wires of 8,901 nets destroyed
+   route of the changed nets, violations by iteration
+                           37,822  4,570  3,053  351  64  4  4  0, 1 h 2 min at 10 threads
+   after the route         worst slack max -250.8  worst slack min -19.8  tns max -9,650.2
+
+The repair's own estimate was -32.3 ps. The route of the changed nets cost
+218.5 ps of it. Timed again on the round's extraction
+(``reports/5_4_eco.rerouted.spef``), 91 endpoints fail: 1 below -250 ps, 20
+from -250 to -200 ps, 16 from -200 to -150 ps, 7 from -150 to -100 ps, 8 from
+-100 to -50 ps and 39 above -50 ps. The worst path runs from
+``u_return_xbar/lane1_valid[0]`` into ``u_sample_builder/stage2_ds_dy[25]``.
+A BUFx2 clone that the setup repair added (``clone28326``) takes 179.2 ps
+there, and a BUFx2 further on takes 89.7 ps.
+
+The slow nets are nets that the round routed again, with long detours in
+the crowded middle of the spine. The global route's guides of four of them
+(``reports/5_4_eco.rerouted.spef`` and the guides in ``5_4_eco.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins
+     - driver to loads
+     - guide length
+     - slowest wire stage on the 400 worst paths
+   * - ``net3533`` (a port wire into four delay cells)
+     - 5
+     - (433, 176) to (298, 180) um
+     - 412 um, M2 to M7
+     - 127.4 ps
+   * - ``u_return_xbar/net28287``
+     - 48
+     - x = 268 to 276 um
+     - 576 um, M1 to M7
+     - 128.1 ps
+   * - ``u_merge/u_buffer/net28241``
+     - 5
+     - (345, 178) to (268, 179) um
+     - 341 um, M1 to M6
+     - 107.8 ps
+   * - ``net28320`` (the clone's output)
+     - 7
+     - x = 284 to 317 um
+     - 221 um, M1 to M7
+     - 23.2 ps, with 179.2 ps in its BUFx2 driver
+
+The global route of the tenth pass had left the middle of the spine red in
+its congestion map (``reports/spine_congestion.png``), with no overflow. The
+round then added 1,843 cells there, most of them delay cells at the texel
+buffer's data registers.
+
+**Why so many delay cells.** The input paths' hold slack at the clock-tree
+stage, on placement estimates, and on the routed extraction before the
+repair round (fast corner, ``scan_en`` free, every endpoint of a path from an
+input port under +120 ps at the clock-tree stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - clock-tree stage
+     - routed
+   * - register pins under +10 ps
+     - 0
+     - 583 (513 ``u_merge/u_buffer/g_texel[*].data``, 53 queue entries'
+       ``stored``, 14 ``ticket``, 2 ``lookup_ticket``, 1 other)
+   * - register pins under 0 ps
+     - 0
+     - 177
+
+For the 583 pins the slack fell by 41.1 ps at the median, 30.3 ps at the
+tenth percentile of the fall and 51.3 ps at the ninetieth, from 19.8 to
+61.9 ps. On ``g_texel[2].data[222]`` (+53.6 ps to -7.6 ps) the fall of
+61.2 ps splits into 9.2 ps of an earlier reference register (the routed
+tree's register nearest the mean arrival is another one), 26.8 ps of faster
+data (the port's net, its buffer and the wire to the D pin read 82.3 ps on
+placement estimates and 55.5 ps routed), and 23.7 ps of a later capture
+clock (325.3 ps estimated, 349.0 ps routed). Placement estimates therefore
+miss hold on the input paths by about 40 ps, on both the data and the clock
+side. Covering the median fall in the clock-tree stage's hold margin would
+put a delay cell at 1,048 pins (margin 50 ps) and still leave 320 under
++10 ps after the route; a margin of 70 ps would leave 4, for 2,043 pins.
+
+**Slew round.** ``repair_design`` found 69 slew violations (17 resized, 30
+buffers), many at the delay cells behind the detoured port wires (387.7 ps
+at ``hold_mend_15828503/A``). Its route stopped on DRT-1231 at
+``u_reciprocal/operand_value[19]$_DFF_P_/SE``, and the retry of commit
+bf094a7 stopped too: the caught message is the bare id, so the pin was not
+found (``eco: no pin in 'DRT-1231'``). Commit 13efb4b reads the pin from the
+router's line in the stage's log. The slew round's route was started again
+by hand with that script, to run the retry once; the tenth pass's top is not
+taken to sign-off, since its setup stands at -250.8 ps.
+
 Noticed
 -------
 

@@ -448,3 +448,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 1 router violation left at the iteration limit (M3 short of ``u_return_xbar/_2185_`` to VSS)
      - not recorded
      - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
+   * - ``build/lisr_top_r10``: repair round on the routed extraction, and the route of its changed nets
+     - top
+     - repair round (THREADS=10; its route 1 h 2 min, 0 router violations)
+     - -32.3 after repair on the round's estimates (-68.3 before), -250.8 after the route of 8,901 changed nets, worst ``u_return_xbar/lane1_valid[0]`` into ``u_sample_builder/stage2_ds_dy[25]``
+     - -9,650
+     - -19.8
+     - 0 router violations
+     - not run
+     - not recorded
+     - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
