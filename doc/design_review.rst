@@ -322,6 +322,27 @@ On the routed ninth-pass top, the first repair round left hold at -38.3 ps
 at the texel-return ports' ticket registers. A delay cell at those register
 pins would cost more setup slack than the pins have (same record, pending).
 
+Shown by the tenth pass's repair round and the eleventh layout pass
+-------------------------------------------------------------------
+
+On the tenth pass's routed top the input paths' hold slack read about 41 ps
+below its placement estimate at the median (20 to 62 ps), partly from faster
+port wires and partly from later routed clocks at the capture registers.
+583 register pins, 513 of them the texel buffer's data registers, fell under
+the repair round's hold margin. The round put about 1,400 delay cells at them
+in the crowded middle of the spine, the route of its changed nets detoured
+there, and setup went from -32.3 ps on the round's estimates to -250.8 ps.
+The placement and clock-tree estimates therefore do not predict the input
+paths' hold, and the repair round cannot add that many cells in the spine
+after routing. Both are open (record: Tenth layout pass; pending).
+
+The issue queue's write select now takes ``issue_valid`` last, and the
+issue ports' capture registers take a later clock of their own, inside the
+clock plan's window. The eleventh pass's top has no failing issue-port
+endpoint on its clock-tree estimates and reads -51.7 ps at global route,
+worst on the return crossbar's path into the sample builder (records:
+Issue-port capture: write select and capture clocks; Eleventh layout pass).
+
 Suspected but not shown
 -----------------------
 

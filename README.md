@@ -46,10 +46,20 @@ layout pass).
 The reciprocal now takes its operand from a register of its own, with the
 same cycle behaviour, proved with `make prove-reciprocal-operand` (record:
 Reciprocal operand register). The tenth layout pass built the top with it
-to its global route. The reciprocal's paths there are repaired, but the top
-reads -95.4 ps, on the issue ports' paths into the offer stage (record: Tenth
-layout pass). Neither of the two new tops is signed off, so the release's
-figures below do not cover these changes.
+and routed it. Its repair round reached -32.3 ps on its own estimates, but
+the route of the 8,901 nets that the round changed detoured through the
+crowded middle of the spine and left -250.8 ps. Most of the changed cells
+were hold delay cells at the texel buffer's input registers, since the input
+paths' hold on the routed extraction reads about 41 ps below its placement
+estimate (record: Tenth layout pass). That top is not taken to sign-off.
+
+The issue queue's write select now takes `issue_valid` last (proved with
+`make prove-issue-queue`), and the issue ports' capture registers get a
+later clock of their own (record: Issue-port capture: write select and
+capture clocks). The eleventh layout pass builds the top with both: its
+clock tree reads -15.8 ps against -60.8 ps, with no issue-port endpoint
+failing (record: Eleventh layout pass). Neither new top is signed off, so
+the release's figures below do not cover these changes.
 
 Closed in the release run, at both levels unless named: routing (0 router
 markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
@@ -160,6 +170,7 @@ The project's own checks, beside the sign-off command:
 | flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics | `scripts/flat_timing.py`, in `make signoff` | fails in the release run on setup only (-52.1 ps, the top's miss); hold, the shift mode, insertion and skew pass (`runs/release-1.0.rst`); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks/annotation_missing_net`) |
 | SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the final netlists of the release run, 14.1% (`runs/release-1.0.rst`); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
+| equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset) and the issue queue's write select (Yosys `equiv_*`, register by register) | `make prove-reciprocal-operand`, `make prove-issue-queue` | both pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks); not in CI |
 
 Clock-pin slew is not measured by an own script, since the constraints set no
 clock-path transition limit. Each check that the project wrote was seen to
