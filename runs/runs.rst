@@ -458,3 +458,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Tenth layout pass: the top with the reciprocal's operand register, and the ninth pass routed
+   * - ``build/lisr_top_r11``: the top with the issue queue's write select and the issue ports' capture clocks, to its global route
+     - top
+     - global route (placement -3.6, clock tree -15.8)
+     - -51.7, worst ``u_return_xbar/lane1_valid[0]`` into ``u_sample_builder/stage3_dt_dy[24]``; no issue-port endpoint fails on the clock-tree estimates
+     - -1,119
+     - -17.1
+     - 0
+     - not run
+     - 108,754 (75%, partitions included)
+     - Eleventh layout pass: the top with the issue ports' write select and capture clocks; the tenth pass read -95.4 at the same stage
