@@ -138,6 +138,47 @@ builder's third stage, the family that the tenth pass's repair round left
 at -250.8 ps after its detours. The hold miss is at the texel-return ports,
 which the repair round mends on the extraction.
 
+Hold cells of the repair round
+------------------------------
+
+The tenth pass's repair round put one delay cell at each failing register
+pin on the input paths, and the route of its changed nets detoured around
+them (record: Tenth layout pass). Each ``texret_data`` bit reaches the same
+bit of the texel buffer's four entries a few um apart, so the top's repair
+round now mends those paths with ``mend_hold_shared``
+(``flow/lisr_top/eco_repair.tcl``): the failing loads of one net within
+10 um of their centre share one delay cell there, and a load farther off
+gets a cell at its pin. Both steps were run once on the tenth pass's routed
+database with its routed extraction (``5_3_route.odb``,
+``reports/5_4_eco.routed.spef``; margin 10 ps, HB2xp67, 70 ps setup
+reserve, ``scan_en`` free), without the round's setup repair before them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - delay cells
+     - pins left for their setup slack
+     - input-path endpoints under +10 ps after
+     - worst hold after, every endpoint
+     - time
+   * - ``mend_hold``, one cell a pin
+     - 1,229
+     - 12
+     - 12
+     - -14.8 ps
+     - 90 s
+   * - ``mend_hold_shared``
+     - 471, 286 of them shared by two or more pins
+     - 12
+     - 12
+     - -14.8 ps
+     - 97 s
+
+The shared cells mend the same pins with 62% fewer cells. Their effect on
+the route of the changed nets is not measured yet; the eleventh pass's
+repair round will be the first to use them.
+
 Detailed route
 --------------
 
