@@ -59,7 +59,7 @@ y = 154 to 172 um, about 270 um of Manhattan distance away.
 Changes
 -------
 
-**Write select** (``rtl/lisr_issue_queue.sv``). The lowest free entry is
+**Write select** (``rtl/lisr_issue_queue.sv``, commit 785df0f). The lowest free entry is
 formed from registers alone (``issue_ready`` and the entries' valid bits)
 into a net of its own, ``lowest_free``, and ``write_entry`` is
 ``issue_valid & lowest_free``. Every register is kept, and so is the logic
@@ -67,7 +67,7 @@ function of every register input and output. In the synthesized top of the
 eleventh pass each entry's gate enable is one AND4 of ``issue_valid`` with
 register outputs, then a BUFx2.
 
-**Capture clocks** (``flow/lisr_top/cts.tcl``). Before the branches are
+**Capture clocks** (``flow/lisr_top/cts.tcl``, commit d755b7b). Before the branches are
 balanced, each leaf's share of ``u_offer/entry_has_w``, ``entry_pending``,
 ``same_quad`` and the queues' ``entry_remaining`` goes behind a BUFx4 of its
 own. The balance then lifts these branches to 35 ps after the partitions'
@@ -132,3 +132,9 @@ it reads -3.6 ps at the slow corner (TNS -20.8 ps), with the worst path from
 ``issue1_valid`` into ``entry_pending[4]``, against -17.7 ps for the tenth
 pass. Placement times the clock as ideal, so it shows neither the
 reference's lateness nor the lift.
+
+On the eleventh pass's clock-tree database, timed on placement estimates,
+no issue-port endpoint fails: ``entry_has_w`` reads +8.9 ps with its clock at
+547.1 ps, and the queue entries' clock gates +18.2 ps. The stage's worst
+setup path moved to the return crossbar (record: Eleventh layout pass).
+
