@@ -134,8 +134,11 @@ pass's repair round detoured its changed nets.
 .. image:: lisr_top-eleventh-spine-congestion.png
 
 The worst setup path is the return crossbar's lane valid into the sample
-builder's third stage, the family that the tenth pass's repair round left
-at -250.8 ps after its detours. The hold miss is at the texel-return ports,
+builder's third stage: from ``lane1_valid[0]`` (clock 508.6 ps) through the
+sample builder's lane select (AND3, AO22, AO221) and ``u_dt_dy_align``, 25
+cells and 1,056 ps of data path, into ``stage3_dt_dy[24]``. The tenth pass's
+repair round left the same family, into ``stage2_ds_dy[25]``, at -250.8 ps
+after its detours. The hold miss is at the texel-return ports,
 which the repair round mends on the extraction.
 
 Hold cells of the repair round
