@@ -353,6 +353,36 @@ side. Covering the median fall in the clock-tree stage's hold margin would
 put a delay cell at 1,048 pins (margin 50 ps) and still leave 320 under
 +10 ps after the route; a margin of 70 ps would leave 4, for 2,043 pins.
 
+**Clock arrivals, estimated and routed.** The same two databases, at the
+8,644 register clock pins of the top (late arrival at the slow corner, early
+at the fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - late, estimated
+     - late, routed
+     - early, estimated
+     - early, routed
+   * - tenth to ninetieth percentile
+     - 488.3 to 506.3 ps
+     - 494.0 to 532.4 ps
+     - 278.9 to 292.7 ps
+     - 285.2 to 313.4 ps
+   * - median
+     - 498.1 ps
+     - 511.7 ps
+     - 283.8 ps
+     - 297.7 ps
+
+The routed clock comes later by 11.6 ps at the median (late; from -20.4 to
+46.0 ps) and spreads twice as wide. By group (late, median): the texel
+buffer's data registers +23.0 ps, the return crossbar +30.1 ps, the sample
+builder +11.5 ps, the reciprocal +11.7 ps, the queues +7.5 ps and the offer
+stage +3.8 ps. The branch balance works on the estimates, so the groups
+in the crowded middle of the spine end up late once routed.
+
 **Slew round.** ``repair_design`` found 69 slew violations (17 resized, 30
 buffers), many at the delay cells behind the detoured port wires (387.7 ps
 at ``hold_mend_15828503/A``). Its route stopped on DRT-1231 at
