@@ -185,7 +185,14 @@ repair round will be the first to use them.
 Detailed route
 --------------
 
-``make top-route TOP_DIR=build/lisr_top_r11 THREADS=14`` started at 06:38
-UTC with no other run on the machine.
+``make top-route TOP_DIR=build/lisr_top_r11 THREADS=14`` ran from 06:38 to
+07:50 UTC (1 h 4 min of detailed routing; a CI run at the lowest priority
+shared the machine from 07:18). Its violations after the 0th to the 8th
+iteration were 52,591, 15,076, 13,934, 1,265, 200, 15, 4, 4 and 0; the tenth
+pass's were 50,907, 14,905, 14,164, 1,271, 287, 44, 16, 15, 15 and 1 after
+ten iterations. The stage wrote ``5_3_route.odb`` with an empty
+``reports/route_drc.rpt``.
 
-ROUTE
+The routed top was not timed in this pass. Its next steps are the repair
+round (the first with the shared hold cells), the slew round, final, GDS and
+the top's sign-off run.

@@ -468,3 +468,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 108,754 (75%, partitions included)
      - Eleventh layout pass: the top with the issue ports' write select and capture clocks; the tenth pass read -95.4 at the same stage
+   * - ``build/lisr_top_r11``: detailed route
+     - top
+     - detailed route (THREADS=14, 1 h 12 min)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations after 9 iterations
+     - not recorded
+     - Eleventh layout pass: the top with the issue ports' write select and capture clocks
