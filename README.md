@@ -58,7 +58,10 @@ The issue queue's write select now takes `issue_valid` last (proved with
 later clock of their own (record: Issue-port capture: write select and
 capture clocks). The eleventh layout pass builds the top with both: its
 clock tree reads -15.8 ps against -60.8 ps, with no issue-port endpoint
-failing (record: Eleventh layout pass). Neither new top is signed off, so
+failing, and its global route -51.7 ps against -95.4 ps. It is routed to 0
+violations and waits for its repair rounds, whose input-path hold cells are
+now shared by the loads of a net that lie together (record: Eleventh layout
+pass). Neither new top is signed off, so
 the release's figures below do not cover these changes.
 
 Closed in the release run, at both levels unless named: routing (0 router
