@@ -390,8 +390,10 @@ at ``hold_mend_15828503/A``). Its route stopped on DRT-1231 at
 bf094a7 stopped too: the caught message is the bare id, so the pin was not
 found (``eco: no pin in 'DRT-1231'``). Commit 13efb4b reads the pin from the
 router's line in the stage's log. The slew round's route was started again
-by hand with that script, to run the retry once; the tenth pass's top is not
-taken to sign-off, since its setup stands at -250.8 ps.
+by hand with that script, to run the retry once. It was stopped after about
+35 minutes, before it reached DRT-1231 again, so that the eleventh pass's
+route had the cores, and the retry has still not run end to end. The tenth
+pass's top is not taken to sign-off, since its setup stands at -250.8 ps.
 
 Noticed
 -------
