@@ -43,7 +43,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # hold repair may use the kit's delay cells, which the platform's *xp* pattern bars; repair_timing left -24.1 ps
 # at the srams' data pins (RSZ-0064) with them too, and the pins that it leaves get a chain of HB2xp67 cells
 # (36 ps each at the fast corner) from mend_hold
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# they are allowed only around the hold steps: with them free for the whole round, repair_design put HB1xp67 on
+# 31 long wires of the eleventh pass's top, and one of them took 416 ps once its net was routed
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 source [file dirname [info script]]/../$design/layers.tcl
 
 # extracted parasitics, then the constraints, whose port budgets count from the routed clock arrivals
@@ -89,6 +91,8 @@ if {$round eq "slew"} {
   # 81 load pins as sign-off did, within 0.1 ps
   mend_load_slew 320 5 BUFx4f_ASAP7_75t_L load_slew_s $reports/$routed_name.load_slew.rpt
   set_case_analysis 0 [get_ports scan_en]
+  set level_round [file dirname [info script]]/../$design/eco_slew.tcl
+  if {[file exists $level_round]} { source $level_round }
 } else {
 # slew on the extracted wires: after the partition's first repair, the sign-off slew check found 74 pins over
 # 320 ps at the slow corner (up to 344 ps, in the register file), which the global route's estimates had not
@@ -99,6 +103,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 # setup and hold as each level needs them (flow/lisr_bank/eco_repair.tcl, flow/lisr_top/eco_repair.tcl)
+unset_dont_use $hold_cells
 source [file dirname [info script]]/../$design/eco_repair.tcl
 unset_case_analysis [get_ports scan_en]
 mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
@@ -117,6 +122,7 @@ set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 mend_hold 35 6 HB2xp67_ASAP7_75t_R 50 * [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
 
 # slew again after the hold repairs, whose buffers on the scan enable's tree left 36 SE pins at up to 332 ps in
 # the partition's sign-off run, and 331 ps on the flow's own extraction of the same database
