@@ -150,6 +150,12 @@ prove-reciprocal-operand:
 prove-issue-queue:
 	scripts/prove_issue_queue.sh e87f3f7 build/proof-issue-queue
 
+# proof that the sample builder's sub-core selects keep the outputs of the lane decode they replaced, under the
+# sample protocol
+.PHONY: prove-sample-builder
+prove-sample-builder:
+	scripts/prove_sample_builder.sh fe02906 build/proof-sample-builder
+
 top-early: $(TOP_DIR)/1_synth.odb
 	signoff run signoff/lisr_top.toml --early $(TOP_DIR)/1_2_yosys.v --out build/signoff-early-top -j 4
 

@@ -343,6 +343,15 @@ endpoint on its clock-tree estimates and reads -51.7 ps at global route,
 worst on the return crossbar's path into the sample builder (records:
 Issue-port capture: write select and capture clocks; Eleventh layout pass).
 
+The sample builder now selects a sample's later halves by the sub-core of
+its s first half, held one-hot in two registers, and no longer by each
+lane's valid and kind, which took about 320 ps of the worst path. The output
+is proved equal under the sample protocol. The select now relies on the
+return crossbar placing every half on its sub-core's lane: with two lanes
+swapped, the old RTL passed the bench and the new one stops it on the
+module's checks (record: Sample builder sub-core selects). The change is not
+yet built into a top.
+
 Suspected but not shown
 -----------------------
 

@@ -34,6 +34,7 @@ module lisr_sample_builder (
   logic        stage1_valid;
   logic [63:0] stage1_s01;
   logic [17:0] stage1_tag;
+  logic [3:0]  stage1_core_select;
 
   logic                 stage2_valid;
   logic [63:0]          stage2_s01;
@@ -42,6 +43,7 @@ module lisr_sample_builder (
   logic [ALIGNED_W-1:0] stage2_ds_dx;
   logic [ALIGNED_W-1:0] stage2_ds_dy;
   logic [17:0]          stage2_tag;
+  logic [3:0]           stage2_core_select;
   logic [6:0]           stage2_texture;
 
   logic                 stage3_valid;
@@ -86,7 +88,10 @@ module lisr_sample_builder (
   logic [4:0]           ticket_quad;
   logic [3:0]           ticket_mask;
 
-  // lane selection by kind
+  // lane selection
+  // only s first is found by kind. the later halves are taken from the lanes of its sub-core, held one-hot in
+  // stages 1 and 2, which keeps the lane valids and kinds off the paths into the stage 2 and 3 differences.
+  // the other kind decodes serve the checks only
   always_comb begin
     s_first = '0;
     s_second = '0;
@@ -98,9 +103,9 @@ module lisr_sample_builder (
       s_second_hit[core] = lane1_valid[core] && lane1_data[core*BRES_W+BRES_KIND +: 2] == KIND_SAMPLE_S;
       t_second_hit[core] = lane1_valid[core] && lane1_data[core*BRES_W+BRES_KIND +: 2] == KIND_SAMPLE_T;
       s_first = s_first | (lane0_data[core*BRES_W +: BRES_W] & {BRES_W{s_first_hit[core]}});
-      t_first = t_first | (lane0_data[core*BRES_W +: BRES_W] & {BRES_W{t_first_hit[core]}});
-      s_second = s_second | (lane1_data[core*BRES_W +: BRES_W] & {BRES_W{s_second_hit[core]}});
-      t_second = t_second | (lane1_data[core*BRES_W +: BRES_W] & {BRES_W{t_second_hit[core]}});
+      t_first = t_first | (lane0_data[core*BRES_W +: BRES_W] & {BRES_W{stage1_core_select[core]}});
+      s_second = s_second | (lane1_data[core*BRES_W +: BRES_W] & {BRES_W{stage1_core_select[core]}});
+      t_second = t_second | (lane1_data[core*BRES_W +: BRES_W] & {BRES_W{stage2_core_select[core]}});
     end
   end
 
@@ -134,6 +139,7 @@ module lisr_sample_builder (
   always_ff @(posedge stage1_clk) begin
     stage1_s01 <= s_first[BRES_VALUE +: 64];
     stage1_tag <= {s_first[BRES_CORE +: 2], s_first[BRES_DEST +: 7], s_first[BRES_QUAD +: 5], s_first[BRES_MASK +: 4]};
+    stage1_core_select <= s_first_hit;
   end
 
   // s differences, alignment
@@ -175,6 +181,7 @@ module lisr_sample_builder (
     stage2_ds_dx <= ds_dx_aligned;
     stage2_ds_dy <= ds_dy_aligned;
     stage2_tag <= stage1_tag;
+    stage2_core_select <= stage1_core_select;
     stage2_texture <= t_first[BRES_DEST +: 7];
   end
 
@@ -383,6 +390,12 @@ module lisr_sample_builder (
       if (stage1_valid) begin
         assert (s_second[BRES_CORE +: 2] == stage1_tag[17:16] && t_first[BRES_CORE +: 2] == stage1_tag[17:16])
           else $error("sample halves from different sub-cores");
+        assert (s_second_hit == stage1_core_select && t_first_hit == stage1_core_select)
+          else $error("sample s second half or t first half not on the lanes of its s first half");
+      end
+      if (stage2_valid) begin
+        assert (t_second_hit == stage2_core_select)
+          else $error("sample t second half not on the lane of its s first half");
       end
     end
   end

@@ -16,7 +16,7 @@ import sys
 GATE = re.compile(
     r"lisr_clock_gate\s+(\w+)\s*\(\s*"
     r"\.clk\s*\(\s*clk\s*\)\s*,\s*"
-    r"\.enable\s*\(\s*([^()]+?)\s*\)\s*,\s*"
+    r"\.enable\s*\(\s*((?:[^()]|\([^()]*\))+?)\s*\)\s*,\s*"
     r"\.test_enable\s*\(\s*([^()]+?)\s*\)\s*,\s*"
     r"\.gated_clk\s*\(\s*(\w+)\s*\)\s*\)\s*;")
 PIXEL_CLOCKS = ("clk_stage1", "clk_stage2", "clk_stage3")

@@ -132,7 +132,7 @@ the table says otherwise. Everything measured on layout rests on the abstract SR
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it is signed off. It also needs OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its built-in `read_slang`
-and its `yosys-abc` (equivalence proofs),
+and its `yosys-abc` (equivalence proofs), SymbiYosys with `yosys-smtbmc` and Yices 2 (the sample builder's proof),
 Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7
 platform of OpenROAD-flow-scripts.
 
@@ -173,7 +173,7 @@ The project's own checks, beside the sign-off command:
 | flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics | `scripts/flat_timing.py`, in `make signoff` | fails in the release run on setup only (-52.1 ps, the top's miss); hold, the shift mode, insertion and skew pass (`runs/release-1.0.rst`); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks/annotation_missing_net`) |
 | SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the final netlists of the release run, 14.1% (`runs/release-1.0.rst`); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
-| equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset) and the issue queue's write select (Yosys `equiv_*`, register by register) | `make prove-reciprocal-operand`, `make prove-issue-queue` | both pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks); not in CI |
+| equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset), the issue queue's write select (Yosys `equiv_*`, register by register) and the sample builder's sub-core selects (SymbiYosys k-induction from reset, under the sample protocol as assumptions, in nine tasks whose mutual reliance is argued by hand) | `make prove-reciprocal-operand`, `make prove-issue-queue`, `make prove-sample-builder` | all three pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks; Sample builder sub-core selects); not in CI |
 
 Clock-pin slew is not measured by an own script, since the constraints set no
 clock-path transition limit. Each check that the project wrote was seen to
