@@ -343,6 +343,15 @@ endpoint on its clock-tree estimates and reads -51.7 ps at global route,
 worst on the return crossbar's path into the sample builder (records:
 Issue-port capture: write select and capture clocks; Eleventh layout pass).
 
+The eleventh pass's first repair round showed that the kit's delay cells
+must serve the hold steps alone. Free for the whole round, they were taken
+by ``repair_design`` as long-wire buffers, which met their slew on the
+round's estimates and took up to 416 ps once routed (-556.9 ps of setup). A
+hold miss at a register whose D pin lacks the setup reserve is now mended
+farther up its hold path, at the texel buffer's enable muxes, which the
+round's second attempt mended to +7.0 ps of hold on its estimates (record:
+Eleventh layout pass).
+
 The sample builder now selects a sample's later halves by the sub-core of
 its s first half, held one-hot in two registers, and no longer by each
 lane's valid and kind, which took about 320 ps of the worst path. The output

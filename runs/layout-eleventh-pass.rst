@@ -5,9 +5,11 @@ The tenth pass's top missed setup on the issue ports' paths into the offer
 stage and the queues' clock gates (record: Tenth layout pass). This pass
 built the top from synthesis with the two changes of the record Issue-port
 capture: write select and capture clocks (commits 785df0f and d755b7b), in
-``build/lisr_top_r11``, up to its global route. Every figure on layout rests
+``build/lisr_top_r11``, and took it through detailed route and its repair
+round. Every figure on layout rests
 on the abstract SRAM model (``fakeram_256x64``), so each is an estimate. The
-partition was not built again; its views are the release run's.
+partition's views up to the repair round were the release run's; the
+partition was then built again from its repair round with 47bff83 (below).
 
 How the pass was built
 ----------------------
@@ -193,6 +195,159 @@ pass's were 50,907, 14,905, 14,164, 1,271, 287, 44, 16, 15, 15 and 1 after
 ten iterations. The stage wrote ``5_3_route.odb`` with an empty
 ``reports/route_drc.rpt``.
 
-The routed top was not timed in this pass. Its next steps are the repair
-round (the first with the shared hold cells), the slew round, final, GDS and
-the top's sign-off run.
+The routed top was timed first by its repair round, below.
+
+Repair round, first attempt
+---------------------------
+
+``make top-eco top-slew TOP_DIR=build/lisr_top_r11 THREADS=10`` from 09:01
+UTC, with the round as committed in a7e9607. On the routed extraction the
+top read -66.0 ps of setup and -22.9 ps of hold before the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - family on the routed extraction, before the round
+     - endpoints
+     - worst
+   * - ``u_return_xbar/lane1_valid`` into ``u_sample_builder/stage3_dt_dy``
+     - 19
+     - -66.0 ps
+   * - allocator's ``last_quad``, ``offer_*`` and ``u_merge/hold_req`` into
+       the dispatch words and the allocator's open masks
+     - about 200
+     - -47.3 ps
+   * - ``u_return_xbar/lane1_valid`` into ``u_sample_builder/stage2_ds_dy``
+     - 14
+     - -13.4 ps
+   * - issue ports into the offer stage
+     - 7
+     - -22.5 ps
+
+The round's setup repair reached +5.1 ps on its estimates with 349 resized
+cells (231 of them Vt swaps) and 12 clones. Its hold steps put in 287 shared
+delay cells, 269 hold buffers and 187 delay cells at register pins, and left
+13 pins for their setup slack: the texel buffer's ``ticket`` registers, whose
+hold stayed at -22.9 ps. 3,488 cells changed and 7,577 nets were routed
+again, to 0 violations in 47 min.
+
+The route then read -556.9 ps of setup (TNS -1.48 ns) and 190 slew misses, up
+to 1,222 ps. The worst path ends in a delay cell used as a wire buffer::
+
+  97.0 1428.4 ^ u_request_xbar/u_allocator/_25629_/Y (AO21x2_ASAP7_75t_R)
+  27.2 1455.6 ^ place15085/Y (BUFx10_ASAP7_75t_L)
+ 415.8 1871.4 ^ wire28371/Y (HB1xp67_ASAP7_75t_R)
+ 184.6 2056.0 ^ u_request_xbar/g_dispatch[3].stored[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The round freed the kit's delay cells (HB1xp67 to HB4xp67) for its whole
+session, so ``repair_design`` took HB1xp67 for 31 of its long-wire buffers
+(``wire*``, none of them in the routed database before the round). On the
+round's estimates they met their slew; routed, they did not. The slew round
+was stopped at its start.
+
+Two changes followed:
+
+- ``flow/scripts/eco.tcl`` frees the delay cells only around the hold steps,
+  so that ``repair_design`` and the slew round never buffer with them. The
+  partition's repair round changes with it (1,197 cells changed, against
+  1,168 before), so the partition is built again from its repair round.
+- ``mend_hold_paths`` (``flow/lisr_top/hold.tcl``) takes the place of
+  ``mend_hold_shared``. For an endpoint without the setup reserve it walks
+  back along the worst hold path to the latest load pin that has the reserve,
+  and mends there. At a ticket register that is the enable mux's data pin,
+  with over 300 ps of setup slack, where the D pin had 9 to 37 ps. The slew
+  round mends the hold that is left on the extraction of the repair round's
+  route with the same procedure, at a 5 ps margin on every endpoint
+  (``flow/lisr_top/eco_slew.tcl``).
+
+Run once on this pass's routed database with its routed extraction (scratch
+session, 5 ps margin, every endpoint, ``scan_en`` free, no setup repair
+before it), ``mend_hold_paths`` put in 248 delay cells, 86 of them shared,
+and mended 30 pins upstream of their endpoints. Hold went from -22.9 to
++5.0 ps with no pin left, and setup stayed at -66.0 ps (TNS -3.96 ns) on the
+estimates.
+
+Repair round, second attempt
+----------------------------
+
+``make top-eco top-slew TOP_DIR=build/lisr_top_r11 THREADS=10`` from 10:57
+UTC with commit 47bff83, from the same routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair round
+     - first attempt (a7e9607)
+     - second attempt (47bff83)
+   * - setup after the round, on its estimates
+     - +5.1 ps (349 resized, 12 clones)
+     - +5.0 ps (342 resized, 12 clones)
+   * - input-path delay cells
+     - 287, 128 shared
+     - 304, 139 shared, 35 pins mended upstream
+   * - pins left for their setup slack
+     - 13
+     - 0
+   * - hold buffers (``repair_timing -hold``)
+     - 269, RSZ-0064 at -22.9 ps
+     - 268, every endpoint at the 10 ps margin
+   * - hold after the round, on its estimates
+     - -22.9 ps
+     - +7.0 ps
+   * - changed cells, nets routed again
+     - 3,488, 7,577
+     - 3,527, 7,634
+
+The route of the second attempt's changed nets was killed by the kernel's
+out-of-memory handler at 13:01 UTC, 50 min into its second iteration (4,964
+violations after the first), while the partition's sign-off run and a CI
+run compiled their benches beside it (the router held 13.6 GB). It was
+started again from the round's database at 13:04 UTC from a checkout of
+47bff83, with the CI run and the partition's sign-off run paused whenever
+less than 9 GB was free.
+
+The partition built again with 47bff83 reads 225.1 ps of clock insertion
+(224.9 ps before), and its views changed. The top's clock tree follows the
+views' latency file by date, so the second attempt's route and the slew
+round run with ``make -o build/lisr_bank/views/lisr_bank.latency.tcl``: this
+pass's clock tree stays balanced to 224.9 ps, 0.2 ps under the new views.
+
+Partition built again
+---------------------
+
+``make bank-gds THREADS=4`` rebuilt the partition from its repair round with
+47bff83 (75 min), then ``make bank-views``, and ``signoff run
+signoff/lisr_bank.toml --record --out build/signoff-bank-s5 -j 4`` read
+SIGNOFF PASS, 28 passed (73 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - before (signed off, ninth pass)
+     - with 47bff83
+   * - setup
+     - +18.97 ps
+     - +16.96 ps
+   * - hold
+     - +9.48 ps
+     - +1.59 ps, fast corner
+   * - cell area
+     - 5,508.7 um2
+     - 5,509.0 um2
+   * - power
+     - 16.570 mW
+     - 16.570 mW
+
+The new worst hold path is a scan path inside the partition, from
+``u_entry.q[1]`` through a BUFx2 into ``u_entry.q[67]`` ``SI``, behind a far-sink
+clock buffer. The flow's own margin there is 12 ps, so the flow's estimate
+and sign-off differ by about 10 ps on this path. Flat timing has read hold
+inside a partition a few ps worse than the partition alone, so this path
+may miss in flat timing; it was not run in this pass.
+
+Not done in this pass: the slew round with its hold mend, final, GDS, the
+top's sign-off run and flat timing. The top's worst family on the routed
+extraction is the sample builder's lane select, which the record Sample
+builder sub-core selects changes in the RTL; this pass does not contain
+that change.

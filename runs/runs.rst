@@ -478,3 +478,33 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0 router violations after 9 iterations
      - not recorded
      - Eleventh layout pass: the top with the issue ports' write select and capture clocks
+   * - ``build/lisr_top_r11``: repair round with a7e9607, and the route of its changed nets
+     - top
+     - repair round (THREADS=10; its route 47 min, 0 router violations)
+     - +5.1 after repair on the round's estimates (-66.0 on the routed extraction before), -556.9 after the route of 7,577 changed nets, at an HB1xp67 delay cell taken as a long-wire buffer
+     - -1,484
+     - -24.0
+     - 0 router violations
+     - not run
+     - not recorded
+     - Eleventh layout pass: the top with the issue ports' write select and capture clocks
+   * - ``build/lisr_top_r11``: repair round with 47bff83 (delay cells only in the hold steps, hold mended upstream)
+     - top
+     - repair round; the route of its 7,634 changed nets was killed by the out-of-memory handler and started again
+     - +5.0 after repair on the round's estimates
+     - not recorded
+     - +7.0 on the round's estimates
+     - not routed yet
+     - not run
+     - not recorded
+     - Eleventh layout pass: the top with the issue ports' write select and capture clocks
+   * - ``build/lisr_bank``: the partition's repair and slew rounds again with 47bff83
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff-bank-s5``)
+     - +16.96
+     - 0
+     - +1.59
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 5,509.0 (cells)
+     - Eleventh layout pass: the top with the issue ports' write select and capture clocks

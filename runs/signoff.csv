@@ -1,18 +1,18 @@
 name,figure,value
 lisr_bank,bench_components_per_cycle,16
 lisr_bank,bench_latency_cycles,16
-lisr_bank,cell_area_um2,5508.7
+lisr_bank,cell_area_um2,5509.01
 lisr_bank,core_area_um2,11455
 lisr_bank,die_area_um2,12182.8
 lisr_bank,excepted_endpoints,0
 lisr_bank,exceptions,2
-lisr_bank,hold_slack_ns,0.009477
+lisr_bank,hold_slack_ns,0.00159
 lisr_bank,period_ns,1.176
-lisr_bank,power_mw,16.5704
-lisr_bank,setup_slack_ns,0.018974
+lisr_bank,power_mw,16.5695
+lisr_bank,setup_slack_ns,0.016962
 lisr_bank,synth_cells,36182
 lisr_bank,timed_endpoints,22706
-lisr_bank,wire_length_um,249851
+lisr_bank,wire_length_um,249974
 lisr_top,bench_components_per_cycle,16
 lisr_top,bench_latency_cycles,16
 lisr_top,cell_area_um2,11291.3

@@ -59,10 +59,19 @@ later clock of their own (record: Issue-port capture: write select and
 capture clocks). The eleventh layout pass builds the top with both: its
 clock tree reads -15.8 ps against -60.8 ps, with no issue-port endpoint
 failing, and its global route -51.7 ps against -95.4 ps. It is routed to 0
-violations and waits for its repair rounds, whose input-path hold cells are
-now shared by the loads of a net that lie together (record: Eleventh layout
-pass). Neither new top is signed off, so
-the release's figures below do not cover these changes.
+violations. Its first repair round left -556.9 ps after the route of its
+changed nets, at a delay cell that `repair_design` had taken as a long-wire
+buffer. The repair and slew rounds now use the delay cells only in their
+hold steps, and mend hold upstream of an endpoint that lacks the setup
+reserve. The second repair round reads +5.0 ps of setup and +7.0 ps of hold
+on its estimates, and the route of its changed nets is not finished (record:
+Eleventh layout pass). The partition, built again with that change, reads
+SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps, against +9.48 ps
+before, at a scan path inside it (run `build/signoff-bank-s5`). The sample builder now selects a sample's later halves by a
+registered sub-core select, proved with `make prove-sample-builder` and not
+yet built into a top (record: Sample builder sub-core selects). Neither new
+top is signed off, so the release's figures below do not cover these
+changes.
 
 Closed in the release run, at both levels unless named: routing (0 router
 markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
