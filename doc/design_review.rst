@@ -349,8 +349,11 @@ by ``repair_design`` as long-wire buffers, which met their slew on the
 round's estimates and took up to 416 ps once routed (-556.9 ps of setup). A
 hold miss at a register whose D pin lacks the setup reserve is now mended
 farther up its hold path, at the texel buffer's enable muxes, which the
-round's second attempt mended to +7.0 ps of hold on its estimates (record:
-Eleventh layout pass).
+round's second attempt mended to +7.0 ps of hold on its estimates. The
+round's new nets have no parasitics and are timed on the wire load model, so
+its estimates cannot judge a buffer that it adds on a long wire: the second
+attempt read +5.0 ps on its estimates and -173.2 ps routed, behind a wire
+buffer 160 um from its load (record: Eleventh layout pass).
 
 The sample builder now selects a sample's later halves by the sub-core of
 its s first half, held one-hot in two registers, and no longer by each

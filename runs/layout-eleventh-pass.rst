@@ -306,6 +306,49 @@ started again from the round's database at 13:04 UTC from a checkout of
 47bff83, with the CI run and the partition's sign-off run paused whenever
 less than 9 GB was free.
 
+The route of the changed nets ran from 13:04 to 13:56 UTC (0 violations
+after the 9th iteration). Its extraction reads -173.2 ps of setup (TNS
+-1.54 ns, 38 endpoints) and -11.2 ps of hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - family after the route of the changed nets
+     - endpoints
+     - worst
+   * - ``offer_sample`` into ``g_dispatch[3].stored[15]``, behind ``wire28371``
+     - 1
+     - -173.2 ps
+   * - ``u_return_xbar/lane1_valid`` into ``u_sample_builder/stage3_dt_dy``
+     - 23
+     - -79.3 ps
+   * - ``u_bank0/res_valid`` into ``u_reciprocal/operand_value``
+     - 3
+     - -50.6 ps
+   * - ``issue2_valid`` into the offer stage and a queue gate
+     - 6
+     - -19.8 ps
+   * - five other endpoints
+     - 5
+     - -7.6 ps
+
+``wire28371`` is now a BUFx2 in place of the HB1xp67, and it still
+drives a wire::
+
+  27.2 1472.6 ^ place15085/Y (BUFx10_ASAP7_75t_L)
+  80.0 1552.6 ^ wire28371/Y (BUFx2_ASAP7_75t_L)
+ 177.6 1730.2 ^ u_request_xbar/g_dispatch[3].stored[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The buffer stands at (231.8, 171.5) um, 15 um from its driver, and its only
+load is the D pin at (373.6, 189.4) um, 160 um away. The round's nets that
+are new have no extracted parasitics, and the round times them on the wire
+load model (EST-0027 in its log), so ``repair_design`` sees no wire behind a
+buffer that it adds and places it where the slew of the first segment is
+met. The round's estimates therefore cannot judge a buffer on a long wire,
+whatever its cell. The next change is to leave long wires in the ECO rounds
+to the load-pin step, which places its buffers at the loads, and to time the
+new nets on global-route estimates.
+
 The partition built again with 47bff83 reads 225.1 ps of clock insertion
 (224.9 ps before), and its views changed. The top's clock tree follows the
 views' latency file by date, so the second attempt's route and the slew
@@ -346,6 +389,7 @@ and sign-off differ by about 10 ps on this path. Flat timing has read hold
 inside a partition a few ps worse than the partition alone, so this path
 may miss in flat timing; it was not run in this pass.
 
+The slew round started at 14:07 UTC and was stopped with the session.
 Not done in this pass: the slew round with its hold mend, final, GDS, the
 top's sign-off run and flat timing. The top's worst family on the routed
 extraction is the sample builder's lane select, which the record Sample

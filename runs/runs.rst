@@ -490,11 +490,11 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - Eleventh layout pass: the top with the issue ports' write select and capture clocks
    * - ``build/lisr_top_r11``: repair round with 47bff83 (delay cells only in the hold steps, hold mended upstream)
      - top
-     - repair round; the route of its 7,634 changed nets was killed by the out-of-memory handler and started again
-     - +5.0 after repair on the round's estimates
-     - not recorded
-     - +7.0 on the round's estimates
-     - not routed yet
+     - repair round (its route 52 min at THREADS=10, after a first try killed by the out-of-memory handler)
+     - +5.0 after repair on the round's estimates, -173.2 after the route of 7,634 changed nets (a BUFx2 wire buffer 160 um from its load), -79.3 on the sample builder's family
+     - -1,544
+     - -11.2
+     - 0 router violations
      - not run
      - not recorded
      - Eleventh layout pass: the top with the issue ports' write select and capture clocks

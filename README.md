@@ -64,7 +64,10 @@ changed nets, at a delay cell that `repair_design` had taken as a long-wire
 buffer. The repair and slew rounds now use the delay cells only in their
 hold steps, and mend hold upstream of an endpoint that lacks the setup
 reserve. The second repair round reads +5.0 ps of setup and +7.0 ps of hold
-on its estimates, and the route of its changed nets is not finished (record:
+on its estimates, and -173.2 ps and -11.2 ps after the route of its changed
+nets. The worst path runs through a buffer that `repair_design` put 160 um
+from its load, since the round times its new nets on the wire load model;
+the next worst family, at -79.3 ps, is the sample builder's (record:
 Eleventh layout pass). The partition, built again with that change, reads
 SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps, against +9.48 ps
 before, at a scan path inside it (run `build/signoff-bank-s5`). The sample builder now selects a sample's later halves by a
