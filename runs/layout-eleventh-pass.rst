@@ -389,8 +389,16 @@ and sign-off differ by about 10 ps on this path. Flat timing has read hold
 inside a partition a few ps worse than the partition alone, so this path
 may miss in flat timing; it was not run in this pass.
 
-The slew round started at 14:07 UTC and was stopped with the session.
-Not done in this pass: the slew round with its hold mend, final, GDS, the
+The slew round (from 14:07 UTC) found 36 slew misses on that extraction
+and buffered them (20 buffers), then buffered the far loads of 28 nets with
+149 load pins over 304 ps (47 pins left at output ports, for the port
+buffers). Its hold mend found -20.2 ps and put in 14 delay cells, 4 of them
+upstream of their endpoints, with no pin left. On the round's estimates the
+top then reads -79.3 ps of setup, the sample builder's family, and +5.7 ps of
+hold. 401 cells changed and 2,505 nets lost their wires. The route of those
+nets was still running when this record was written.
+
+Not done in this pass: the route of the slew round's changed nets, final, GDS, the
 top's sign-off run and flat timing. The top's worst family on the routed
 extraction is the sample builder's lane select, which the record Sample
 builder sub-core selects changes in the RTL; this pass does not contain

@@ -498,6 +498,16 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Eleventh layout pass: the top with the issue ports' write select and capture clocks
+   * - ``build/lisr_top_r11``: slew round with 47bff83, on the extraction of the second repair round's route
+     - top
+     - slew round (THREADS=10; the route of its 2,505 changed nets not finished)
+     - -79.3 on the round's estimates, worst ``u_return_xbar/lane1_valid`` into ``u_sample_builder/stage3_dt_dy``
+     - not recorded
+     - +5.7 on the round's estimates (-20.2 before its hold mend)
+     - not routed yet
+     - not run
+     - not recorded
+     - Eleventh layout pass: the top with the issue ports' write select and capture clocks
    * - ``build/lisr_bank``: the partition's repair and slew rounds again with 47bff83
      - partition
      - sign-off (SIGNOFF PASS, ``build/signoff-bank-s5``)

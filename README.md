@@ -67,8 +67,9 @@ reserve. The second repair round reads +5.0 ps of setup and +7.0 ps of hold
 on its estimates, and -173.2 ps and -11.2 ps after the route of its changed
 nets. The worst path runs through a buffer that `repair_design` put 160 um
 from its load, since the round times its new nets on the wire load model;
-the next worst family, at -79.3 ps, is the sample builder's (record:
-Eleventh layout pass). The partition, built again with that change, reads
+the slew round buffers that wire and then reads -79.3 ps, the sample
+builder's family, and hold +5.7 ps on its estimates, with its route not
+finished (record: Eleventh layout pass). The partition, built again with that change, reads
 SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps, against +9.48 ps
 before, at a scan path inside it (run `build/signoff-bank-s5`). The sample builder now selects a sample's later halves by a
 registered sub-core select, proved with `make prove-sample-builder` and not
