@@ -361,8 +361,9 @@ lane's valid and kind, which took about 320 ps of the worst path. The output
 is proved equal under the sample protocol. The select now relies on the
 return crossbar placing every half on its sub-core's lane: with two lanes
 swapped, the old RTL passed the bench and the new one stops it on the
-module's checks (record: Sample builder sub-core selects). The change is not
-yet built into a top.
+module's checks (record: Sample builder sub-core selects). The twelfth
+pass's placement reads the sample builder's endpoints at +28.0 ps, against
+-3.5 ps for the eleventh pass.
 
 Suspected but not shown
 -----------------------

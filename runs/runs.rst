@@ -518,3 +518,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0 router markers; routing, drc and lvs pass
      - 5,509.0 (cells)
      - Eleventh layout pass: the top with the issue ports' write select and capture clocks
+   * - ``build/lisr_top_r12``: the top with the sample builder's sub-core selects
+     - top
+     - placement (THREADS=4)
+     - -7.1, worst ``offer_position[3]`` into ``g_dispatch[2].stored[31]``; the sample builder's endpoints +28.0 and +21.6 (-3.5 and -0.7 in the eleventh pass)
+     - -17.0
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - Sample builder sub-core selects

@@ -121,4 +121,30 @@ and no wires. Times are after the input delay:
 Each bit of ``stage1_core_select`` drives about 135 gates, and its buffer
 tree (about 177 ps) makes the select register the module's new worst start,
 so the worst path gains about 83 ps rather than 160 ps. These figures have
-no wires and no clock tree. The change has not yet been built into a top.
+no wires and no clock tree.
+
+Twelfth pass, placement
+-----------------------
+
+``make top-place TOP_DIR=build/lisr_top_r12 THREADS=4`` built the top from
+synthesis with this change (cdfd0ae) and the partition's views of
+``build/signoff-bank-s5``. Its placement reads -7.1 ps (TNS -17.0 ps), worst
+from the offer stage's ``offer_position[3]`` into ``g_dispatch[2].stored[31]``,
+against -3.6 ps for the eleventh pass. The sample builder's endpoints, timed
+again on each pass's ``4_place.odb`` in a session of their own (placement
+estimates, ideal clocks, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - eleventh pass
+     - twelfth pass
+   * - ``stage3_dt_dy``
+     - -3.5 ps, from ``u_return_xbar/lane1_valid[1]``
+     - +28.0 ps, from ``stage2_core_select[1]``
+   * - ``stage2_ds_dy``
+     - -0.7 ps, from ``u_return_xbar/lane1_valid[0]``
+     - +21.6 ps, from ``stage1_core_select[1]``
+
+The twelfth pass has not gone past placement.

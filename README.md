@@ -72,8 +72,10 @@ builder's family, and hold +5.7 ps on its estimates, with its route not
 finished (record: Eleventh layout pass). The partition, built again with that change, reads
 SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps, against +9.48 ps
 before, at a scan path inside it (run `build/signoff-bank-s5`). The sample builder now selects a sample's later halves by a
-registered sub-core select, proved with `make prove-sample-builder` and not
-yet built into a top (record: Sample builder sub-core selects). Neither new
+registered sub-core select, proved with `make prove-sample-builder`. The
+twelfth pass's top with it is placed at -7.1 ps, with the sample builder's
+endpoints at +28.0 ps against -3.5 ps for the eleventh pass (record: Sample
+builder sub-core selects). Neither new
 top is signed off, so the release's figures below do not cover these
 changes.
 
