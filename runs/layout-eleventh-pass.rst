@@ -396,7 +396,8 @@ buffers). Its hold mend found -20.2 ps and put in 14 delay cells, 4 of them
 upstream of their endpoints, with no pin left. On the round's estimates the
 top then reads -79.3 ps of setup, the sample builder's family, and +5.7 ps of
 hold. 401 cells changed and 2,505 nets lost their wires. The route of those
-nets was still running when this record was written.
+nets was stopped at 14:47 UTC after its first iteration (17,485
+violations), to end the session.
 
 Not done in this pass: the route of the slew round's changed nets, final, GDS, the
 top's sign-off run and flat timing. The top's worst family on the routed
