@@ -140,6 +140,28 @@ FOUR_STATE_DIR ?= build/four-state
 four-state:
 	scripts/four_state.sh $(FOUR_STATE_DIR)
 
+# flat timing of the clock gate case
+# the run with scan_en held at its port must fail on the flop behind the gate, and the run as make signoff times it
+# must pass
+# the case's timing scripts stand in for a sign-off folder's and name the kit's own sequential Liberty
+FLAT_CASE = tests/cases/own_checks/shift_clock_gate
+FLAT_CASE_DIR ?= build/flat-shift-case
+FLAT_CASE_RUN = scripts/flat_timing.py --level partition --bank-out $(FLAT_CASE) --constraints $(FLAT_CASE)/constraints \
+  --libraries-from $(FLAT_CASE_DIR)/libraries
+
+.PHONY: flat-shift-case
+flat-shift-case:
+	for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(FLAT_CASE_DIR)/libraries/timing/$$mode/$$corner; \
+	  printf 'set ::so::libs [list "%s"]\n' "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$${corner}_nldm_220123.lib" \
+	    > $(FLAT_CASE_DIR)/libraries/timing/$$mode/$$corner/sta.tcl; \
+	done; done
+	$(FLAT_CASE_RUN) --scan-enable-at port --out $(FLAT_CASE_DIR)/port > $(FLAT_CASE_DIR)/port.txt; \
+	  status=$$?; cat $(FLAT_CASE_DIR)/port.txt; test $$status = 1
+	test $$(grep -c '^FAIL shift [SF][SF]: 1 sink not measured: u_gated/CLK ' $(FLAT_CASE_DIR)/port.txt) = 2
+	test $$(grep -c '^FAIL shift [SF][SF]: 1 unconstrained endpoint: u_ungated/SI$$' $(FLAT_CASE_DIR)/port.txt) = 2
+	$(FLAT_CASE_RUN) --out $(FLAT_CASE_DIR)/flops
+
 # proof that the reciprocal's operand register keeps the cycle behaviour of the lane select it replaced
 .PHONY: prove-reciprocal-operand
 prove-reciprocal-operand:

@@ -112,6 +112,57 @@ foreach line [split $annotation "\n"] {
 """
 
 
+# scan enable at the flops
+# a clock gate whose SE pin is held at 1 passes no rising edge in this timer, so the shift constraints, which hold
+# scan_en at 1 on its port, would leave every register behind a gate without a clock
+# the case analysis is moved to the registers' SE pins as the constraints set it, so that the port budgets' mean clock
+# arrival counts the gated registers too, and the gates' SE pins are timed from scan_en
+SCAN_ENABLE = r"""
+proc move_scan_enable {port} {
+  set held {}
+  set not_held 0
+  foreach cell [all_registers -cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[$pin port_name] ne "SE"} continue
+      if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held $pin } else { incr not_held }
+    }
+  }
+  set gates {}
+  foreach cell [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*} *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[$pin port_name] eq "SE" && [sta::pin_sim_logic_value $pin] eq "1"} { lappend gates $pin }
+    }
+  }
+  sta::unset_case_analysis_cmd $port
+  foreach pin $held { sta::original_case_analysis_cmd $pin 1 }
+  set still 0
+  foreach pin $gates {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { incr still }
+  }
+  lappend ::scan_enable "[llength $held] $not_held [llength $gates] $still"
+}
+set ::scan_enable {}
+rename ::sta::set_case_analysis_cmd ::sta::original_case_analysis_cmd
+proc ::sta::set_case_analysis_cmd {pin value} {
+  original_case_analysis_cmd $pin $value
+  if {[$pin is_top_level_port] && [get_full_name $pin] eq "scan_en" && $value in {1 one}} { move_scan_enable $pin }
+}
+"""
+
+# unclocked registers and unconstrained endpoints
+# check_setup counts a register behind a gate that passes only the falling edge as clocked, so the sink list also
+# checks the arrival at each register's active edge
+CHECKS = r"""
+with_output_to_variable setup { check_setup -verbose -no_clock -unconstrained_endpoints }
+foreach line [split $setup "\n"] { puts "CHECK $line" }
+puts "CHECK_END"
+"""
+CHECK_HEAD = re.compile(r"^Warning: There (?:is|are) (\d+) (unclocked register/latch pins?|unconstrained endpoints?)\.$")
+CHECK_KINDS = {"unclocked": ("register clock pin without a clock", "register clock pins without a clock"),
+               "unconstrained": ("unconstrained endpoint", "unconstrained endpoints")}
+EXAMPLES = 5
+
+
 class Failure(Exception):
     pass
 
@@ -137,7 +188,7 @@ def session(args, mode, corner, folder):
     if flat:
         files["top netlist"] = top_out / "layout" / "final.v"
         files["top parasitics"] = top_out / "parasitics" / f"{corner}.spef"
-    files["constraints"] = pathlib.Path(f"constraints/{TOP if flat else PARTITION}.{mode}.sdc")
+    files["constraints"] = pathlib.Path(args.constraints) / f"{TOP if flat else PARTITION}.{mode}.sdc"
     for label, path in files.items():
         if not path.is_file():
             raise Failure(f"missing {label}: {path}")
@@ -161,9 +212,17 @@ def session(args, mode, corner, folder):
     lines += [
         "set ::clock_tree_built 1",
         "source /opt/signoff/sdc.tcl",
-        f"read_sdc {{{files['constraints']}}}",
+    ]
+    moved = mode == "shift" and args.scan_enable_at == "flops"
+    if moved:
+        lines.append(SCAN_ENABLE)
+    lines.append(f"read_sdc {{{files['constraints']}}}")
+    if moved:
+        lines.append('foreach counts $::scan_enable { puts "SCAN_ENABLE $counts" }')
+    lines += [
         "set_propagated_clock [all_clocks]",
         ANNOTATION,
+        CHECKS,
         "foreach side {max min} {",
         "  puts \"FLAT $side [sta::worst_slack_cmd $side]\"",
         "  puts \"FLAT ${side}_tns [sta::total_negative_slack_cmd $side]\"",
@@ -172,11 +231,10 @@ def session(args, mode, corner, folder):
         "report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1",
         f"report_clock_latency -clock {CORE_CLOCK}",
     ]
-    sink_path = folder / f"sinks_{corner}.txt"
-    if mode == "func":
-        sink_path.unlink(missing_ok=True)
-        macros = " ".join(f"{master} {pin}" for master, pin in MACRO_CLOCKS.items())
-        lines.append(SINKS % {"file": sink_path.resolve(), "partition": PARTITION, "macros": macros})
+    sink_path = folder / f"sinks_{mode}_{corner}.txt"
+    sink_path.unlink(missing_ok=True)
+    macros = " ".join(f"{master} {pin}" for master, pin in MACRO_CLOCKS.items())
+    lines.append(SINKS % {"file": sink_path.resolve(), "partition": PARTITION, "macros": macros})
     script = folder / f"{mode}_{corner}.tcl"
     script.write_text("\n".join(lines) + "\n")
 
@@ -202,9 +260,39 @@ def session(args, mode, corner, folder):
         raise Failure(f"{found.group(1)} unannotated drivers reported, {len(drivers)} traced in {log}")
     unannotated = [f"{name} ({kind}, {loads} loads)" for kind, name, loads, _ in drivers if loads != "0"]
     unloaded = collections.Counter(place for _, _, loads, place in drivers if loads == "0")
+    scan_enable = None
+    if moved:
+        counts = re.findall(r"^SCAN_ENABLE (\d+) (\d+) (\d+) (\d+)$", text, re.M)
+        if len(counts) != 1:
+            raise Failure(f"{files['constraints']} holds scan_en at 1 {len(counts)} times, not once ({log})")
+        scan_enable = dict(zip(("held", "open", "gates", "still"), map(int, counts[0])))
     # the timer's own commands give seconds
-    return ({key: float(value) * 1e12 for key, value in slack.items()}, unannotated, unloaded,
-            sink_path if mode == "func" else None)
+    return {"slack": {key: float(value) * 1e12 for key, value in slack.items()}, "unannotated": unannotated,
+            "unloaded": unloaded, "checks": setup_check(text, log), "scan_enable": scan_enable, "sinks": sink_path}
+
+
+def setup_check(text, log):
+    lines = re.findall(r"^(CHECK_END|CHECK .*)$", text, re.M)
+    if lines.count("CHECK_END") != 1 or lines[-1] != "CHECK_END":
+        raise Failure(f"no complete check_setup report in {log}")
+    found = {kind: [] for kind in CHECK_KINDS}
+    counts = {}
+    kind = None
+    for line in (line[len("CHECK "):] for line in lines[:-1]):
+        head = CHECK_HEAD.match(line)
+        if head:
+            kind = "unclocked" if head.group(2).startswith("unclocked") else "unconstrained"
+            if kind in counts:
+                raise Failure(f"check_setup reports {CHECK_KINDS[kind][1]} twice in {log}")
+            counts[kind] = int(head.group(1))
+        elif line.startswith("  ") and kind and len(line.split()) == 1:
+            found[kind].append(line.strip())
+        elif line.strip():
+            raise Failure(f"unparsed check_setup line in {log}: {line[:200]}")
+    for kind, names in found.items():
+        if len(names) != counts.get(kind, 0):
+            raise Failure(f"check_setup counts {counts.get(kind, 0)} {CHECK_KINDS[kind][1]} and lists {len(names)} in {log}")
+    return found
 
 
 def expected_sinks(args):
@@ -268,11 +356,20 @@ def read_sinks(path):
     return clocks, partitions, sinks, data_arrivals
 
 
-def clock_check(args, corner, path, expected):
+def counted(number, names):
+    return f"{number:,d} {names[0] if number == 1 else names[1]}"
+
+
+def examples(names):
+    shown = ", ".join(names[:EXAMPLES])
+    return shown + (f" and {len(names) - EXAMPLES:,d} more" if len(names) > EXAMPLES else "")
+
+
+def clock_check(args, mode, corner, path, expected):
     clocks, partitions, sinks, data_arrivals = read_sinks(path)
     failures = []
     if CORE_CLOCK not in clocks:
-        raise Failure(f"{corner}: no clock {CORE_CLOCK}")
+        raise Failure(f"{mode} {corner}: no clock {CORE_CLOCK}")
 
     # placements
     own, bank, copies = expected
@@ -296,9 +393,8 @@ def clock_check(args, corner, path, expected):
             other += 1
         else:
             unmeasured.append(f"{name} ({sink['master']}, no clock arrival)")
-    failures += [f"sink not measured: {name}" for name in unmeasured[:10]]
-    if len(unmeasured) > 10:
-        failures.append(f"{len(unmeasured) - 10} more sinks not measured")
+    if unmeasured:
+        failures.append(f"{counted(len(unmeasured), ('sink', 'sinks'))} not measured: {examples(unmeasured)}")
 
     # sink counts against the netlists
     found = sum(len(entries) for entries in places.values())
@@ -310,6 +406,11 @@ def clock_check(args, corner, path, expected):
     for place in partitions:
         if len(places[place]) != counts[place]:
             failures.append(f"{place}: {CORE_CLOCK} sinks {len(places[place]):,d}, sequential instances {counts[place]:,d}")
+
+    # shift mode checks arrivals alone, since its tree is the functional one
+    if mode != "func":
+        print(f"{mode:5} {corner}  {CORE_CLOCK} sinks {found:,d}, other clocks {other:,d}, sequential instances {total:,d}")
+        return [f"{mode} {corner}: {failure}" for failure in failures]
 
     # insertion from the late analysis, skew within each analysis
     entries = [entry for place in places.values() for entry in place]
@@ -345,40 +446,63 @@ def main():
     parser.add_argument("--level", choices=("top", "partition"), default="top",
                         help="partition times the partition's netlist and parasitics alone")
     parser.add_argument("--libraries-from", help="sign-off output whose timing scripts give the Liberty files")
+    parser.add_argument("--constraints", default="constraints", help="folder of the constraints by level and mode")
+    parser.add_argument("--scan-enable-at", choices=("flops", "port"), default="flops",
+                        help="where shift mode holds scan_en at 1: at the scan flops' SE pins, with the clock gates' "
+                             "SE pins free, or at its port as the shift constraints do, which stops the clock at "
+                             "every clock gate")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
 
     timing_failed = False
+    check_failures = []
     clock_failures = []
     try:
         expected = expected_sinks(args)
         for mode in MODES:
             for corner in CORNERS:
-                slack, unannotated, unloaded, sink_path = session(args, mode, corner, folder)
-                verdict = "PASS" if slack["max"] >= 0 and slack["min"] >= 0 and not unannotated else "FAIL"
-                timing_failed |= verdict == "FAIL"
+                result = session(args, mode, corner, folder)
+                slack, unannotated, checks = result["slack"], result["unannotated"], result["checks"]
+                passed = slack["max"] >= 0 and slack["min"] >= 0 and not unannotated and not any(checks.values())
+                verdict = "PASS" if passed else "FAIL"
+                timing_failed |= not passed
                 print(f"{mode:5} {corner}  setup {slack['max']:8.1f} ps (TNS {slack['max_tns']:.1f})  "
-                      f"hold {slack['min']:8.1f} ps (TNS {slack['min_tns']:.1f})  unannotated drivers {len(unannotated)}  {verdict}")
+                      f"hold {slack['min']:8.1f} ps (TNS {slack['min_tns']:.1f})  unannotated drivers {len(unannotated)}  "
+                      f"unclocked {len(checks['unclocked'])}  unconstrained {len(checks['unconstrained'])}  {verdict}")
                 for name in unannotated[:10]:
                     print(f"      unannotated: {name}")
                 if len(unannotated) > 10:
                     print(f"      {len(unannotated) - 10} more unannotated drivers")
-                if unloaded:
-                    print(f"      drivers without loads, so without wires: {unloaded['port']} ports, {unloaded['cell']} cells")
-                if sink_path:
-                    clock_failures += clock_check(args, corner, sink_path, expected)
+                if result["unloaded"]:
+                    print(f"      drivers without loads, so without wires: {result['unloaded']['port']} ports, "
+                          f"{result['unloaded']['cell']} cells")
+                scan_enable = result["scan_enable"]
+                if scan_enable:
+                    print(f"      scan_en held at {counted(scan_enable['held'], ('register', 'registers'))} and left "
+                          f"free at {counted(scan_enable['gates'], ('clock gate', 'clock gates'))}, "
+                          f"{counted(scan_enable['open'], ('register', 'registers'))} with an SE pin not held")
+                    if scan_enable["held"] == 0:
+                        check_failures.append(f"{mode} {corner}: the constraints hold no register's SE pin at 1")
+                    if scan_enable["still"]:
+                        check_failures.append(f"{mode} {corner}: {scan_enable['still']:,d} clock gate SE pins stay at 1 "
+                                              "with scan_en free")
+                for kind, names in checks.items():
+                    if names:
+                        check_failures.append(f"{mode} {corner}: {counted(len(names), CHECK_KINDS[kind])}: {examples(names)}")
+                clock_failures += clock_check(args, mode, corner, result["sinks"], expected)
     except (Failure, OSError, ValueError) as error:
         print(f"FAIL cannot measure: {error}")
         print("FLAT TIMING FAIL")
         return 1
 
-    for failure in clock_failures:
+    for failure in check_failures + clock_failures:
         print(f"FAIL {failure}")
+    failed = timing_failed or check_failures or clock_failures
     print("CLOCK TREE FAIL" if clock_failures else "CLOCK TREE PASS")
-    print("FLAT TIMING FAIL" if timing_failed or clock_failures else "FLAT TIMING PASS")
-    return 1 if timing_failed or clock_failures else 0
+    print("FLAT TIMING FAIL" if failed else "FLAT TIMING PASS")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -21,6 +21,12 @@ module lisr_bank (clk, rst, req_valid, req_data, w_valid, w_quad, w_half, w_data
   output [0:0] scan_out;
   wire first_q;
   wire second_q;
-  DFFHQNx1_ASAP7_75t_R first (.CLK(clk), .D(first_q), .QN(first_q));
-  DFFHQNx1_ASAP7_75t_R second (.CLK(clk), .D(second_q), .QN(second_q));
+  SDFHx1_ASAP7_75t_R first (.CLK(clk), .D(first_q), .SE(scan_en), .SI(first_q), .QN(first_q));
+  SDFHx1_ASAP7_75t_R second (.CLK(clk), .D(second_q), .SE(scan_en), .SI(first_q), .QN(second_q));
+  TIELOx1_ASAP7_75t_R tie_setup_ready (.L(setup_ready));
+  TIELOx1_ASAP7_75t_R tie_res_valid (.L(res_valid));
+  TIELOx1_ASAP7_75t_R tie_res_data (.L(res_data[0]));
+  TIELOx1_ASAP7_75t_R tie_err_parity (.L(err_parity));
+  TIELOx1_ASAP7_75t_R tie_err_tag (.L(err_tag));
+  TIELOx1_ASAP7_75t_R tie_scan_out (.L(scan_out[0]));
 endmodule

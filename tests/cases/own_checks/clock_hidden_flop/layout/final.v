@@ -21,6 +21,12 @@ module lisr_bank (clk, rst, req_valid, req_data, w_valid, w_quad, w_half, w_data
   output [0:0] scan_out;
   wire u_known_q;
   wire u_unknown_q;
-  DFFHQNx1_ASAP7_75t_R u_known (.CLK(clk), .D(u_known_q), .QN(u_known_q));
+  SDFHx1_ASAP7_75t_R u_known (.CLK(clk), .D(u_known_q), .SE(scan_en), .SI(u_known_q), .QN(u_known_q));
   DFFHQNx9_ASAP7_75t_R u_unknown (.CLK(clk), .D(u_unknown_q), .QN(u_unknown_q));
+  TIELOx1_ASAP7_75t_R u_tie_setup_ready (.L(setup_ready));
+  TIELOx1_ASAP7_75t_R u_tie_res_valid (.L(res_valid));
+  TIELOx1_ASAP7_75t_R u_tie_res_data (.L(res_data[0]));
+  TIELOx1_ASAP7_75t_R u_tie_err_parity (.L(err_parity));
+  TIELOx1_ASAP7_75t_R u_tie_err_tag (.L(err_tag));
+  TIELOx1_ASAP7_75t_R u_tie_scan_out (.L(scan_out[0]));
 endmodule

@@ -53,6 +53,12 @@ module lisr_bank (clk, rst, req_valid, req_data, w_valid, w_quad, w_half, w_data
   BUFx2_ASAP7_75t_R u_clock_13 (.A(clock_12), .Y(clock_13));
   BUFx2_ASAP7_75t_R u_clock_14 (.A(clock_13), .Y(clock_14));
   BUFx2_ASAP7_75t_R u_clock_15 (.A(clock_14), .Y(clock_15));
-  DFFHQNx1_ASAP7_75t_R u_first (.CLK(clock_15), .D(u_first_q), .QN(u_first_q));
-  DFFHQNx1_ASAP7_75t_R u_second (.CLK(clock_15), .D(u_second_q), .QN(u_second_q));
+  SDFHx1_ASAP7_75t_R u_first (.CLK(clock_15), .D(u_first_q), .SE(scan_en), .SI(u_first_q), .QN(u_first_q));
+  SDFHx1_ASAP7_75t_R u_second (.CLK(clock_15), .D(u_second_q), .SE(scan_en), .SI(u_second_q), .QN(u_second_q));
+  TIELOx1_ASAP7_75t_R u_tie_setup_ready (.L(setup_ready));
+  TIELOx1_ASAP7_75t_R u_tie_res_valid (.L(res_valid));
+  TIELOx1_ASAP7_75t_R u_tie_res_data (.L(res_data[0]));
+  TIELOx1_ASAP7_75t_R u_tie_err_parity (.L(err_parity));
+  TIELOx1_ASAP7_75t_R u_tie_err_tag (.L(err_tag));
+  TIELOx1_ASAP7_75t_R u_tie_scan_out (.L(scan_out[0]));
 endmodule

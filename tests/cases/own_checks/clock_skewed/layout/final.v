@@ -41,6 +41,12 @@ module lisr_bank (clk, rst, req_valid, req_data, w_valid, w_quad, w_half, w_data
   BUFx2_ASAP7_75t_R u_clock_7 (.A(clock_6), .Y(clock_7));
   BUFx2_ASAP7_75t_R u_clock_8 (.A(clock_7), .Y(clock_8));
   BUFx2_ASAP7_75t_R u_clock_9 (.A(clock_8), .Y(clock_9));
-  DFFHQNx1_ASAP7_75t_R u_near (.CLK(clk), .D(u_near_q), .QN(u_near_q));
-  DFFHQNx1_ASAP7_75t_R u_far (.CLK(clock_9), .D(u_far_q), .QN(u_far_q));
+  SDFHx1_ASAP7_75t_R u_near (.CLK(clk), .D(u_near_q), .SE(scan_en), .SI(u_near_q), .QN(u_near_q));
+  SDFHx1_ASAP7_75t_R u_far (.CLK(clock_9), .D(u_far_q), .SE(scan_en), .SI(u_far_q), .QN(u_far_q));
+  TIELOx1_ASAP7_75t_R u_tie_setup_ready (.L(setup_ready));
+  TIELOx1_ASAP7_75t_R u_tie_res_valid (.L(res_valid));
+  TIELOx1_ASAP7_75t_R u_tie_res_data (.L(res_data[0]));
+  TIELOx1_ASAP7_75t_R u_tie_err_parity (.L(err_parity));
+  TIELOx1_ASAP7_75t_R u_tie_err_tag (.L(err_tag));
+  TIELOx1_ASAP7_75t_R u_tie_scan_out (.L(scan_out[0]));
 endmodule

@@ -22,7 +22,13 @@ module lisr_bank (clk, rst, req_valid, req_data, w_valid, w_quad, w_half, w_data
   wire tied;
   wire u_clocked_q;
   wire u_tied_q;
-  DFFHQNx1_ASAP7_75t_R u_clocked (.CLK(clk), .D(u_clocked_q), .QN(u_clocked_q));
+  SDFHx1_ASAP7_75t_R u_clocked (.CLK(clk), .D(u_clocked_q), .SE(scan_en), .SI(u_clocked_q), .QN(u_clocked_q));
   TIEHIx1_ASAP7_75t_R u_tie (.H(tied));
-  DFFHQNx1_ASAP7_75t_R u_tied (.CLK(tied), .D(u_tied_q), .QN(u_tied_q));
+  SDFHx1_ASAP7_75t_R u_tied (.CLK(tied), .D(u_tied_q), .SE(scan_en), .SI(u_tied_q), .QN(u_tied_q));
+  TIELOx1_ASAP7_75t_R u_tie_setup_ready (.L(setup_ready));
+  TIELOx1_ASAP7_75t_R u_tie_res_valid (.L(res_valid));
+  TIELOx1_ASAP7_75t_R u_tie_res_data (.L(res_data[0]));
+  TIELOx1_ASAP7_75t_R u_tie_err_parity (.L(err_parity));
+  TIELOx1_ASAP7_75t_R u_tie_err_tag (.L(err_tag));
+  TIELOx1_ASAP7_75t_R u_tie_scan_out (.L(scan_out[0]));
 endmodule

@@ -185,7 +185,7 @@ The project's own checks, beside the sign-off command:
 | --- | --- | --- |
 | scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on both final databases of the release run, the top's 37 chains with the partition's netlist linked in (`runs/release-1.0.rst`) |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes in the release run (`runs/four-state.rst`, `runs/release-1.0.rst`) |
-| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics | `scripts/flat_timing.py`, in `make signoff` | fails in the release run on setup only (-52.1 ps, the top's miss); hold, the shift mode, insertion and skew pass (`runs/release-1.0.rst`); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks/annotation_missing_net`) |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails in the release run on setup only (-52.1 ps, the top's miss); hold, the shift mode, insertion and skew pass (`runs/release-1.0.rst`), before shift mode had its clock and constraint checks; fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
 | SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the final netlists of the release run, 14.1% (`runs/release-1.0.rst`); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
 | equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset), the issue queue's write select (Yosys `equiv_*`, register by register) and the sample builder's sub-core selects (SymbiYosys k-induction from reset, under the sample protocol as assumptions, in nine tasks whose mutual reliance is argued by hand) | `make prove-reciprocal-operand`, `make prove-issue-queue`, `make prove-sample-builder` | all three pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks; Sample builder sub-core selects); not in CI |
