@@ -160,6 +160,7 @@ flat-shift-case:
 	  status=$$?; cat $(FLAT_CASE_DIR)/port.txt; test $$status = 1
 	test $$(grep -c '^FAIL shift [SF][SF]: 1 sink not measured: u_gated/CLK ' $(FLAT_CASE_DIR)/port.txt) = 2
 	test $$(grep -c '^FAIL shift [SF][SF]: 1 unconstrained endpoint: u_ungated/SI$$' $(FLAT_CASE_DIR)/port.txt) = 2
+	test $$(grep -c '^FAIL' $(FLAT_CASE_DIR)/port.txt) = 4
 	$(FLAT_CASE_RUN) --out $(FLAT_CASE_DIR)/flops
 
 # proof that the reciprocal's operand register keeps the cycle behaviour of the lane select it replaced
