@@ -191,6 +191,40 @@ for {set step 0} {$step < 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
+# late far sinks
+# the trunk follows the other registers, so a far sink's own buffer, a stage behind its leaf, can still end late:
+# in the eleventh pass a reset stage register by u_bank7 came at 571.0 ps, 41 ps past the partitions' median and
+# past the end of the plan's window. such a buffer moves to its leaf buffer's input, one stage up the tree, until
+# its sinks arrive by the latest that the top's branches may reach; an early one is lifted by the balance below
+proc lift_late_far_sinks {limit} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match clk_far_* [$inst getName]]} continue
+      set latest 0.0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+      if {$latest <= $limit} continue
+      set input [$inst findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+      puts [format "clock far sinks: %s at %.1f ps moves from %s to %s" [$inst getName] $latest \
+        [[$input getNet] getName] [$upper getName]]
+      $input disconnect
+      $input connect $upper
+      incr moved
+    }
+    if {$moved == 0} break
+  }
+}
+lift_late_far_sinks [expr {[bank_register_median] + 35}]
+
 # the issue ports' capture registers in the offer stage and the queues take their clock from a leaf of their own
 # the ports' input delay counts from the register nearest the mean arrival, late, and the capture register's clock is
 # early: in the tenth pass's tree (slow corner, estimated) the reference came at 534.8 ps, behind a queue entry's
@@ -256,6 +290,38 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_supply $block
+
+# clock window
+# every register and sram clock pin of both levels must arrive inside the plan's window at the slow corner, a
+# partition's sinks from its clock pin plus its earliest and latest insertion; the estimate leaves the routed tree
+# 20 ps of the skew limit, so a tree outside the window stops the flow here
+proc check_clock_window {width end} {
+  global bank_pins bank_insertion_min bank_insertion_max
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    lappend sinks [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  foreach iterm $bank_pins {
+    set name [[$iterm getInst] getName]/clk
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    lappend sinks [list "$name (earliest register)" [expr {$arrival + $bank_insertion_min}]]
+    lappend sinks [list "$name (latest register)" [expr {$arrival + $bank_insertion_max}]]
+  }
+  foreach sink $sinks {
+    if {![string is double -strict [lindex $sink 1]]} { error "clock window: no arrival at [lindex $sink 0]" }
+  }
+  set sinks [lsort -real -index 1 $sinks]
+  lassign [lindex $sinks 0] first_name first
+  lassign [lindex $sinks end] last_name last
+  puts [format "clock window: %d sinks from %.1f ps (%s) to %.1f ps (%s), %.1f ps wide" \
+    [llength $sinks] $first $first_name $last $last_name [expr {$last - $first}]]
+  if {$last - $first > $width || $last > $end} {
+    error [format "clock window: %.1f to %.1f ps leaves the plan's window of %.0f ps ending by %.0f ps" $first $last $width $end]
+  }
+}
+estimate_parasitics -placement
+check_clock_window 80.0 560.0
 
 # reports
 estimate_parasitics -placement
