@@ -81,6 +81,7 @@ module lisr_allocator #(
   logic [NUM_BANKS-1:0]                claim;
 
   logic [3:0]                          position_own;
+  logic [3:0]                          position_lead;
   logic [3:0]                          position_fit;
   logic [3:0]                          position_token;
   logic [3:0][NUM_BANKS-1:0]           sample_bank;
@@ -93,6 +94,7 @@ module lisr_allocator #(
   logic [4:0]                          token_quad;
 
   logic [3:0][NUM_BANKS-1:0]           bid;
+  logic [3:0][NUM_BANKS-1:0]           lead;
   logic [3:0][NUM_BANKS-1:0][3:0]      blocker;
   logic [3:0][NUM_BANKS-1:0]           grant;
   logic [3:0][NUM_BANKS-1:0]           winner_of;
@@ -271,13 +273,18 @@ module lisr_allocator #(
   end
 
   // position token, one position in any two cycles
+  // a position on its owner's bank goes first, then one whose core is first in turn at its bank, so that the
+  // cores fall into the rotation as soon as the banks' order does
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       position_own[p] = |(request_position[p] & own[p]);
+      position_lead[p] = |(request_position[p] & lead[p] & ~claim);
       position_fit[p] = |(request_position[p] & (own[p] | ~claim));
     end
     if (position_own != '0) begin
       position_token = first_from(position_own, ahead);
+    end else if (position_lead != '0) begin
+      position_token = first_from(position_lead, ahead);
     end else begin
       position_token = first_from(position_fit, ahead);
     end
@@ -322,11 +329,25 @@ module lisr_allocator #(
   end
 
   // bidders that beat each core at each bank, from the rotation alone
+  // bank b goes to the cores in turn from core ((t - b + 1) div 2) mod 4: its owner where t - b is even, and
+  // otherwise the owner of bank b - 1, which is the core whose turn at bank b comes next. banks of one parity
+  // have owners in a cycle, so exactly one of the two terms of lead is set. core q comes before core p at
+  // bank b when the turn starts at a core in (p, q] going round from p
   always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        lead[p][b] = own[p][b] | own[p][(b + NUM_BANKS - 1) % NUM_BANKS];
+      end
+    end
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int q = 0; q < 4; q++) begin
-          blocker[p][b][q] = ~own[p][b] & (own[q][b] | ahead[p][q]);
+          blocker[p][b][q] = 1'b0;
+          for (int k = 1; k < 4; k++) begin
+            if (k <= (q - p + 4) % 4) begin
+              blocker[p][b][q] = blocker[p][b][q] | lead[(p + k) % 4][b];
+            end
+          end
         end
       end
     end
@@ -706,6 +727,8 @@ module lisr_allocator #(
           else $error("position of quad %0d taken, token held by quad %0d", position_quad, token_quad);
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
+        assert ($countones({lead[3][b], lead[2][b], lead[1][b], lead[0][b]}) == 1)
+          else $error("bank %0d has %0d cores first in turn", b, $countones({lead[3][b], lead[2][b], lead[1][b], lead[0][b]}));
         assert (!bank_take[b] || !bank_busy[b])
           else $error("bank %0d taken while busy", b);
         assert ($countones({grant[3][b], grant[2][b], grant[1][b], grant[0][b]}) <= 1)

@@ -10,8 +10,8 @@ module lisr_ring_crossing #(
   output logic [WIDTH-1:0] target_data
 );
 
-  // request and acknowledge run through the full four-phase sequence, and a
-  // word is carried on each request edge, so a value crosses every half round trip
+  // a two-phase handshake: the request toggles once for each word and the acknowledge
+  // follows it, so a word is carried on each request edge and crosses every round trip
   logic             request;
   logic             acknowledge;
   logic             acknowledge_sync;

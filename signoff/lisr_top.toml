@@ -54,7 +54,7 @@ reason = "the core reset is asynchronous at the pin and synchronized at both edg
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_control_crossing.request", "u_ring.u_control_crossing.acknowledge", "u_ring.u_counter_crossing.request", "u_ring.u_counter_crossing.acknowledge"]
-reason = "four-phase request and acknowledge between ring_clk and clk"
+reason = "two-phase (toggle) request and acknowledge between ring_clk and clk"
 
 [[crossing]]
 scheme = "qualified"
