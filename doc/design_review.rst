@@ -154,8 +154,8 @@ belongs to layout not yet done is marked pending.
        right after another sub-core's position. The spacing of one position per
        two cycles blocks it at every chance, and under steady traffic it waits
        without bound.
-     - After 16 cycles held only by its bank or the spacing, the oldest waiting
-       position gets the position slot and its bank reserved.
+     - After waiting 16 cycles as its sub-core's oldest position, a position
+       gets the position slot and its bank reserved.
      - ``test=wrules``
    * - S4
      - medium

@@ -497,17 +497,18 @@ clocks run at 10 ns.
 Resets
 ------
 
-``rst_n`` is the shader core's reset, asynchronous and active low. It must
-be held low for at least 64 ``clk`` cycles while both clocks run. It is
-synchronized in two stages in the top and reaches every partition and the
-top's units through a pipelined tree, so the whole core enters and leaves
-reset in the same cycle, a few cycles after ``rst_n`` changes. It clears the
+``rst_n`` is the shader core's reset, asynchronous and active low. It must be
+held low for at least 64 ``clk`` cycles while both clocks run. It is
+synchronized in two stages in the top and reaches every partition and the top's
+units through a pipelined tree, so the whole core enters and leaves reset in
+the same cycle, four ``clk`` cycles after ``rst_n`` changes, counting the first
+rising edge of ``clk`` that samples the change as the first. It clears the
 issue queues, the allocator, the w scoreboard, the ticket credits and table,
 the bank pipelines, the reciprocal and the merge, and the core's status
 counters. The plane-equation entries and the w tables keep their contents. A
-setup write accepted in the 16 cycles before ``rst_n`` falls can be lost.
-The sub-cores, triangle setup and the texture unit must be reset with it,
-because no texture request or accepted transfer may outlive it.
+setup write accepted in the 16 cycles before ``rst_n`` falls can be lost. The
+sub-cores, triangle setup and the texture unit must be reset with it, because
+no texture request or accepted transfer may outlive it.
 
 ``ring_rst_n`` is synchronous to ``ring_clk``, active low, and common to the
 whole ring chain. It must be held low for at least four ``ring_clk`` cycles.

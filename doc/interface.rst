@@ -293,21 +293,25 @@ and a ticket is not reused before its return has been written.
    * - ``[271:261]``
      - reserved, ignored
 
-Returns may come back in any order. A return is written as two register-file
-writes on the port of the sample's sub-core: register ``dest`` with channels
-0 and 1, then register ``(dest + 1) mod 128`` with channels 2 and 3, each with
-the sample's mask and quad ID. ``texret_ready`` depends only on the merge's
-return buffer (four returns), never on ``texret_valid`` or ``texret_data``.
+The texture unit returns every request, in any order. A return is written as
+two register-file writes on the port of the sample's sub-core: register
+``dest`` with channels 0 and 1, then register ``(dest + 1) mod 128`` with
+channels 2 and 3, each with the sample's mask and quad ID. ``texret_ready``
+depends only on the merge's return buffer (four returns), never on
+``texret_valid`` or ``texret_data``. It is high in every cycle in which, at the
+end of the cycle before, fewer than four returns had been taken and not yet
+written twice.
 
 Setup write
 -----------
 
 A setup write stores ``setup_data`` in slot ``setup_slot``. A write to a slot
-that does not exist is dropped and counts a slot error. A component whose
-request is accepted on its issue port eight or more cycles after the setup
-write is accepted reads the new entry. A component whose request was accepted
-earlier than that can read the old or the new entry, so triangle setup must not
-overwrite an entry that pending requests still read.
+that does not exist is dropped and counts a slot error. ``setup_ready``
+depends on none of ``setup_valid``, ``setup_slot`` and ``setup_data``. A
+component whose request is accepted on its issue port eight or more cycles
+after the setup write is accepted reads the new entry. A component whose
+request was accepted earlier than that can read the old or the new entry, so
+triangle setup must not overwrite an entry that pending requests still read.
 
 Arithmetic
 ----------
@@ -335,10 +339,11 @@ the reciprocal and the FP16 conversion included:
 - Any NaN result, including one from a NaN operand, is the canonical value
   0x7FC00000 (FP16 0x7E00).
 
-The FP16 conversion rounds to 11 significant bits, gives infinity above
-65504 after rounding, and gives zero of the same sign below 2^-14 after
-rounding. The reciprocal, ``w = 1 / (1/w)`` for each pixel, is faithfully
-rounded by the table algorithm of the specification's arithmetic section.
+A difference ``a - b`` is computed as ``a + (-b)``. The FP16 conversion
+rounds to nearest even at 11 significant bits, gives infinity above 65504 after
+rounding, and gives zero of the same sign below 2^-14 after rounding. The
+reciprocal, ``w = 1 / (1/w)`` for each pixel, is faithfully rounded by the
+table algorithm of the specification's arithmetic section.
 Zero gives infinity of the same sign, infinity gives zero, NaN gives NaN, and a
 result below 2^-126 gives zero.
 
@@ -350,11 +355,9 @@ window. ``issueN_ready`` is high when the queue has a free entry. A request
 leaves the queue when its last component has been dispatched or dropped. In
 each cycle the allocator dispatches at most one component for each sub-core
 and at most one to each bank, and a bank that took a component is busy in the
-next cycle. The rules below decide which components are eligible. Among the
-eligible components of one sub-core the oldest goes first (older request, then
-lower component index). Of a sub-core's position components only its oldest
-eligible one can be dispatched in a cycle, and of its s components only its
-oldest eligible one.
+next cycle. The rules below decide which components are eligible. Of a
+sub-core's position components only its oldest eligible one can be dispatched
+in a cycle, and of its s components only its oldest eligible one.
 
 - A component that needs w (an attribute, s or t) is eligible only when its
   quad's w is ready and no undispatched position component of its quad stands
@@ -369,18 +372,30 @@ oldest eligible one.
 - While the merge waits to write a texel return for a sub-core, the allocator
   withholds dispatches for that sub-core, one cycle for each write that waits.
   A t component is dispatched all the same, since it writes no register.
-- If the oldest position component of a sub-core has been eligible but for its
-  bank or the position spacing for 16 cycles, no other sub-core dispatches a
-  position or uses that bank until it has been dispatched.
+- If the oldest position component of a sub-core has waited 16 cycles, it is
+  reserved. Until it has been dispatched, no other sub-core dispatches a
+  position or uses its bank, and its own sub-core uses no other bank. A t still
+  goes in the cycle after its s. The 16 cycles run without a break from the
+  first cycle in which the position could be dispatched as its sub-core's
+  oldest position. Cycles in which its sub-core sends a t or is held for a
+  texel write do not count, and the reservation holds from the cycle after the
+  16th. One position is reserved at a time, and another waits until it has been
+  dispatched.
 
 A free bank ``b`` is first offered to sub-core ``((t - b) / 2) mod 4`` in
-cycles where ``t - b`` is even (``t`` counts cycles modulo 8), and otherwise to
-any sub-core with an eligible component for it.
+cycles where ``t - b`` is even (``t`` counts cycles modulo 8, from 0 in the
+first cycle after the synchronized reset ends), and otherwise to any sub-core
+with an eligible component for it. A bank goes to one sub-core in a cycle. If
+that sub-core takes a component on another bank, the bank stays unused in the
+cycle. Each sub-core dispatches the oldest (older request, then lower component
+index) of its eligible components on the banks that it is given in the cycle.
 
 The oldest eligible component of a sub-core is dispatched within eight cycles
-unless the position spacing, the free bank that a sample's t component needs,
-or a texel write that waits for its sub-core holds it. No bound is given for a
-sample's s component.
+of the first cycle in which it could be dispatched as the oldest, and within
+eight more for each cycle in which its sub-core sends a t, is held for a texel
+write or has a position reserved, or its bank is kept for another sub-core's t
+or reserved position. The position spacing and another sub-core's reserved
+position can hold a position longer, and no bound is given for a sample's s.
 
 The w scoreboard holds a state for each of the 32 quads: no w, pending or
 ready. A position dispatch sets pending, and ten cycles later the quad is
@@ -397,12 +412,14 @@ position component's value is written without a multiplication by w.
 Latency
 -------
 
-On an idle core, a one-component request whose quad's w is ready and that is
-accepted on its issue port in cycle ``n`` is written on the register-file port
-in cycle ``n + 16``, whichever bank it reads. A sample request accepted in
-cycle ``n`` on an idle core with a free credit sends its texture request in
-cycle ``n + 19``. Allocation takes two cycles, so a component that becomes
-eligible in one cycle can be dispatched at the earliest in the next.
+On an idle core (no other request in any issue queue, and no texel return
+waiting in the merge, until the request is dispatched), a one-component request
+whose quad's w is ready and that is accepted on its issue port in cycle ``n``
+is written on the register-file port in cycle ``n + 16``, whichever bank it
+reads. A sample request accepted in cycle ``n`` on an idle core with a free
+credit sends its texture request in cycle ``n + 19``. Allocation takes two
+cycles, so a component that becomes eligible in one cycle can be dispatched at
+the earliest in the next.
 
 Resets
 ------
@@ -414,8 +431,9 @@ are reset with it, so no texture request or accepted transfer outlives it. A
 setup write accepted in the 16 cycles before ``rst_n`` falls can be lost. The
 plane-equation entries and the w tables keep their contents. ``rst_n`` must be
 held low for at least 64 ``clk`` cycles while both clocks run. It is
-synchronized in two stages at both edges, so the core enters and leaves reset
-a few cycles after ``rst_n`` changes.
+synchronized in two stages at both edges, and the core enters and leaves reset
+four ``clk`` cycles after ``rst_n`` changes, counting the first rising edge of
+``clk`` that samples the change as the first.
 
 ``ring_rst_n`` resets the ring node and returns the control registers to their
 defaults. It does not clear the counter values that the ring reads. It must be
@@ -424,10 +442,14 @@ cycle after ``ring_rst_n`` rises is taken.
 
 Neither reset touches the other domain. After either reset ends, the ring side
 sends every control value to the core again, and until it arrives the core
-uses the control registers' defaults. The core's status counters are cleared
-by ``rst_n`` only. No valid/ready port accepts a transfer while the logic behind
+uses the control registers' defaults. ``ring_clk`` can stop while ``rst_n`` is
+high. The core keeps the control values last received, and the ring works
+again when the clock restarts. The core's status counters are cleared by
+``rst_n`` only. No valid/ready port accepts a transfer while the logic behind
 it is in reset, and ``issueN_ready``, ``setup_ready`` and ``texret_ready`` are
 low from the first cycle of the synchronized reset until it ends.
+``issueN_ready`` and ``setup_ready`` can be high from the first cycle after the
+synchronized reset, and ``texret_ready`` from the second.
 
 Control ring
 ------------
@@ -475,7 +497,7 @@ A packet with done set passes unchanged.
      - CONTROL
      - read, write
      - 0x00000007
-     - Bits 0, 1 and 2 enable the counting of parity, tag and w errors. While bit 8 is set the core holds every counter at zero. Other bits read zero.
+     - Bits 0, 1 and 2 enable the counting of parity, tag and w errors. While bit 8 is set the core holds every counter at zero.
    * - 0x02
      - PARITY_ERRORS
      - read
@@ -502,11 +524,14 @@ A packet with done set passes unchanged.
      - see function
      - ``NUM_BANKS`` in bits ``[3:0]``, queue depth 4 in ``[7:4]``, 32 tickets in ``[15:8]``
 
-Other addresses read zero and ignore writes. A write to CONTROL reaches the
-core within eight ring cycles. A counter read returns a value that the counter
-held within the last eight ring cycles. Ring accesses go on while ``rst_n`` is
-asserted, and counters read then return values from before the reset until the
-core leaves reset, after which they read zero.
+Bits that the table does not name read zero. Other addresses read zero and
+ignore writes. A write to CONTROL reaches the core within eight ring cycles. A
+counter read returns a value that the counter held in the eight ring cycles
+before the read's data word leaves ``ring_out``. A component's error is
+counted, under the enable bits then in force, between its dispatch and its
+register-file write. Ring accesses go on while ``rst_n`` is asserted, and
+counters read then return values from before the reset until the core leaves
+reset, after which they read zero.
 
 Bank partition ports
 --------------------

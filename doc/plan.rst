@@ -406,36 +406,48 @@ The components of one request lie on consecutive banks, so once the first
 component of a request is dispatched the rest follow in consecutive cycles
 without conflict.
 
-A bank that its first sub-core does not take, and a free bank in a cycle where
-``t - b`` is odd, goes to the sub-cores in rotation order starting with
-``((t - b + 1) div 2) mod 4``. In a cycle where ``t - b`` is odd this is the
-sub-core whose turn comes next, so a sub-core is first in line for a bank in
-its own cycle and in the cycle before it. The interface leaves this order free,
-and the testbench must not rely on it.
+Each free bank ``b`` is offered to the sub-cores in turn, from sub-core
+``((t - b + 1) div 2) mod 4`` upwards modulo 4. Where ``t - b`` is even this
+is the bank's owner. Where ``t - b`` is odd it is the owner of bank ``b - 1``,
+whose turn at bank ``b`` comes in the next cycle, so a sub-core is first in
+line for a bank in its own cycle and in the cycle before it. A bank goes to one
+sub-core in a cycle. If that sub-core takes a component on another bank, the
+bank stays unused in the cycle. The interface gives only the owner's turn, and
+the testbench must not rely on the rest of this order.
 
-Each sub-core dispatches at most one component per cycle, its oldest eligible
-component among the banks offered to it. Because the result halves of a
-component take two consecutive cycles on fixed lanes, this keeps the register
-file at one write per port per cycle.
+Each sub-core dispatches at most one component per cycle, the oldest (older
+request, then lower component index) of its eligible components on the banks
+that it is given in the cycle. Because the result halves of a component take
+two consecutive cycles on fixed lanes, this keeps the register file at one
+write per port per cycle.
 
 Starvation bound
 ~~~~~~~~~~~~~~~~
 
 The oldest eligible component of a sub-core is dispatched within eight cycles
-unless one of the rules below holds it. Within eight cycles its sub-core is
-first in line for its bank in two consecutive cycles. In the first of them the
-bank is either free or was taken in the cycle before, and then it is free in
-the second.
+of the first cycle in which it could be dispatched as the oldest, and within
+eight more for each cycle in which its sub-core sends a t, is held for a texel
+write or has a position reserved, or its bank is kept for another sub-core's t
+or reserved position. The position spacing and another sub-core's reserved
+position can hold a position longer, and no bound is given for a sample's s.
 
-Three rules can hold a component longer: the spacing of positions, the second
-bank of a sample, and texel writes. A texel write holds its sub-core for a
-bounded time (see below). A position can wait without end when its bank comes
-free only in cycles just after another sub-core's position, so after a position
-has been held for 16 cycles by its bank or by the spacing alone, the allocator
-reserves the position slot and the bank for it. Cycles in which its sub-core
-is held by ``hold_req`` or sends a t do not count towards the 16. No bound has
-been shown for a sample's s, which the Lenticular-ISR design review lists as
-suspected.
+Within eight cycles a sub-core is first in line for its bank in two
+consecutive cycles, the owner's cycle and the one before it. In the first of
+them the bank is either free or was taken in the cycle before, and then it is
+free in the second. Only the cycles listed above can keep the sub-core from
+its bank in both, and each of them can cost one more turn of eight cycles. A
+texel write holds its sub-core for a bounded time (see below).
+
+A position can wait without end when its bank comes free only in cycles just
+after another sub-core's position, so the allocator reserves the position slot
+and the bank for a sub-core's oldest position that has waited 16 cycles. The
+16 cycles run without a break from the first cycle in which the position could
+be dispatched as its sub-core's oldest position. Cycles in which its sub-core
+sends a t or is held for a texel write do not count, and the reservation holds
+from the cycle after the 16th. One position is reserved at a time, and another
+waits until it has been dispatched. While a position is reserved its own
+sub-core uses no other bank, apart from a t. The Lenticular-ISR design review
+lists the wait of a sample's s as suspected.
 
 Positions
 ~~~~~~~~~
@@ -590,9 +602,10 @@ pipeline.
 
 A setup write reaches its bank at most six cycles after it is accepted and
 the SRAM within two more (see Setup visibility). The reset reaches the setup
-router and the banks four or five cycles after ``rst_n`` falls, so a write
-accepted in the last few cycles before the fall can be lost. The interface's
-bound of 16 cycles covers this with margin.
+router and the banks four cycles after ``rst_n`` falls, counted as in the
+interface document's Resets section, so a write accepted in the last few
+cycles before the fall can be lost. The interface's bound of 16 cycles covers
+this with margin.
 
 The minimum length of 64 ``clk`` cycles covers, in ``clk`` cycles::
 
@@ -601,9 +614,7 @@ The minimum length of 64 ``clk`` cycles covers, in ``clk`` cycles::
    crossing (3 ring cycles + 1 for phase) x 10 ns / 1.176 ns     = 35  (34.01 rounded up)
    length   5 + max(19, 35)                                       = 40  <= 64
 
-The longer pipelines of the built design add three cycles to the drain (16 to
-19) and the shorter tree takes one from the entry, and the crossing term still
-sets the length. The crossing term is the handshake between the ring and the
+The crossing term sets the length. It is the handshake between the ring and the
 core. Core reset forces the core's side of both crossings (the request of the
 counters' crossing and the acknowledge of the CONTROL crossing) to zero. The
 ring side must see that level through its two-stage synchronizer and answer
@@ -626,19 +637,18 @@ a recent value. The minimum of four ring cycles covers::
 On the core side the ring's request is seen through a two-stage synchronizer in
 two ``clk`` cycles (2.4 ns), within the first ring cycle.
 
-Control values cross from the ring to the core, and the counters from the
-core to the ring, by a four-phase handshake in which every edge of the request
-carries a word, so a word crosses on each half of the round trip. The sending
-side takes a new word and toggles the request as soon as the acknowledge of
-the previous word has come back through its synchronizer, so it sends
-continuously. Its held word is not reset, so a reset of either side cannot
-change it under a pending capture. CONTROL stores only bits 8 and 2:0, and
-the core uses the register defaults until the first transfer after its reset
-arrives. After a reset of either domain the two sides therefore agree again
-within one or two transfers. A transfer takes three ring cycles, so a write to
-CONTROL waits at most for the transfer in flight and then its own (six ring
-cycles) plus two ``clk`` cycles, within the eight ring cycles that the
-interface allows.
+Control values cross from the ring to the core, and the counters from the core
+to the ring, by a two-phase handshake, in which every edge of the request
+carries a word. The sending side takes a new word and toggles the request as
+soon as the acknowledge of the previous word has come back through its
+synchronizer, so it sends continuously. Its held word is not reset, so a reset
+of either side cannot change it under a pending capture. CONTROL stores only
+bits 8 and 2:0, and the core uses the register defaults until the first
+transfer after its reset arrives. After a reset of either domain the two sides
+therefore agree again within one or two transfers. A transfer takes three ring
+cycles, so a write to CONTROL waits at most for the transfer in flight and then
+its own (six ring cycles) plus two ``clk`` cycles, within the eight ring cycles
+that the interface allows.
 
 Clocks, scan and clock gating
 -----------------------------
