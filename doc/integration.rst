@@ -589,10 +589,11 @@ them.
 The specification allows 3% of static drop per rail, shared as 0.5% inside a
 partition and 2.5% in the top. The plan's supply model is a bump on a 50 um
 grid for each rail, each bump a 16 um pad over the M9 straps (Lenticular-ISR
-plan, section Power grid and IR drop). The top's sign-off run feeds each rail
-at the points where the bumps land on its M9 straps, three on each strap
-under a pad (189 for VDD, 180 for VSS, ``signoff/lisr_top.bumps.toml``,
-written by ``make bump-sources``). The partition's run feeds its rails along
+plan, section Power grid and IR drop), and only bumps whose pads lie inside
+the die with 8 um to spare. The top's sign-off run feeds each rail at the
+points where the bumps land on its M9 straps, three on each strap under a pad
+(135 for VDD, 180 for VSS, ``signoff/lisr_top.bumps.toml``, written by ``make
+bump-sources``). The partition's run feeds its rails along
 its M6 strap pins.
 
 .. list-table:: Static IR drop, sign-off, typical corner, 0.7 V
@@ -609,7 +610,8 @@ its M6 strap pins.
      - 0.35% (2.5 mV)
      - 0.5%
    * - top
-     - the plan's bumps on its M9 straps
+     - the plan's bumps on its M9 straps, in the release run with 18 more VDD
+       bumps whose pads reached past the die's north and south edges
      - 1.39% (9.7 mV)
      - 1.35% (9.4 mV)
      - 2.5%

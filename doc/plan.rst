@@ -1004,11 +1004,12 @@ its M6 straps. M5 straps cross the SRAMs' M4 supply pins. The top adds M7
 straps over everything, joining the partitions' M6 to M8, and M8 and M9 straps
 above. Power enters through bumps on a 50 um grid for each rail, the two rails'
 grids offset by half a pitch in both directions, which gives about 55 bumps
-per rail on the trial die. Each bump is modelled as the source points on the M9
-straps under its 16 um pad, so each rail's M9 straps are at most 16 um apart.
+per rail on the trial die. A bump stands only where its 16 um pad lies inside
+the die with 8 um to spare. Each bump is modelled as the source points on the M9
+straps under its pad, so each rail's M9 straps are at most 16 um apart.
 The sign-off configuration feeds each rail at these points, three along each
 M9 strap under a pad, written from the top's power grid by ``make
-bump-sources`` (63 VDD and 60 VSS bumps).
+bump-sources`` (45 VDD and 60 VSS bumps).
 
 The specification's 3% static drop per rail is split as 0.5% inside a partition
 and 2.5% in the top, with each SRAM counted at 2.5 mW. A partition's own drop is

@@ -31,7 +31,7 @@ foreach net_name {VDD VSS} offset {0.0 25.0} {
     for {set j -4} {$j <= 4} {incr j} {
       set x [expr {$centre_x + $offset + 50.0 * $i}]
       set y [expr {$centre_y + $offset + 50.0 * $j}]
-      if {$x < 8.0 || $x > $width - 8.0 || $y < 0.0 || $y > $height} continue
+      if {$x < 8.0 || $x > $width - 8.0 || $y < 8.0 || $y > $height - 8.0} continue
       set fed 0
       foreach strap $straps {
         lassign $strap strap_x bottom top

@@ -130,7 +130,7 @@ the table says otherwise. Everything measured on layout rests on the abstract SR
 | clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 473.8 to 573.3 ps at SS, skew 99.5 ps; 312.6 to 386.3 ps at FF, skew 73.8 ps | release run, `scripts/flat_timing.py` |
 | slew, capacitance | 320 ps, the cells' limits | partition: pass; top: 81 pins over 320 ps at SS, up to 368.6 ps; capacitance passes | release run, sign-off `electrical` |
 | clock slew | 60 ps | pass at both levels | release run, sign-off `clocks` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top at the plan's bumps VDD 1.39%, VSS 1.35% | release run, sign-off `ir` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.39%, VSS 1.35%, fed also by 18 VDD bumps whose pads reached past the die's edges, which the bump model now leaves out; not yet run with the 45 VDD bumps left | release run, sign-off `ir` |
 | routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | release run, sign-off `routing`, `drc`, `lvs` |
 | power, sustained workload, typical corner | estimate | partition 16.57 mW; top with eight partitions 153.14 mW | release run, sign-off `power` |
 | SLVT share of cells | at most 28% | 14.1% over both levels (partition 13.8%, top's own cells 15.0%) | release run, `scripts/vt_share.py` |
