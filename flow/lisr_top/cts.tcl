@@ -177,12 +177,19 @@ proc top_roots {} {
   }
   return $roots
 }
+# the trunk takes delay only while the partitions' latest register stays 30 ps inside the end of the plan's clock
+# window (560 ps): in the thirteenth pass one trunk delay put the partitions' pins at 291 ps and their latest
+# register at 575.7 ps
+set window_end 560.0
 for {set step 0} {$step < 12} {incr step} {
   set latest [latest_top_branch]
   set target [bank_register_median]
-  puts [format "clock balance: top's latest branch %.1f ps, partitions' median register %.1f ps" $latest $target]
+  set bank_end [expr {$target - $bank_insertion_median + $bank_insertion_max}]
+  puts [format "clock balance: top's latest branch %.1f ps, partitions' median register %.1f ps, latest %.1f ps" \
+    $latest $target $bank_end]
   if {$latest >= $target + 5 && $latest <= $target + 35} break
   if {$latest > $target} {
+    if {$bank_end + 30 > $window_end} break
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins {clk_trunk_west/A clk_trunk_east/A}] \
       -buffer_name clk_trunk_delay_$step -net_name clk_trunk_delay_$step
   } else {
@@ -191,39 +198,90 @@ for {set step 0} {$step < 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
-# late far sinks
-# the trunk follows the other registers, so a far sink's own buffer, a stage behind its leaf, can still end late:
-# in the eleventh pass a reset stage register by u_bank7 came at 571.0 ps, 41 ps past the partitions' median and
-# past the end of the plan's window. such a buffer moves to its leaf buffer's input, one stage up the tree, until
-# its sinks arrive by the latest that the top's branches may reach; an early one is lifted by the balance below
-proc lift_late_far_sinks {limit} {
-  set block [ord::get_db_block]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -placement
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {![string match clk_far_* [$inst getName]]} continue
-      set latest 0.0
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-      }
-      if {$latest <= $limit} continue
-      set input [$inst findITerm A]
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      set upper [[[$driver getInst] findITerm A] getNet]
-      puts [format "clock far sinks: %s at %.1f ps moves from %s to %s" [$inst getName] $latest \
-        [[$input getNet] getName] [$upper getName]]
-      $input disconnect
-      $input connect $upper
-      incr moved
+# far sinks on nearer leaves
+# a far sink's own buffer adds a stage behind its leaf: in the eleventh pass a reset stage register by u_bank7
+# behind one came at 571.0 ps, past the end of the plan's window, and in the thirteenth pass such sinks came at up
+# to 585 ps. moved up a stage instead, their buffers' long wires slowed the branches that they joined by up to
+# 50 ps. each far sink therefore joins the nearest leaf buffer under the same clock gate (or the same trunk tap),
+# if one lies within the far sinks' distance, and a far-sink buffer left without sinks is removed
+proc clock_head {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set upper [$driver getInst]
+    if {![string match BUF* [[$upper getMaster] getName]] || [string match clk_trunk* [$upper getName]]} {
+      return [$upper getName]
     }
-    if {$moved == 0} break
+    set net [[$upper findITerm A] getNet]
   }
+  return ""
 }
-lift_late_far_sinks [expr {[bank_register_median] + 35}]
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} continue
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc rejoin_far_sinks {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_trunk* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [clock_sinks $net]] == 0} continue
+    if {[string match clk_far_* [$inst getName]]} {
+      lappend far $inst
+    } else {
+      lappend leaves [list $inst [clock_head $inst] {*}[inst_centre $inst]]
+    }
+  }
+  set joined 0
+  set kept 0
+  set removed 0
+  foreach inst $far {
+    set head [clock_head $inst]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [clock_sinks $output] {
+      lassign [inst_centre [$iterm getInst]] x y
+      set best {}
+      set best_distance [expr {$distance * $dbu}]
+      foreach leaf $leaves {
+        lassign $leaf leaf_inst leaf_head leaf_x leaf_y
+        if {$leaf_head ne $head} continue
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$d <= $best_distance} {
+          set best $leaf_inst
+          set best_distance $d
+        }
+      }
+      if {$best eq ""} {
+        incr kept
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr joined
+    }
+    if {[llength [clock_sinks $output]] == 0} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "clock far sinks: $joined joined a nearer leaf, $kept kept their own buffer, $removed buffers removed"
+  # the changes are made in the database, so the estimates are made again before the next buffer is inserted
+  estimate_parasitics -placement
+}
+rejoin_far_sinks 40.0
 
 # the issue ports' capture registers in the offer stage and the queues take their clock from a leaf of their own
 # the ports' input delay counts from the register nearest the mean arrival, late, and the capture register's clock is
@@ -255,14 +313,23 @@ proc split_clock_leaves {patterns cell} {
 }
 set port_capture {u_request_xbar/u_allocator/u_offer/entry_has_w* u_request_xbar/u_allocator/u_offer/entry_pending*
   u_request_xbar/u_allocator/u_offer/same_quad* u_request_xbar/g_queue*.u_queue.entry_remaining*}
-split_clock_leaves $port_capture BUFx4_ASAP7_75t_SL
+# the leaves' buffers are BUFx12, so that the stage that they add takes little of the window
+split_clock_leaves $port_capture BUFx12_ASAP7_75t_SL
 detailed_placement
 estimate_parasitics -placement
 
 # the issue ports' capture registers are lifted to 35 ps after the median, as the reciprocal's third stage
-set offsets {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45}
-foreach pattern $port_capture { lappend offsets $pattern 45 }
-balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 [expr {[bank_register_median] - 10}] 1 20 $offsets
+# a lifted branch can pass its goal by up to a delay buffer less the tolerance, so no goal lies within 20 ps of the
+# window's end
+set balance_target [expr {[bank_register_median] - 10}]
+set offset_limit [expr {$window_end - 20 - $balance_target}]
+set offsets {}
+foreach {pattern offset} {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45} {
+  lappend offsets $pattern [expr {min($offset, $offset_limit)}]
+}
+foreach pattern $port_capture { lappend offsets $pattern [expr {min(45, $offset_limit)}] }
+puts "clock branches: goal $balance_target ps, useful skew offsets $offsets"
+balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 $balance_target 1 20 $offsets
 estimate_parasitics -placement
 
 report_clock_latency -clock clk
@@ -321,7 +388,7 @@ proc check_clock_window {width end} {
   }
 }
 estimate_parasitics -placement
-check_clock_window 80.0 560.0
+check_clock_window 80.0 $window_end
 
 # reports
 estimate_parasitics -placement
