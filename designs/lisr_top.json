@@ -90,7 +90,8 @@
    "+test=reset_ring",
    "+test=reset_both",
    "+test=ring",
-   "+test=special"
+   "+test=special",
+   "+test=starvation"
   ]
  },
  "spec": "doc/plan.rst",

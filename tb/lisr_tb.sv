@@ -19,7 +19,15 @@ module lisr_tb;
   localparam int MAX_LATENCY = 16;
   localparam int SAMPLE_LATENCY = 19;
   localparam int STARVATION_CYCLES = 8;
+  localparam int ROTATION_CYCLES = 8;
+  localparam int ACCEPT_TO_DISPATCH = 2;
+  localparam int DISPATCH_TO_WRITE = SPEC_LATENCY - ACCEPT_TO_DISPATCH;
+  localparam int W_READY_CYCLES = 10;
+  localparam int RESERVE_CYCLES = 16;
+  localparam int MAX_PENDING = 64;
+  localparam int NO_DISPATCH = -1000000;
   localparam int STALL_LIMIT = 2000;
+  localparam int QUIET_CYCLES = 40;
   localparam int BURST_RETURNS = 8;
   localparam real RING_PERIOD = 10.0;
   localparam real MIN_COMPONENTS_PER_CYCLE = 16.0;
@@ -206,6 +214,7 @@ module lisr_tb;
   int texture_delay_min = 1;
   int texture_delay_max = 24;
   bit texture_hold = 1'b0;
+  bit texture_in_order = 1'b0;
   bit burst_mode = 1'b0;
   int issue_barrier_open = 255;
 
@@ -217,10 +226,43 @@ module lisr_tb;
   logic [4:0] bound_quad [4];
   logic [6:0] bound_register [4];
 
+  // components followed by the starvation check, oldest first on each port
+  typedef struct packed {
+    int         request;
+    int         index;
+    logic       position;
+    logic [4:0] quad;
+    logic [6:0] destination;
+    int         bank;
+    int         accept;
+    int         dispatch;
+  } component_t;
+
+  bit         starvation_armed = 1'b0;
+  component_t pending [4][MAX_PENDING];
+  int         pending_count [4] = '{default: 0};
+  int         request_number [4] = '{default: 0};
+  int         position_dispatch [32][4];
+  bit         oldest_valid [4] = '{default: 1'b0};
+  bit         oldest_late [4] = '{default: 1'b0};
+  int         oldest_request [4];
+  int         oldest_index [4];
+  int         oldest_since [4];
+  int         oldest_extra [4];
+  bit         reserve_valid [4] = '{default: 1'b0};
+  int         reserve_request [4];
+  int         reserve_since [4];
+  int         timed_count [4] = '{default: 0};
+  int         longest_wait [4] = '{default: 0};
+  int         late_count = 0;
+  int         reserve_cycles = 0;
+  int         early_count = 0;
+
   // texture unit
   bit           ticket_busy [TICKETS] = '{default: 1'b0};
   logic [255:0] ticket_coordinates [TICKETS];
   int           ticket_due [TICKETS] = '{default: 0};
+  int           ticket_texture [TICKETS] = '{default: 0};
   int           tickets_outstanding = 0;
   int           tickets_full_cycle = -1;
   bit           texret_offered = 1'b0;
@@ -612,6 +654,242 @@ module lisr_tb;
     end
   endtask
 
+  // starvation bound
+  task automatic starvation_arm();
+    for (int p = 0; p < 4; p++) begin
+      pending_count[p] = 0;
+      oldest_valid[p] = 1'b0;
+      oldest_late[p] = 1'b0;
+      reserve_valid[p] = 1'b0;
+      timed_count[p] = 0;
+      longest_wait[p] = 0;
+    end
+    for (int q = 0; q < 32; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        position_dispatch[q][k] = NO_DISPATCH;
+      end
+    end
+    late_count = 0;
+    reserve_cycles = 0;
+    early_count = 0;
+    starvation_armed = 1'b1;
+  endtask
+
+  task automatic starvation_disarm(input string name, input logic [3:0] ports);
+    int longest;
+    int port;
+    starvation_armed = 1'b0;
+    longest = 0;
+    port = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (longest_wait[p] > longest) begin
+        longest = longest_wait[p];
+        port = p;
+      end
+      if (ports[p] && timed_count[p] == 0) begin
+        report_error($sformatf("%s: no component of sub-core %0d was timed against the starvation bound", name, p));
+      end
+      if (pending_count[p] != 0) begin
+        report_error($sformatf("%s: %0d components of sub-core %0d never written", name, pending_count[p], p));
+      end
+    end
+    $display("starvation bound on %s: %0d %0d %0d %0d components timed, longest wait %0d cycles (sub-core %0d), %0d late, %0d cycles with a possible position reservation, %0d attributes dispatched in the tenth cycle after their position",
+             name, timed_count[0], timed_count[1], timed_count[2], timed_count[3], longest, port, late_count,
+             reserve_cycles, early_count);
+  endtask
+
+  task automatic note_accept(input int port, input logic [63:0] request);
+    component_t component;
+    if (request[0]) begin
+      report_error($sformatf("issue%0d: a sample was accepted, which the starvation check does not model", port));
+      return;
+    end
+    // no abort here, since a task that can wait would turn the issue driver into a process that samples late
+    for (int k = 0; k <= int'(request[32:30]); k++) begin
+      if (pending_count[port] >= MAX_PENDING) begin
+        report_error($sformatf("starvation check: more than %0d components pending on sub-core %0d", MAX_PENDING, port));
+        return;
+      end
+      component.request = request_number[port];
+      component.index = k;
+      component.position = request[1] && k == 0;
+      component.quad = request[6:2];
+      component.destination = request[39:33] + 7'(k);
+      component.bank = (int'(request[29:19]) + k) % BANKS;
+      component.accept = cycle;
+      component.dispatch = NO_DISPATCH;
+      pending[port][pending_count[port]] = component;
+      pending_count[port]++;
+    end
+    request_number[port]++;
+  endtask
+
+  task automatic note_write(input int port, input logic [143:0] word);
+    int dispatch;
+    dispatch = cycle - DISPATCH_TO_WRITE;
+    for (int i = 0; i < pending_count[port]; i++) begin
+      if (pending[port][i].dispatch == NO_DISPATCH && pending[port][i].quad == word[143:139] &&
+          pending[port][i].destination == word[134:128]) begin
+        if (dispatch < pending[port][i].accept + ACCEPT_TO_DISPATCH) begin
+          report_error($sformatf("rfwrite%0d: reg %0d quad %0d written %0d cycles after its request, fewer than %0d",
+                                 port, word[134:128], word[143:139], cycle - pending[port][i].accept, SPEC_LATENCY));
+        end
+        pending[port][i].dispatch = dispatch;
+        if (pending[port][i].position) begin
+          for (int k = 3; k > 0; k--) begin
+            position_dispatch[word[143:139]][k] = position_dispatch[word[143:139]][k - 1];
+          end
+          position_dispatch[word[143:139]][0] = dispatch;
+        end
+        return;
+      end
+    end
+    report_error($sformatf("rfwrite%0d: reg %0d quad %0d matches no component that the starvation check follows",
+                           port, word[134:128], word[143:139]));
+  endtask
+
+  function automatic int last_position(logic [4:0] quad, int moment);
+    for (int k = 0; k < 4; k++) begin
+      if (position_dispatch[quad][k] < moment) begin
+        return position_dispatch[quad][k];
+      end
+    end
+    return NO_DISPATCH;
+  endfunction
+
+  // older components count as eligible from the earliest cycle that either reading of the w-ready time allows
+  // (the tenth cycle after the position's dispatch, or the eleventh with the two-cycle allocation), and the
+  // timed one from the latest, so that neither reading can fail the check by itself
+  function automatic bit can_dispatch(int port, int i, int moment, bit latest);
+    component_t component;
+    int ready;
+    int last;
+    component = pending[port][i];
+    ready = latest ? W_READY_CYCLES + 1 : W_READY_CYCLES;
+    if (component.dispatch != NO_DISPATCH && component.dispatch < moment) begin
+      return 1'b0;
+    end
+    if (moment < component.accept + ACCEPT_TO_DISPATCH) begin
+      return 1'b0;
+    end
+    for (int j = 0; j < i; j++) begin
+      if (pending[port][j].quad == component.quad &&
+          (pending[port][j].dispatch == NO_DISPATCH || pending[port][j].dispatch >= moment)) begin
+        if (component.position && pending[port][j].request != component.request) begin
+          return 1'b0;
+        end
+        if (!component.position && pending[port][j].position) begin
+          return 1'b0;
+        end
+      end
+    end
+    last = last_position(component.quad, moment);
+    if (last == NO_DISPATCH) begin
+      return component.position || !latest;
+    end
+    return moment >= last + ready;
+  endfunction
+
+  // positions are not timed. one that has been eligible for 14 cycles, two short of the reservation to cover
+  // both readings of eligibility, may hold its bank, and each such cycle gives the other sub-cores' components
+  // on that bank eight cycles more. samples and texel writes are not modelled, so a sample accepted while the
+  // check is armed fails the run
+  task automatic judge_starvation(input int moment);
+    int reserved [4];
+    int first;
+    component_t component;
+    bit same;
+
+    // possible position reservations
+    for (int q = 0; q < 4; q++) begin
+      reserved[q] = -1;
+      first = -1;
+      for (int i = 0; i < pending_count[q] && first < 0; i++) begin
+        if (pending[q][i].position && can_dispatch(q, i, moment, 1'b0)) begin
+          first = i;
+        end
+      end
+      if (first < 0) begin
+        reserve_valid[q] = 1'b0;
+      end else begin
+        if (!reserve_valid[q] || reserve_request[q] != pending[q][first].request) begin
+          reserve_valid[q] = 1'b1;
+          reserve_request[q] = pending[q][first].request;
+          reserve_since[q] = moment;
+        end
+        if (moment - reserve_since[q] >= RESERVE_CYCLES - 2) begin
+          reserved[q] = pending[q][first].bank;
+          reserve_cycles++;
+        end
+      end
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      first = -1;
+      for (int i = 0; i < pending_count[p] && first < 0; i++) begin
+        if (can_dispatch(p, i, moment, 1'b0)) begin
+          first = i;
+        end
+      end
+      for (int i = 0; i < pending_count[p]; i++) begin
+        if (pending[p][i].dispatch == moment && !pending[p][i].position && !can_dispatch(p, i, moment, 1'b1)) begin
+          early_count++;
+        end
+      end
+      if (first < 0 || pending[p][first].position || !can_dispatch(p, first, moment, 1'b1)) begin
+        oldest_valid[p] = 1'b0;
+        continue;
+      end
+      component = pending[p][first];
+      same = oldest_valid[p] && oldest_request[p] == component.request && oldest_index[p] == component.index;
+      if (!same) begin
+        oldest_valid[p] = 1'b1;
+        oldest_late[p] = 1'b0;
+        oldest_request[p] = component.request;
+        oldest_index[p] = component.index;
+        oldest_since[p] = moment;
+        oldest_extra[p] = 0;
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (q != p && reserved[q] == component.bank) begin
+          oldest_extra[p]++;
+          break;
+        end
+      end
+
+      // the eight cycles start at the first cycle in which the component can be dispatched
+      if (component.dispatch == moment) begin
+        timed_count[p]++;
+        if (moment - oldest_since[p] > longest_wait[p]) begin
+          longest_wait[p] = moment - oldest_since[p];
+        end
+        if (oldest_late[p]) begin
+          $display("starvation: sub-core %0d quad %0d reg %0d dispatched in cycle %0d after %0d cycles as the oldest eligible",
+                   p, component.quad, component.destination, moment, moment - oldest_since[p]);
+        end
+        oldest_valid[p] = 1'b0;
+      end else if (!oldest_late[p] && moment - oldest_since[p] >= STARVATION_CYCLES * (1 + oldest_extra[p])) begin
+        late_count++;
+        oldest_late[p] = 1'b1;
+        report_error($sformatf("starvation: sub-core %0d quad %0d reg %0d (component %0d) on bank %0d, the oldest eligible from cycle %0d, not dispatched by cycle %0d",
+                               p, component.quad, component.destination, component.index, component.bank,
+                               oldest_since[p], moment));
+      end
+    end
+
+    // written components leave
+    for (int p = 0; p < 4; p++) begin
+      first = 0;
+      for (int i = 0; i < pending_count[p]; i++) begin
+        if (pending[p][i].dispatch == NO_DISPATCH || pending[p][i].dispatch > moment) begin
+          pending[p][first] = pending[p][i];
+          first++;
+        end
+      end
+      pending_count[p] = first;
+    end
+  endtask
+
   // setup and issue drivers
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -651,6 +929,9 @@ module lisr_tb;
           end
           if (bound_armed) begin
             track_bound_accept(p, issue_line[p][issue_next[p]][63:0]);
+          end
+          if (starvation_armed) begin
+            note_accept(p, issue_line[p][issue_next[p]][63:0]);
           end
           last_accept_cycle = cycle;
           issue_next[p]++;
@@ -849,6 +1130,7 @@ module lisr_tb;
     bit quiet;
     int ticket;
     int start;
+    int chosen;
 
     // reset window
     quiet = 1'b0;
@@ -881,6 +1163,9 @@ module lisr_tb;
         check_write(p, rfwrite_data[p]);
         track_texel_write(p, rfwrite_data[p]);
         track_bound_write(p, rfwrite_data[p]);
+        if (starvation_armed) begin
+          note_write(p, rfwrite_data[p]);
+        end
         last_write_cycle = cycle;
         progress_cycle = cycle;
         if (latency_pending && latency_port == p && !latency_request[0]) begin
@@ -897,6 +1182,9 @@ module lisr_tb;
     end
 
     check_bound_overdue();
+    if (starvation_armed) begin
+      judge_starvation(cycle - DISPATCH_TO_WRITE);
+    end
 
     // texture requests
     if (texreq_valid && !quiet) begin
@@ -937,6 +1225,7 @@ module lisr_tb;
           ticket_busy[ticket] = 1'b1;
           ticket_mask[ticket] = texreq_data[335:332];
           ticket_coordinates[ticket] = texreq_data[255:0];
+          ticket_texture[ticket] = int'(texreq_data[331:325]);
           ticket_due[ticket] = cycle + int'($urandom_range(texture_delay_max, texture_delay_min));
           tickets_outstanding++;
           if (tickets_outstanding == TICKETS && tickets_full_cycle < 0) begin
@@ -977,14 +1266,19 @@ module lisr_tb;
         texret_data <= {$urandom, random_word128(), random_word128()};
         if (!texture_hold && !chance(texret_gap_percent)) begin
           start = int'($urandom_range(TICKETS - 1));
-          for (int k = 0; k < TICKETS && !texret_offered; k++) begin
+          chosen = -1;
+          for (int k = 0; k < TICKETS; k++) begin
             ticket = (start + k) % TICKETS;
-            if (ticket_busy[ticket] && ticket_due[ticket] <= cycle) begin
-              texret_valid <= 1'b1;
-              texret_data <= {11'($urandom), ticket[4:0], texels_for(ticket_coordinates[ticket])};
-              texret_ticket = ticket;
-              texret_offered = 1'b1;
+            if (ticket_busy[ticket] && ticket_due[ticket] <= cycle &&
+                (chosen < 0 || (texture_in_order && ticket_due[ticket] < ticket_due[chosen]))) begin
+              chosen = ticket;
             end
+          end
+          if (chosen >= 0) begin
+            texret_valid <= 1'b1;
+            texret_data <= {11'($urandom), chosen[4:0], texels_for(ticket_coordinates[chosen])};
+            texret_ticket = chosen;
+            texret_offered = 1'b1;
           end
         end
       end
@@ -1322,7 +1616,9 @@ module lisr_tb;
       writes_at[i] = '0;
     end
     load_case("workload");
+    starvation_arm();
     run_traffic();
+    starvation_disarm("workload", 4'hF);
     check_case_counters("workload");
     if (write_total < 400 || write_total > MAX_WRITES) begin
       report_error($sformatf("workload gave %0d writes, too few for a throughput window", write_total));
@@ -1453,6 +1749,132 @@ module lisr_tb;
     check_case_counters("credits");
   endtask
 
+  function automatic int samples_through(int barrier);
+    int total;
+    total = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < issue_count[p]; i++) begin
+        if (issue_line[p][i][0] && int'(issue_line[p][i][71:64]) <= barrier) begin
+          total++;
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic bit barrier_taken(int barrier);
+    for (int p = 0; p < 4; p++) begin
+      if (issue_next[p] <= issue_last_below[p][barrier + 1]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // the returns of each round are held until all of its samples are out, and then each comes back as many
+  // cycles after the release as its texture index, while one sub-core streams attributes on its port
+  task automatic test_texel_returns();
+    int last;
+    int samples;
+    load_case("texel_returns");
+    last = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < issue_count[p]; i++) begin
+        if (int'(issue_line[p][i][71:64]) > last) begin
+          last = int'(issue_line[p][i][71:64]);
+        end
+      end
+    end
+    texture_hold = 1'b1;
+    traffic_on = 1'b1;
+
+    for (int round = 0; round < last; round++) begin
+      issue_barrier_open = round;
+      samples = samples_through(round);
+      progress_cycle = cycle;
+      while (texreq_seen < samples) begin
+        @(posedge clk);
+        if (cycle - progress_cycle > STALL_LIMIT) begin
+          abort_run($sformatf("texel_returns: the samples of round %0d were not sent: %s", round, traffic_state()));
+        end
+      end
+
+      // release
+      for (int t = 0; t < TICKETS; t++) begin
+        ticket_due[t] = cycle + ticket_texture[t];
+      end
+      texture_in_order = 1'b1;
+      texture_hold = 1'b0;
+      progress_cycle = cycle;
+      while (!barrier_taken(round) || tickets_outstanding != 0 || cycle - last_write_cycle <= QUIET_CYCLES) begin
+        @(posedge clk);
+        if (cycle - progress_cycle > STALL_LIMIT) begin
+          abort_run($sformatf("texel_returns: round %0d did not finish: %s", round, traffic_state()));
+        end
+      end
+      texture_hold = 1'b1;
+      texture_in_order = 1'b0;
+    end
+
+    // every credit has come back, so the last barrier's samples all go out while their returns are held
+    issue_barrier_open = last;
+    samples = samples_through(last);
+    progress_cycle = cycle;
+    while (texreq_seen < samples && cycle - progress_cycle <= STALL_LIMIT) begin
+      @(posedge clk);
+    end
+    $display("texel_returns: %0d rounds, then %0d texture requests outstanding with the returns held", last - 1,
+             tickets_outstanding);
+    if (tickets_outstanding != TICKETS) begin
+      report_error($sformatf("texel_returns: %0d texture requests outstanding with every return held, not %0d",
+                             tickets_outstanding, TICKETS));
+    end
+    issue_barrier_open = 255;
+    texture_delay_min = 0;
+    texture_delay_max = 30;
+    texture_hold = 1'b0;
+    wait_traffic();
+    check_case_counters("texel_returns");
+  endtask
+
+  // barrier 0 gives every quad its w, and barrier 1 is held until all of its positions are written
+  task automatic run_starvation_case(input string name, input logic [3:0] ports, input int phase);
+    int positions;
+    int wait_cycles;
+    load_case(name);
+    starvation_arm();
+    issue_barrier_open = 0;
+    traffic_on = 1'b1;
+
+    wait_cycles = 0;
+    for (int p = 0; p < 4; p++) begin
+      positions = 0;
+      for (int i = 0; i < issue_count[p]; i++) begin
+        if (issue_line[p][i][71:64] == 8'd0) begin
+          positions++;
+        end
+      end
+      while (expect_seen[p] < positions) begin
+        @(posedge clk);
+        wait_cycles++;
+        if (wait_cycles > STALL_LIMIT) begin
+          abort_run($sformatf("%s: the positions of sub-core %0d were not written: %s", name, p, traffic_state()));
+        end
+      end
+    end
+
+    // a bank that is kept busy is taken in cycles of one parity, so the release cycle sets whether its rotation
+    // owners or the other bidders get it
+    while (cycle % ROTATION_CYCLES != phase) begin
+      @(posedge clk);
+    end
+    $display("%s: attribute traffic released in cycle %0d, %0d modulo %0d", name, cycle, phase, ROTATION_CYCLES);
+    issue_barrier_open = 255;
+    wait_traffic();
+    starvation_disarm(name, ports);
+    check_case_counters(name);
+  endtask
+
   task automatic test_sample();
     int writes_before;
     int requests_before;
@@ -1468,6 +1890,8 @@ module lisr_tb;
     burst_mode = 1'b1;
     run_traffic();
     burst_mode = 1'b0;
+
+    test_texel_returns();
 
     // a credit lost in the bursts keeps the texture unit below 32
     load_case("sample");
@@ -1808,6 +2232,14 @@ module lisr_tb;
 
     case (test_name)
       "workload": test_workload();
+      "starvation": begin
+        run_starvation_case("starvation", 4'b0011, 0);
+        run_starvation_case("starvation", 4'b0011, 1);
+        for (int phase = 0; phase < ROTATION_CYCLES; phase++) begin
+          run_starvation_case("starvation_pair", 4'hF, phase);
+        end
+        run_starvation_case("attributes", 4'hF, 0);
+      end
       "latency": test_latency();
       "sample": test_sample();
       "setup": begin

@@ -569,7 +569,113 @@ def credits():
     return case
 
 
+def positioned_quads(case, ports):
+    # quad 8p + j takes its w from the 1/w plane in slot j
+    tag = case.random.getrandbits(16)
+    for slot in range(8):
+        case.setups.append((0, slot, case.position_entry(tag)))
+    places = {}
+    for port in ports:
+        for index in range(8):
+            quad = 8 * port + index
+            places[quad] = {"quad_x": case.random.randrange(16), "quad_y": case.random.randrange(16),
+                            "mask": case.random.randint(1, 15)}
+            case.request(port, 0, position=1, quad=quad, slot=index, count=0, tag=tag, **places[quad])
+    return tag, places
+
+
+def starvation():
+    # sub-cores 0 and 1 send one-component attributes to bank 1 only
+    case = Case("starvation", 12)
+    tag, places = positioned_quads(case, (0, 1))
+    for entry in range(1, 30):
+        case.setups.append((0, 1 + 8 * entry, case.attribute_entry(tag)))
+    for port in (0, 1):
+        for index in range(64):
+            quad = 8 * port + index % 8
+            case.request(port, 1, quad=quad, slot=1 + 8 * case.random.randint(1, 29), count=0, tag=tag,
+                         **places[quad])
+    return case
+
+
+def starvation_pair():
+    # every sub-core sends two components, on banks 1 and 2
+    case = Case("starvation_pair", 13)
+    tag, places = positioned_quads(case, range(4))
+    for entry in range(1, 30):
+        case.setups.append((0, 1 + 8 * entry, case.attribute_entry(tag)))
+        case.setups.append((0, 2 + 8 * entry, case.attribute_entry(tag)))
+    for port in range(4):
+        for index in range(32):
+            quad = 8 * port + index % 8
+            case.request(port, 1, quad=quad, slot=1 + 8 * case.random.randint(1, 29), count=1, tag=tag,
+                         **places[quad])
+    return case
+
+
+def attributes():
+    # one to eight attributes from slots 8 to 255, from every sub-core
+    case = Case("attributes", 14)
+    tag, places = positioned_quads(case, range(4))
+    for slot in range(8, 256):
+        case.setups.append((0, slot, case.attribute_entry(tag)))
+    for port in range(4):
+        for index in range(64):
+            components = case.random.randint(1, 8)
+            quad = 8 * port + case.random.randrange(8)
+            case.request(port, 1, quad=quad, slot=case.random.randint(8, 256 - components), count=components - 1,
+                         tag=tag, **places[quad])
+    return case
+
+
+def texel_returns():
+    # the testbench returns a sample's texels as many cycles after its round's release as its texture index,
+    # while the round's first sub-core streams attributes and keeps its port busy
+    case = Case("texel_returns", 15)
+    tag, places = positioned_quads(case, range(4))
+    for slot in range(8, 48):
+        case.setups.append((0, slot, case.attribute_entry(tag)))
+
+    # two returns for the busy sub-core around one for an idle sub-core, then an idle sub-core's return
+    # at each distance from the busy one's, with and without an earlier return ahead of both
+    rounds = []
+    for port in range(4):
+        idle = (port + 1) % 4
+        rounds.append((port, [(port, 0), (idle, 1), (port, 2), (idle, 3)]))
+    for gap in range(2, 23):
+        for ahead in (True, False):
+            port = len(rounds) % 4
+            idle = (port + 1 + len(rounds) // 4 % 3) % 4
+            rounds.append((port, ([(idle, 0)] if ahead else []) + [(port, 1), (idle, 1 + gap)]))
+
+    # texel writes take registers 48 and up, each once, and the streams cycle through 8 to 47
+    texel = [48] * 4
+    streamed = [0] * 4
+
+    def sample(port, barrier, texture):
+        if texel[port] > 126:
+            raise ValueError(f"texel_returns: port {port} is out of texel registers")
+        quad = 8 * port + case.random.randrange(8)
+        case.request(port, barrier, op=1, quad=quad, slot=case.random.randint(8, 46), dest=texel[port], tag=tag,
+                     texture=texture, **places[quad])
+        texel[port] += 2
+
+    for number, (busy, returns) in enumerate(rounds):
+        for port, when in returns:
+            sample(port, number + 1, when)
+        for index in range(16):
+            quad = 8 * busy + index % 8
+            case.request(busy, number + 1, quad=quad, slot=8 + 8 * case.random.randrange(5), count=7,
+                         dest=8 + 8 * (streamed[busy] % 5), tag=tag, **places[quad])
+            streamed[busy] += 1
+
+    # one sample for every ticket
+    for index in range(32):
+        sample(index % 4, len(rounds) + 1, case.random.randrange(128))
+    return case
+
+
 if __name__ == "__main__":
     for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post,
-                  credits):
+                  credits, starvation, starvation_pair, attributes, texel_returns):
         save(build())
