@@ -722,11 +722,18 @@ their branches, and pads the shorter branches with its own delay buffers.
 Every clock buffer whose loads see more than 45 ps at the slow corner is then
 upsized, since the builder sizes against the library's slew limit. The top's
 own tree hangs on the trunk's middle buffer, so the root and that buffer are
-common to the registers of both levels. Delay goes to the trunk or to the
-top's root until the top's latest branch lies 5 to 35 ps after the
-partitions' median register. Then every branch of the top that arrives more
-than 18 ps before that median, a gated branch at its gate's clock pin and an
-ungated one at its leaf buffer, is lifted by BUFx2 delay buffers.
+common to the registers of both levels. Delay goes to the top's root until
+the top's latest branch lies at least 5 ps after the partitions' median
+register, and to the trunk while it lies more than 35 ps after it, but only
+as long as the partitions' latest register stays 30 ps inside the window's
+end. A clock gate whose sinks arrive within 25 ps of the window's end takes an
+ICGx3. Then every branch of the top that arrives more than 18 ps before that
+median, a gated branch at its gate's clock pin and an ungated one at its leaf
+buffer, is lifted by BUFx2 delay buffers. A lifted branch can pass its goal by
+most of a delay buffer, so no goal of the useful skew below lies within 30 ps
+of the window's end. The clock-tree stage stops the flow when its estimated
+sinks of both levels leave the window, the partitions' sinks counted from
+their clock pins with the partition's earliest and latest insertion.
 
 Far sinks
 ^^^^^^^^^
@@ -740,6 +747,14 @@ leaf: a setup register 52.6 um from its leaf's BUFx12 read 63.46 ps of clock
 slew in the partition's sign-off, which a larger driver did not mend, since
 the slew lay in the wire. Behind their own buffer such registers arrive
 about 15 ps after their leaf's others (record: Eighth layout pass: the partition signed off, the top built again to its detailed route).
+
+In the top a far sink then joins the nearest leaf buffer under the same clock
+gate, or the same trunk tap, that lies within 40 um of it, and a far-sink
+buffer left without sinks is removed. A far-sink buffer that is kept and
+whose sinks arrive within 5 ps of the window's end moves to its leaf buffer's
+input, one stage up, if it lies under a clock gate, and elsewhere only when
+its sinks arrive after the window's end, since its long wire then slows the
+other branches of its new net.
 
 Useful skew
 ^^^^^^^^^^^
@@ -756,8 +771,9 @@ allocator paths, so it gets no offset.
 
 The issue ports' capture registers (the offer stage's ``entry_has_w``,
 ``entry_pending`` and ``same_quad``, and the queues' ``entry_remaining``)
-take each leaf's share of them behind a BUFx4 of their own, and their goal is
-set 35 ps after the partitions' median. The ports' input delay counts from
+take each leaf's share of them behind a BUFx12 of their own, and their goal is
+set 35 ps after the partitions' median, or 30 ps before the window's end if
+that is earlier. The ports' input delay counts from
 the register nearest the mean arrival, which in the tenth pass's tree came
 101 ps after ``entry_has_w``'s early clock, and these registers launch paths
 with at least 279.5 ps of setup slack. ``entry_remaining`` also captures the
@@ -770,8 +786,8 @@ and launches only into the broadcast register. On the ninth pass's
 global-route database, timed on placement estimates, the paths into it read
 -38.5 ps and the paths out of it +866.1 ps, with its capture clock 89 ps
 ahead of the second stage's launch clock (early against late arrival). Its
-gated branch's goal is set 35 ps after the partitions' median, the latest
-that the top's branches may reach, so it stays inside the window. On the
+gated branch's goal is set as the issue ports' capture registers' goal, so it
+stays inside the window. On the
 tenth pass's clock-tree estimates the paths into it went from -9.3 ps to
 +16.8 ps, and its hold slack is 11.2 ps (record: Tenth layout pass).
 

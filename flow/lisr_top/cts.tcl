@@ -203,7 +203,8 @@ for {set step 0} {$step < 12} {incr step} {
 # behind one came at 571.0 ps, past the end of the plan's window, and in the thirteenth pass such sinks came at up
 # to 585 ps. moved up a stage instead, their buffers' long wires slowed the branches that they joined by up to
 # 50 ps. each far sink therefore joins the nearest leaf buffer under the same clock gate (or the same trunk tap),
-# if one lies within the far sinks' distance, and a far-sink buffer left without sinks is removed
+# if one lies within the far sinks' distance, a far-sink buffer left without sinks is removed, and one that is kept
+# takes its clock from the nearest leaf under the same gate or tap
 proc clock_head {inst} {
   set net [[$inst findITerm A] getNet]
   while {$net ne "NULL"} {
@@ -245,6 +246,7 @@ proc rejoin_far_sinks {distance} {
   set joined 0
   set kept 0
   set removed 0
+  set redriven 0
   foreach inst $far {
     set head [clock_head $inst]
     set output [[$inst findITerm Y] getNet]
@@ -275,13 +277,92 @@ proc rejoin_far_sinks {distance} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr removed
+      continue
+    }
+
+    # a kept buffer takes its clock from the nearest leaf under the same gate or tap
+    lassign [inst_centre $inst] x y
+    set input [$inst findITerm A]
+    lassign [inst_centre [[[$input getNet] getFirstOutput] getInst]] driver_x driver_y
+    set best {}
+    set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    foreach leaf $leaves {
+      lassign $leaf leaf_inst leaf_head leaf_x leaf_y
+      if {$leaf_head ne $head} continue
+      set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$d < $best_distance} {
+        set best $leaf_inst
+        set best_distance $d
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect [[$best findITerm Y] getNet]
+      incr redriven
     }
   }
-  puts "clock far sinks: $joined joined a nearer leaf, $kept kept their own buffer, $removed buffers removed"
+  puts "clock far sinks: $joined joined a nearer leaf, $kept kept their own buffer, $removed buffers removed,\
+    $redriven buffers take a nearer leaf"
   # the changes are made in the database, so the estimates are made again before the next buffer is inserted
   estimate_parasitics -placement
 }
 rejoin_far_sinks 40.0
+
+# late gates and far sinks
+# a clock gate whose sinks arrive within 25 ps of the window's end takes an ICGx3, and a far-sink buffer kept above
+# under a clock gate whose sinks arrive within 5 ps of it moves to its leaf buffer's input, one stage up but still
+# under its gate (moved on the ungated tree, such buffers slowed a leaf of the queues' registers by 25 ps);
+# in the thirteenth pass the latest of them were a queue entry's registers behind a far-sink buffer at 584.8 ps
+# and the return crossbar's lane trees at up to about 570 ps
+proc sinks_latest {net} {
+  set latest 0.0
+  foreach iterm [clock_sinks $net] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+proc tree_latest {net} {
+  set latest [sinks_latest $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {[$output getNet] ne "NULL"} { set latest [expr {max($latest, [tree_latest [$output getNet]])}] }
+  }
+  return $latest
+}
+proc quicken_late_branches {gate_limit far_limit} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+  set gates 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICGx1_* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL" && [tree_latest $output] > $gate_limit} {
+        $inst swapMaster $gate_master
+        incr gates
+      }
+    } elseif {[string match clk_far_* [$inst getName]]} {
+      if {[sinks_latest [[$inst findITerm Y] getNet]] <= $far_limit} continue
+      set head [$block findInst [clock_head $inst]]
+      if {$head eq "NULL" || ![string match ICG* [[$head getMaster] getName]]} continue
+      set input [$inst findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      if {[string match clk_trunk* [[$driver getInst] getName]]} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      incr moved
+    }
+  }
+  puts "clock late branches: $gates gates take ICGx3, $moved far-sink buffers move up a stage"
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+quicken_late_branches [expr {$window_end - 25}] [expr {$window_end - 5}]
 
 # the issue ports' capture registers in the offer stage and the queues take their clock from a leaf of their own
 # the ports' input delay counts from the register nearest the mean arrival, late, and the capture register's clock is
@@ -319,10 +400,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # the issue ports' capture registers are lifted to 35 ps after the median, as the reciprocal's third stage
-# a lifted branch can pass its goal by up to a delay buffer less the tolerance, so no goal lies within 20 ps of the
+# a lifted branch can pass its goal by up to a delay buffer less the tolerance, so no goal lies within 30 ps of the
 # window's end
 set balance_target [expr {[bank_register_median] - 10}]
-set offset_limit [expr {$window_end - 20 - $balance_target}]
+set offset_limit [expr {$window_end - 30 - $balance_target}]
 set offsets {}
 foreach {pattern offset} {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45} {
   lappend offsets $pattern [expr {min($offset, $offset_limit)}]
