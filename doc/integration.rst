@@ -687,8 +687,10 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's. The allocator and the texel buffer were changed after release 1.0 to
-remove the top's worst paths, and no view has been built from that RTL.
+run's. The RTL of the top has changed since release 1.0 (the allocator, the
+texel buffer, the reciprocal's operand, the issue queue and the sample
+builder), and no top view has been built from it. The partition's RTL is
+unchanged.
 
 These items are open in the release run and stand in the pending list with
 the figures below.
@@ -712,4 +714,6 @@ the figures below.
        and the reciprocal
    * - flat timing, both levels
      - setup -52.1 ps at SS in the functional mode, the top's miss above;
-       hold, the shift mode and the fast corner pass
+       hold and the fast corner pass; the shift mode was timed with
+       ``scan_en`` held at its port, which can stop the clock at every clock
+       gate in the standalone timer, so it is not counted

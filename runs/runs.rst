@@ -528,3 +528,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Sample builder sub-core selects
+   * - ``build/lisr_bank``: the partition from synthesis, THREADS=8, 64 minutes to its GDS
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff/lisr_bank``)
+     - +16.96
+     - 0
+     - +1.59
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 5,509 (cells)
+     - Thirteenth layout pass: the top with the allocator's bank order, stopped at its clock window
+   * - ``build/lisr_top``: the top with the allocator's bank order, THREADS=8
+     - top
+     - placement; the clock-tree stage's trials stop at its window check (sinks 483.6 to 569.2 ps)
+     - -13.5, worst ``issue3_data[2]`` into the offer stage's ``entry_pending[13]``
+     - -20.4
+     - not timed
+     - not routed
+     - not run
+     - 108,386 (74%, partitions included)
+     - Thirteenth layout pass: the top with the allocator's bank order, stopped at its clock window

@@ -8,7 +8,7 @@ lisr_bank,excepted_endpoints,0
 lisr_bank,exceptions,2
 lisr_bank,hold_slack_ns,0.00159
 lisr_bank,period_ns,1.176
-lisr_bank,power_mw,16.5695
+lisr_bank,power_mw,16.3814
 lisr_bank,setup_slack_ns,0.016962
 lisr_bank,synth_cells,36182
 lisr_bank,timed_endpoints,22706

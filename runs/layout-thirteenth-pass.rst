@@ -1,0 +1,93 @@
+Thirteenth layout pass: the top with the allocator's bank order, stopped at its clock window
+==========================================================================================
+
+Both levels were built from empty build folders with ``THREADS=8``: the
+partition from synthesis to its GDS (64 minutes), its views, and the top from
+synthesis to its placement, with the RTL of the allocator's bank order
+(record: Allocator bank order).
+
+Partition
+---------
+
+The partition's RTL and flow are those of the eleventh pass, and its views
+give the same insertion (225.1 ps, registers from 219.4 to 284.2 ps, median
+242.0 ps). Its sign-off run (``build/signoff/lisr_bank``, four jobs) read::
+
+   SIGNOFF PASS lisr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=16.381 period_ns=1.176 setup_slack_ns=0.016962 hold_slack_ns=0.00159 timed_endpoints=22706
+
+The power figure moved from 16.57 mW to 16.38 mW because the workload's
+activity comes from the top's bench, which now runs the mended allocator.
+
+Top placement
+-------------
+
+The placed top reads -13.5 ps (TNS -20.4 ps) on ideal clocks, against -7.1 ps
+for the twelfth pass. The worst path runs from ``issue3_data[2]`` through the
+port's buffers into the offer stage's ``entry_pending[13]``, whose clock the
+clock-tree stage lifts for these ports. The bump model's feed points were
+written again from this top's power grid (45 VDD bumps, 135 points).
+
+.. image:: lisr_top-thirteenth-placed.png
+
+Clock tree
+----------
+
+The clock-tree stage now fails when its estimated sinks of both levels leave
+the plan's window (80 ps wide, ending by 560 ps at the slow corner). Its first
+run on this placement was stopped after the balance, since the window could
+not be met: one trunk delay had put the partitions' clock pins at 290.5 to
+292.5 ps, so their latest register came at 575.7 ps, and the lifted issue-port
+capture registers reached 597.2 ps::
+
+   clock balance: top's latest branch 559.5 ps, partitions' median register 507.4 ps
+   clock balance: top's latest branch 551.8 ps, partitions' median register 533.5 ps
+   clock branches: pass 2, 220 branches, median 522.1 ps, from 508.5 to 597.2 ps, 0 early of 523.5 ps
+
+The stage's steps up to the balance were then run on the same placement with
+each change, followed by the window check (``/var/cache`` scratch sessions,
+not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - sinks of both levels (ps)
+     - note
+   * - stage as first committed
+     - 508.5 to 597.2
+     - partitions' pins at 291 ps
+   * - no trunk delay beyond the window, far-sink buffers moved up while late
+     - 483.6 to 612.0
+     - the moved buffers' wires slowed the leaves of their new nets
+   * - far-sink buffers moved up once
+     - 483.6 to 609.9
+     -
+   * - far sinks join a leaf of their gate within 40 um, capture leaves BUFx12
+     - 483.6 to 584.8
+     - 17 sinks joined, 7 buffers removed
+   * - gates within 15 ps of the end take ICGx3, late far buffers move up
+     - 483.6 to 582.6
+     - an ungated move slowed a queue's capture leaf to 582 ps
+   * - gates within 25 ps, only gated far buffers move
+     - 483.6 to 577.8
+     -
+   * - kept far buffers take the nearest leaf, useful-skew goals 30 ps inside
+     - 483.6 to 569.2
+     - committed, 32 sinks after 560 ps
+
+The sinks still after 560 ps are the issue-port capture registers of two
+queues behind their split leaves (about 565 ps before any lift), one queue
+entry's register behind a kept far-sink buffer (567.9 ps) and the reset tree's
+stage register by ``u_bank6`` (569.2 ps). The partitions' sinks lie from 484.8
+to 549.6 ps. With the late sinks the span is 85.6 ps, so both the width and
+the end of the window are missed; without them it ends at about 560 ps.
+
+Not done
+--------
+
+The top has no clock tree, so it was not routed, repaired, signed off or timed
+flat, and the new bump model's IR drop was not computed. The window check
+needs the three late groups above brought in before the top can go on. The
+ECO rounds still time their new nets on the wire load model, which cost the
+eleventh pass 173 ps after its repair round's route; that fix was not made.
