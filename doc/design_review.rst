@@ -365,6 +365,26 @@ module's checks (record: Sample builder sub-core selects). The twelfth
 pass's placement reads the sample builder's endpoints at +28.0 ps, against
 -3.5 ps for the eleventh pass.
 
+Shown by the thirteenth layout pass
+-----------------------------------
+
+The allocator's second stage ordered the bidders of a bank that its owner did
+not take by the cycle alone, the same order at every bank, so two sub-cores
+that kept one bank busy could keep a third off it for as long as they went on
+issuing, against the interface's eight-cycle bound. Each bank now offers
+itself in turn from its own rotation turn, and the position token follows that
+order. The bench's ``test=starvation`` run times each sub-core's oldest
+eligible component at the ports: it failed on the old allocator with waits of
+up to 128 cycles and passes on the new one, with the workload's throughput
+still 16.00 (record: Allocator bank order).
+
+The clock-tree stage now checks the plan's clock window. On this top the
+partitions' sinks fit the window once the trunk takes no delay, but the top's
+own tree ends at 569.2 ps on its estimates: the issue-port capture registers
+behind their split leaves, a queue entry's far sink and a reset stage
+register by a partition come after the window's end of 560 ps (record:
+Thirteenth layout pass).
+
 Suspected but not shown
 -----------------------
 
