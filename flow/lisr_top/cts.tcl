@@ -310,8 +310,9 @@ rejoin_far_sinks 40.0
 
 # late gates and far sinks
 # a clock gate whose sinks arrive within 25 ps of the window's end takes an ICGx3, and a far-sink buffer kept above
-# under a clock gate whose sinks arrive within 5 ps of it moves to its leaf buffer's input, one stage up but still
-# under its gate (moved on the ungated tree, such buffers slowed a leaf of the queues' registers by 25 ps);
+# under a clock gate whose sinks arrive within 5 ps of it, or elsewhere after it, moves to its leaf buffer's input,
+# one stage up but still under its gate, and the step runs twice (eleven moves on the ungated tree within 5 ps of
+# the end slowed a leaf of the queues' registers by 25 ps);
 # in the thirteenth pass the latest of them were a queue entry's registers behind a far-sink buffer at 584.8 ps
 # and the return crossbar's lane trees at up to about 570 ps
 proc sinks_latest {net} {
@@ -345,9 +346,11 @@ proc quicken_late_branches {gate_limit far_limit} {
         incr gates
       }
     } elseif {[string match clk_far_* [$inst getName]]} {
-      if {[sinks_latest [[$inst findITerm Y] getNet]] <= $far_limit} continue
+      set latest [sinks_latest [[$inst findITerm Y] getNet]]
+      if {$latest <= $far_limit} continue
       set head [$block findInst [clock_head $inst]]
-      if {$head eq "NULL" || ![string match ICG* [[$head getMaster] getName]]} continue
+      set gated [expr {$head ne "NULL" && [string match ICG* [[$head getMaster] getName]]}]
+      if {!$gated && $latest <= $far_limit + 5} continue
       set input [$inst findITerm A]
       set driver [[$input getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
@@ -363,6 +366,7 @@ proc quicken_late_branches {gate_limit far_limit} {
 }
 estimate_parasitics -placement
 quicken_late_branches [expr {$window_end - 25}] [expr {$window_end - 5}]
+quicken_late_branches [expr {$window_end - 25}] [expr {$window_end - 5}]
 
 # the issue ports' capture registers in the offer stage and the queues take their clock from a leaf of their own
 # the ports' input delay counts from the register nearest the mean arrival, late, and the capture register's clock is
@@ -373,7 +377,7 @@ quicken_late_branches [expr {$window_end - 25}] [expr {$window_end - 5}]
 # entry_remaining, which the ports reach through the write select, also capture the allocator's loop and launch with
 # +351.7 ps or more; each leaf's share of these registers goes behind a buffer of its own, so that the balance
 # below can lift them by their pattern without lifting the allocator registers on the same leaf
-proc split_clock_leaves {patterns cell} {
+proc split_clock_leaves {patterns cell goal} {
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
@@ -386,24 +390,35 @@ proc split_clock_leaves {patterns cell} {
     dict lappend groups [[$iterm getNet] getName] [get_full_name $pin]
   }
   set count 0
+  set late 0
   dict for {net pins} $groups {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    if {$total / [llength $pins] >= $goal} {
+      incr late
+      continue
+    }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name clk_port_leaf_$count -net_name clk_port_leaf_$count
     incr count
   }
+  puts "issue-port capture registers: $late leaves already at their goal stay as they are"
   puts "issue-port capture registers: [llength [concat {*}[dict values $groups]]] clock pins behind $count leaf buffers"
 }
 set port_capture {u_request_xbar/u_allocator/u_offer/entry_has_w* u_request_xbar/u_allocator/u_offer/entry_pending*
   u_request_xbar/u_allocator/u_offer/same_quad* u_request_xbar/g_queue*.u_queue.entry_remaining*}
-# the leaves' buffers are BUFx12, so that the stage that they add takes little of the window
-split_clock_leaves $port_capture BUFx12_ASAP7_75t_SL
+# the leaves' buffers are BUFx12, so that the stage that they add takes little of the window, and a leaf whose
+# registers already arrive by their goal less the balance's tolerance is not split, since the added stage alone
+# took two queues' registers to about 565 ps
+set balance_target [expr {[bank_register_median] - 10}]
+set offset_limit [expr {$window_end - 30 - $balance_target}]
+estimate_parasitics -placement
+split_clock_leaves $port_capture BUFx12_ASAP7_75t_SL [expr {$balance_target + min(45, $offset_limit) - 8}]
 detailed_placement
 estimate_parasitics -placement
 
 # the issue ports' capture registers are lifted to 35 ps after the median, as the reciprocal's third stage
 # a lifted branch can pass its goal by up to a delay buffer less the tolerance, so no goal lies within 30 ps of the
 # window's end
-set balance_target [expr {[bank_register_median] - 10}]
-set offset_limit [expr {$window_end - 30 - $balance_target}]
 set offsets {}
 foreach {pattern offset} {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reciprocal/u_*/result* 45} {
   lappend offsets $pattern [expr {min($offset, $offset_limit)}]
