@@ -2247,6 +2247,12 @@ module lisr_tb;
         setup_gap_percent = 50;
         run_traffic();
         check_case_counters("setup");
+
+        // rewrites offered in every cycle, so they meet the previous barrier's reads on bank 0
+        load_case("setup_traffic");
+        setup_gap_percent = 0;
+        run_traffic();
+        check_case_counters("setup_traffic");
       end
       "wrules": begin
         load_case("wrules");

@@ -321,6 +321,42 @@ def setup():
     return case
 
 
+def setup_traffic():
+    # single entries rewritten under full traffic
+    case = Case("setup_traffic", 15)
+    tag, places = positioned_quads(case, range(4))
+    case.used_slots.update(range(8))
+    case.next_slot = 8
+    busy = [case.take_slots(8) for index in range(12)]
+    for base in busy:
+        for index in range(8):
+            case.setups.append((0, base + index, case.attribute_entry(tag)))
+
+    groups = []
+    for barrier in range(1, 17):
+        others = [case.random.randint(1, 7) for index in range(2)]
+        banks = [0, 0, others[0], 0, 0, others[1], 0, 0]
+        groups.append([case.take_slots(1, bank) for bank in banks])
+    for group in groups:
+        for slot in group:
+            case.setups.append((0, slot, case.attribute_entry(tag)))
+
+    # each group is read in its own barrier only, after its rewrite, and ahead of eight-component traffic whose
+    # queued tail keeps the banks busy while the next group is written
+    for barrier, group in enumerate(groups, 1):
+        for slot in group:
+            case.setups.append((barrier, slot, case.attribute_entry(tag)))
+        for port in range(4):
+            for slot in group[2 * port:2 * port + 2]:
+                quad = 8 * port + case.random.randrange(8)
+                case.request(port, barrier, quad=quad, slot=slot, count=0, tag=tag, **places[quad])
+            for index in range(6):
+                quad = 8 * port + case.random.randrange(8)
+                case.request(port, barrier, quad=quad, slot=case.random.choice(busy), count=7, tag=tag,
+                             **places[quad])
+    return case
+
+
 def wrules():
     case = Case("wrules", 5)
 
@@ -676,6 +712,6 @@ def texel_returns():
 
 
 if __name__ == "__main__":
-    for build in (workload, latency, sample, burst, setup, wrules, errors, ring, reset_pre, reset_post,
-                  credits, starvation, starvation_pair, attributes, texel_returns):
+    for build in (workload, latency, sample, burst, setup, setup_traffic, wrules, errors, ring, reset_pre,
+                  reset_post, credits, starvation, starvation_pair, attributes, texel_returns):
         save(build())
