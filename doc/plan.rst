@@ -754,7 +754,7 @@ buffer left without sinks is removed. A far-sink buffer that is kept and
 whose sinks arrive within 5 ps of the window's end moves to its leaf buffer's
 input, one stage up, if it lies under a clock gate, and elsewhere only when
 its sinks arrive after the window's end, since its long wire then slows the
-other branches of its new net.
+other branches of its new net. This step and the gates' step run twice.
 
 Useful skew
 ^^^^^^^^^^^
@@ -771,9 +771,9 @@ allocator paths, so it gets no offset.
 
 The issue ports' capture registers (the offer stage's ``entry_has_w``,
 ``entry_pending`` and ``same_quad``, and the queues' ``entry_remaining``)
-take each leaf's share of them behind a BUFx12 of their own, and their goal is
-set 35 ps after the partitions' median, or 30 ps before the window's end if
-that is earlier. The ports' input delay counts from
+take each leaf's share of them behind a BUFx12 of their own, unless they
+already arrive by their goal, which is set 35 ps after the partitions' median,
+or 30 ps before the window's end if that is earlier. The ports' input delay counts from
 the register nearest the mean arrival, which in the tenth pass's tree came
 101 ps after ``entry_has_w``'s early clock, and these registers launch paths
 with at least 279.5 ps of setup slack. ``entry_remaining`` also captures the

@@ -95,5 +95,15 @@ includes ``texel_returns``, which holds a round's returns and releases them at
 set distances while one sub-core's port is busy every cycle. Applied by hand to
 a copy of the RTL, mutant 94 writes two returns' words ORed into one write, and
 mutant 104 loses a ticket credit, which the run finds with every return held
-(31 texture requests outstanding, not 32). The mutant run has not been repeated
-on the new bench.
+(31 texture requests outstanding, not 32). On the new bench (clean-checkout CI
+of 60c6d24) the top's survivors are 25, 29 and 96 again, 28 of 30 caught and
+19 of 20 in control logic.
+
+The same bench change left the partition's mutant 91 uncaught (a held setup
+write dropped when a read comes in the cycle after the bank takes it). The
+``test=setup`` run now includes ``setup_traffic``, which rewrites entries at
+the setup port's full rate while the banks read, and the partition's mutant
+run catches 30 of 30 (control 20 of 20). ``make four-state`` passes on the
+mended RTL::
+
+   FOUR-STATE PASS: no control output of lisr_top unknown after reset

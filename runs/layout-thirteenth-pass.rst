@@ -74,14 +74,24 @@ not kept):
      -
    * - kept far buffers take the nearest leaf, useful-skew goals 30 ps inside
      - 483.6 to 569.2
-     - committed, 32 sinks after 560 ps
+     - 32 sinks after 560 ps
+   * - capture leaves already at their goal not split
+     - 483.6 to 569.2
+     - 2 sinks after 560 ps
+   * - the late-branch step twice, ungated far buffers moved after the end
+     - 483.6 to 559.8
+     - inside the window, 76.2 ps wide
 
-The sinks still after 560 ps are the issue-port capture registers of two
-queues behind their split leaves (about 565 ps before any lift), one queue
-entry's register behind a kept far-sink buffer (567.9 ps) and the reset tree's
-stage register by ``u_bank6`` (569.2 ps). The partitions' sinks lie from 484.8
-to 549.6 ps. With the late sinks the span is 85.6 ps, so both the width and
-the end of the window are missed; without them it ends at about 560 ps.
+Before the last two changes the sinks after 560 ps were the issue-port
+capture registers of two queues behind their split leaves (about 565 ps before
+any lift), one queue entry's register behind a kept far-sink buffer (567.9 ps)
+and the reset tree's stage register by ``u_bank6`` (569.2 ps). The partitions'
+sinks lie from 484.8 to 549.6 ps. The last trial's window, on the estimates::
+
+   clock window: 8660 sinks from 483.6 ps (u_sample_builder/stage2_ds_dy[4]$_DFF_P_/CLK) to 559.8 ps (u_return_xbar/g_lane[1].data[17]$_DFF_P_/CLK), 76.2 ps wide
+
+It ends 0.2 ps inside the window, so the plan's 20 ps for the routed tree is
+all that is left.
 
 Not done
 --------
