@@ -379,10 +379,12 @@ up to 128 cycles and passes on the new one, with the workload's throughput
 still 16.00 (record: Allocator bank order).
 
 The clock-tree stage now checks the plan's clock window. On this top the
-partitions' sinks fit the window once the trunk takes no delay, but the top's
-own tree ends at 569.2 ps on its estimates: the issue-port capture registers
-behind their split leaves, a queue entry's far sink and a reset stage
-register by a partition come after the window's end of 560 ps (record:
+partitions' sinks fit the window once the trunk takes no delay. The top's own
+late sinks, the issue-port capture registers behind their split leaves, far
+sinks under queue-entry gates and a reset stage register by a partition,
+needed the far-sink, gate and split rules of the plan's Clock tree section.
+The stage then reads 482.2 to 558.7 ps on its estimates, 1.3 ps inside the
+window's end, which leaves the routed tree only the plan's 20 ps (record:
 Thirteenth layout pass).
 
 Suspected but not shown

@@ -1,5 +1,5 @@
-Thirteenth layout pass: the top with the allocator's bank order, stopped at its clock window
-==========================================================================================
+Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
+=================================================================================
 
 Both levels were built from empty build folders with ``THREADS=8``: the
 partition from synthesis to its GDS (64 minutes), its views, and the top from
@@ -93,11 +93,28 @@ sinks lie from 484.8 to 549.6 ps. The last trial's window, on the estimates::
 It ends 0.2 ps inside the window, so the plan's 20 ps for the routed tree is
 all that is left.
 
+The stage's full run with these steps (``make top-cts``, 64 minutes at
+``THREADS=8``) repaired setup at its worst endpoint from -76.7 ps to -22.6 ps,
+put 1,291 delay cells on the input paths' hold, and ended with::
+
+   clock window: 8660 sinks from 482.2 ps (u_sample_builder/stage2_t01[5]$_DFF_P_/CLK) to 558.7 ps (u_request_xbar/g_queue[1].u_queue.g_entry[0].stored[50]$_DFF_P_/CLK), 76.5 ps wide
+   worst slack max -23.8
+   worst slack min 7.6
+   tns max -56.0
+
+The worst setup path runs from ``issue3_data[2]`` into the offer stage's
+``entry_pending[13]``, an issue-port capture register. Its slew report shows
+the setup router's two clock-gate enables over the 320 ps limit (348.5 and
+328.2 ps), which the repair rounds after the route judge on the extraction.
+The eleventh pass read -15.8 ps at the same stage; this tree gives the
+allocator's capture registers less useful skew, since no goal may come within
+30 ps of the window's end.
+
 Not done
 --------
 
-The top has no clock tree, so it was not routed, repaired, signed off or timed
-flat, and the new bump model's IR drop was not computed. The window check
-needs the three late groups above brought in before the top can go on. The
-ECO rounds still time their new nets on the wire load model, which cost the
-eleventh pass 173 ps after its repair round's route; that fix was not made.
+The top was not routed, repaired, signed off or timed flat, and the new bump
+model's IR drop was not computed. The clock window has no margin on the
+estimates. The ECO rounds still time their new nets on the wire load model,
+which cost the eleventh pass 173 ps after its repair round's route; that fix
+was not made.

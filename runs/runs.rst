@@ -537,14 +537,24 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 5,509 (cells)
-     - Thirteenth layout pass: the top with the allocator's bank order, stopped at its clock window
+     - Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
    * - ``build/lisr_top``: the top with the allocator's bank order, THREADS=8
      - top
-     - placement; the clock-tree stage's trials stop at its window check (sinks 483.6 to 569.2 ps)
+     - placement
      - -13.5, worst ``issue3_data[2]`` into the offer stage's ``entry_pending[13]``
      - -20.4
      - not timed
      - not routed
      - not run
      - 108,386 (74%, partitions included)
-     - Thirteenth layout pass: the top with the allocator's bank order, stopped at its clock window
+     - Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
+   * - ``build/lisr_top``: the same top's clock tree, inside the plan's window (482.2 to 558.7 ps)
+     - top
+     - clock tree
+     - -23.8, the same issue-port path
+     - -56.0
+     - +7.6
+     - not routed
+     - not run
+     - not recorded
+     - Thirteenth layout pass: the top with the allocator's bank order, to its clock tree

@@ -42,9 +42,13 @@ built again from synthesis, reads SIGNOFF PASS with setup +16.96 ps and hold
 `build/signoff/lisr_bank`). The top is placed at -13.5 ps (TNS -20.4 ps, ideal
 clocks), worst from an issue port into the offer stage. Its clock-tree stage
 now stops the flow when the estimated sinks of both levels leave the plan's
-window (80 ps wide, ending by 560 ps at the slow corner), and on this top its
-trials reach 483.6 to 569.2 ps, so the top is not yet routed (record: Thirteenth
-layout pass). The figures below are the release run's and do not cover these
+window (80 ps wide, ending by 560 ps at the slow corner). With the trunk kept
+inside the window, far sinks on nearer leaves and faster late gates, its trial
+on this top meets the window at 483.6 to 559.8 ps (76.2 ps wide). The
+stage's full run then read the window at 482.2 to 558.7 ps (76.5 ps wide),
+setup -23.8 ps (TNS -56.0 ps), worst from `issue3_data[2]` into the offer
+stage's `entry_pending[13]`, and hold +7.6 ps on its estimates. The top is not
+yet routed (record: Thirteenth layout pass). The figures below are the release run's and do not cover these
 changes.
 
 Closed in the release run, at both levels unless named: routing (0 router
