@@ -1,5 +1,5 @@
-Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
-=================================================================================
+Thirteenth layout pass: the top with the allocator's bank order, to its global route
+===================================================================================
 
 Both levels were built from empty build folders with ``THREADS=8``: the
 partition from synthesis to its GDS (64 minutes), its views, and the top from
@@ -110,11 +110,31 @@ The eleventh pass read -15.8 ps at the same stage; this tree gives the
 allocator's capture registers less useful skew, since no goal may come within
 30 ps of the window's end.
 
+Global route
+------------
+
+``make top-groute`` (THREADS=8) routed the clock-tree database with no
+overflow in the spine or elsewhere, and its repair left::
+
+   overflow spine: 0 in 0 gcells
+   overflow elsewhere: 0 in 0 gcells
+   worst slack max -52.5
+   worst slack min -11.7
+   tns max -8422.8
+
+The worst path runs from the sample builder's ``stage2_core_select[0]``, whose
+gated clock arrives at 556.0 ps behind a branch delay buffer and its gate's
+tree, through a BUFx2 placement buffer that takes 108.0 ps on its wire, into
+``stage3_dt_dy[19]``. The eleventh pass read -51.7 ps with a TNS of -1.12 ns at
+this stage, so the worst slack is alike but the total is about seven times
+larger. The paths behind that total were not read.
+
 Not done
 --------
 
-The top was not routed, repaired, signed off or timed flat, and the new bump
-model's IR drop was not computed. The clock window has no margin on the
+The top was not routed in detail, repaired, signed off or timed flat, and the
+new bump model's IR drop was not computed. The TNS at global route needs
+reading before the detailed route. The clock window has no margin on the
 estimates. The ECO rounds still time their new nets on the wire load model,
 which cost the eleventh pass 173 ps after its repair round's route; that fix
 was not made.

@@ -537,7 +537,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 5,509 (cells)
-     - Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
+     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
    * - ``build/lisr_top``: the top with the allocator's bank order, THREADS=8
      - top
      - placement
@@ -547,7 +547,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not routed
      - not run
      - 108,386 (74%, partitions included)
-     - Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
+     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
    * - ``build/lisr_top``: the same top's clock tree, inside the plan's window (482.2 to 558.7 ps)
      - top
      - clock tree
@@ -557,4 +557,14 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not routed
      - not run
      - not recorded
-     - Thirteenth layout pass: the top with the allocator's bank order, to its clock tree
+     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
+   * - ``build/lisr_top``: the same top's global route
+     - top
+     - global route
+     - -52.5, worst the sample builder's ``stage2_core_select[0]`` into ``stage3_dt_dy[19]``
+     - -8,422.8
+     - -11.7
+     - 0
+     - not run
+     - not recorded
+     - Thirteenth layout pass: the top with the allocator's bank order, to its global route

@@ -47,8 +47,10 @@ inside the window, far sinks on nearer leaves and faster late gates, its trial
 on this top meets the window at 483.6 to 559.8 ps (76.2 ps wide). The
 stage's full run then read the window at 482.2 to 558.7 ps (76.5 ps wide),
 setup -23.8 ps (TNS -56.0 ps), worst from `issue3_data[2]` into the offer
-stage's `entry_pending[13]`, and hold +7.6 ps on its estimates. The top is not
-yet routed (record: Thirteenth layout pass). The figures below are the release run's and do not cover these
+stage's `entry_pending[13]`, and hold +7.6 ps on its estimates. Its global
+route has no overflow and reads -52.5 ps (TNS -8.42 ns) and hold -11.7 ps,
+worst from the sample builder's sub-core select. The top is not yet routed in
+detail (record: Thirteenth layout pass). The figures below are the release run's and do not cover these
 changes.
 
 Closed in the release run, at both levels unless named: routing (0 router
