@@ -127,7 +127,15 @@ gated clock arrives at 556.0 ps behind a branch delay buffer and its gate's
 tree, through a BUFx2 placement buffer that takes 108.0 ps on its wire, into
 ``stage3_dt_dy[19]``. The eleventh pass read -51.7 ps with a TNS of -1.12 ns at
 this stage, so the worst slack is alike but the total is about seven times
-larger. The paths behind that total were not read.
+larger. A session of its own on the routed guides (``estimate_parasitics
+-global_routing``) found 351 failing endpoints: the queues'
+``entry_remaining`` (97), the dispatch registers (41) and the allocator's
+request masks (``attribute_open``, ``starved_position_open``, ``sample_open``,
+``position_open`` and ``t_open``, 123), which all capture the allocator's loop,
+then the sample builder (49), the offer stage's capture registers (16) and the
+reciprocal (14). The loop has the position token's new step in it and less
+useful skew than in the eleventh pass, since the dispatch and capture goals
+now stay 30 ps inside the window's end. Its paths were not read one by one.
 
 Not done
 --------
