@@ -48,6 +48,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 source [file dirname [info script]]/../$design/layers.tcl
 
+# estimates for the round's new nets
+# a net that the round adds or splits has no extracted parasitics: with no estimates in the session, the timer gave
+# it the wire load model (EST-0027), so repair_design saw no wire behind a buffer that it added; on the eleventh
+# pass's top a BUFx2 placed 15 um from its driver and 160 um from its only load took 177.6 ps once routed. A level
+# with a file of placement estimates estimates every net from placement first: the extraction read after it
+# replaces the estimate of every routed net, and the resizer estimates again each net that it changes. On the
+# partition's routed database with its extraction, a trial repair_design with a 20 um wire limit added 4,122
+# buffers and left 4,122 drivers unannotated and 2,293 partly annotated without the estimates, and none with them.
+# Only the top has such a file: the partition's rounds, signed off as they stand, still time their new nets on the
+# wire load model
+set level_estimates [file dirname [info script]]/../$design/eco_estimates.tcl
+if {[file exists $level_estimates]} {
+  source $level_estimates
+}
+
 # extracted parasitics, then the constraints, whose port budgets count from the routed clock arrivals
 # extracted in a session of its own, which leaves the wires in memory as routed
 set routed_spef $reports/$routed_name.routed.spef
