@@ -5,7 +5,10 @@
 # ten moves in 16 minutes, and the stage repaired no setup; on the eighth pass's trial top after its global route,
 # with the calibrated placement estimates (-9.6 ps, TNS -48.0 ps, 15 endpoints), the same repair took 16 minutes
 # to -5.0 ps at one endpoint
-repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
+# no buffer removal: with the round's placement estimates (flow/lisr_top/eco_estimates.tcl), the first removal on the
+# thirteenth pass's routed top stopped the round in the incremental global route's merge of the two nets (GRT-0703,
+# no segment at the pin), since the routed nets have no global routes
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100
 
 source [file dirname [info script]]/hold.tcl
 
