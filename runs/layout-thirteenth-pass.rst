@@ -1,5 +1,5 @@
-Thirteenth layout pass: the top with the allocator's bank order, to its global route
-===================================================================================
+Thirteenth layout pass: the top with the allocator's bank order
+===============================================================
 
 Both levels were built from empty build folders with ``THREADS=8``: the
 partition from synthesis to its GDS (64 minutes), its views, and the top from
@@ -136,6 +136,178 @@ then the sample builder (49), the offer stage's capture registers (16) and the
 reciprocal (14). The loop has the position token's new step in it and less
 useful skew than in the eleventh pass, since the dispatch and capture goals
 now stay 30 ps inside the window's end. Its paths were not read one by one.
+
+Detailed route
+--------------
+
+The global route was routed in detail as it stood, since a new clock tree
+and global route would have taken the session's remaining time before any
+top could be signed off. ``make top-route`` (``THREADS=8``) ran from 04:01 to
+05:15 UTC (1 h 5 min of detailed routing; the partition's ECO rounds were
+built again beside it, see below). Its violations after the 0th to the 9th
+iteration were 44,240, 14,827, 13,337, 1,109, 122, 16, 4, 3, 3 and 0.
+
+On its extraction (read into both corners in a session of its own) the
+routed top reads -81.7 ps of setup (TNS -18.86 ns) and -22.9 ps of hold
+before repair. 568 endpoints fail setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint family, routed extraction before repair
+     - endpoints
+   * - ``u_request_xbar/g_dispatch`` (dispatch words)
+     - 212
+   * - ``u_request_xbar/g_queue`` (the queues' ``entry_remaining``)
+     - 121
+   * - the allocator's request masks (``attribute_open``,
+       ``starved_position_open``, ``sample_open``, ``position_open``,
+       ``t_open``)
+     - 123
+   * - the sample builder's ``stage3_dt_dy`` and ``stage2_ds_dy``
+     - 48
+   * - the offer stage (``offer_precedes``, ``entry_has_w``,
+       ``entry_pending`` and others)
+     - 26
+   * - the merge buffer's ``ticket``, ``older`` and ``known``
+     - 20
+   * - the reciprocal's ``result`` and ``stage2_inner``
+     - 14
+   * - four single endpoints on the allocator's loop
+     - 4
+
+The worst path starts at the offer stage's ``offer_sample[29]``, whose
+clock arrives at 567.1 ps behind the seven delay buffers of the issue-port
+capture branch, and ends at ``g_dispatch[7].stored[5]``, whose clock
+arrives at 449.9 ps: the capture clock is 117 ps earlier than the launch
+clock. The path itself is about 1,085 ps of the allocator's logic, with
+seven placement buffers (``place*``, 23 to 40 ps each)::
+
+   567.1 ^ u_request_xbar/u_allocator/u_offer/offer_sample[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   637.9 v .../offer_sample[29]$_DFF_P_/QN
+  1323.4 v u_request_xbar/u_allocator/place16565/Y (BUFx6f_ASAP7_75t_L)   fanout 23
+  1458.0 v u_request_xbar/u_allocator/_19125_/Y (AO222x2_ASAP7_75t_R)
+  1652.3   data arrival at u_request_xbar/g_dispatch[7].stored[5]$_DFF_P_/D
+  1570.6   data required (capture clock 1625.9 ps, uncertainty 35.0 ps, setup 36.6 ps)
+   -81.7   slack
+
+The offer stage's registers take the lifted clock for the issue ports'
+input budget, and the same registers launch the allocator's loop. A later
+clock at the dispatch and queue registers, or an early one at the offer
+stage's loop registers, belongs to the clock tree and is for the next clock
+tree run; the repair round cannot move clocks.
+
+ECO rounds on placement estimates
+---------------------------------
+
+Before this top's repair round the ECO rounds read the routed extraction
+alone, so a net that a round added or split had no parasitics and was timed
+on the wire load model (EST-0027). Commit e2541a0 has the top's rounds
+estimate every net from placement with the top's calibrated wire parasitics
+first (``flow/lisr_top/eco_estimates.tcl``); the extraction then replaces
+the routed nets' figures, and the resizer estimates again each net that it
+changes. Trials on the partition's routed database with its extraction
+(scratch sessions in ``/var/cache``, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - extraction alone, then ``repair_design`` with a 20 um wire limit
+     - 4,122 buffers added; 4,122 drivers unannotated and 2,293 partly
+       annotated
+   * - placement estimates, then the extraction, then the same repair
+     - 0 unannotated, 0 partly annotated; worst setup +24.92 ps, as with the
+       extraction alone
+   * - the partition's repair round with such a file, fillers removed after
+       the estimates
+     - the resizer stopped (EST-0104, parasitics out of date)
+   * - the same with the fillers removed first
+     - ran through: 1,190 cells changed (1,197 without the estimates), worst
+       setup +24.7 ps and hold +10.1 ps on its estimates, no EST-0027
+
+Only the top has the file. The partition's rounds, which are signed off as
+they stand, still time their new nets on the wire load model. With the
+change to ``flow/scripts/eco.tcl`` the partition's ECO rounds were built
+again (``make bank-gds THREADS=8``): every database from ``5_4_1_eco_groute``
+to ``6_final`` came out byte for byte the same. Its GDS differs only as a
+new file (written with a new time stamp), so the partition's sign-off ran
+again on it (``build/signoff/lisr_bank``, four jobs) and read SIGNOFF PASS
+with the same figures (setup +16.96 ps, hold +1.59 ps, 16.38 mW).
+
+The top's first repair round with the estimates stopped in its setup repair
+at the resizer's first buffer removal (GRT-0703 in the incremental global
+route's merge of the two nets; the routed nets have no global routes). The
+top's setup repair now runs without buffer removal (commit 27a0b2f).
+
+Repair round
+------------
+
+``make top-eco THREADS=8`` from 05:51 UTC with commit 27a0b2f, on the routed
+database. The round's steps, on the extraction and the placement estimates
+of its changed nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slew and capacitance (``repair_design``)
+     - 59 buffers on 53 nets
+   * - setup over every failing endpoint, no buffer removal (30 min)
+     - -81.7 ps at 585 endpoints to -3.3 ps at 22 (end-point TNS -18.46 ns
+       to -5.8 ps); 570 cells resized (354 of them Vt swaps), 148 buffers,
+       7 clones
+   * - hold on the input paths (``mend_hold_paths``, ``repair_timing -hold``)
+     - 69 delay cells (16 shared); 309 hold buffers, from -22.9 ps at 292
+       endpoints to +10.0 ps
+   * - hold at the register, SRAM, scan-input and scan-port pins
+       (``mend_hold``)
+     - 222 delay cells, all at scan inputs (``*/SI``, 12 ps margin); no pin
+       left for its setup slack
+   * - slew again, and the load-pin step (``mend_load_slew``, 304 ps)
+     - 9 nets repaired; 395 load pins over 304 ps on 156 nets, 156 buffers
+       at the far loads, 48 nets left
+   * - after the round
+     - setup -24.7 ps, hold +9.9 ps; 3,853 cells changed, 8,390 nets to be
+       routed again
+
+The setup repair reached -3.3 ps; the hold cells at the scan inputs and the
+load-pin buffers took it back to -24.7 ps on the same estimates. Which paths
+lost the 21 ps was not read.
+
+The round's route (``5_4_eco``) stopped once on a scan input without an
+access point (DRT-1231 at ``u_ring/u_counter_crossing.held_data[10]``, after
+34,865 and 5,041 violations), and routed again with that cell's four nets
+released: 34,848, 5,007, 3,373, 234, 5, 3, 3 and 0 violations, 37 min. The
+route ended at 07:56 UTC. On its extraction the top reads::
+
+   worst slack max -57.7
+   worst slack min 3.5
+   tns max -11908.9
+
+445 endpoints fail setup, all but three on the allocator's loop (dispatch
+words 149, queues 121, request masks 129) or the sample builder (41). The
+worst path now starts at the allocator's ``cycle[1]`` and passes a delay
+cell that the round's ``repair_timing -hold`` put at the register's output,
+ahead of the fan-out buffer that serves 28 of the loop's gates (excerpt,
+slow corner)::
+
+   489.6 ^ u_request_xbar/u_allocator/cycle[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   560.2 ^ .../cycle[1]$_DFF_P_/QN
+   659.1 ^ u_request_xbar/u_allocator/hold30158/Y (HB4xp67_ASAP7_75t_R)    98.8 ps
+   737.2 ^ u_request_xbar/u_allocator/place24643/Y (BUFx3_ASAP7_75t_L)    fanout 28
+  1644.3   data arrival at u_request_xbar/g_dispatch[1].stored[26]$_DFF_P_/D
+   -57.7   slack
+
+The delay cell drives ``place24643`` and one other gate. Without its 98.8 ps
+this path would read about +40 ps. A hold cell on a register's output delays every
+path that the register launches; the round's hold step placed it where its
+own estimates showed the setup slack, and the route took that slack away.
+The next round must mend such a hold miss at the failing load, or move the
+loop's loads back ahead of the cell. This was found on this top after its
+repair round's route and is not mended in this pass.
 
 Not done
 --------

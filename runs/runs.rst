@@ -537,7 +537,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 5,509 (cells)
-     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
+     - Thirteenth layout pass: the top with the allocator's bank order
    * - ``build/lisr_top``: the top with the allocator's bank order, THREADS=8
      - top
      - placement
@@ -547,7 +547,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not routed
      - not run
      - 108,386 (74%, partitions included)
-     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
+     - Thirteenth layout pass: the top with the allocator's bank order
    * - ``build/lisr_top``: the same top's clock tree, inside the plan's window (482.2 to 558.7 ps)
      - top
      - clock tree
@@ -557,7 +557,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not routed
      - not run
      - not recorded
-     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
+     - Thirteenth layout pass: the top with the allocator's bank order
    * - ``build/lisr_top``: the same top's global route
      - top
      - global route
@@ -567,4 +567,34 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - 0
      - not run
      - not recorded
-     - Thirteenth layout pass: the top with the allocator's bank order, to its global route
+     - Thirteenth layout pass: the top with the allocator's bank order
+   * - ``build/lisr_bank``: the partition's ECO rounds built again with commit e2541a0, THREADS=8
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff/lisr_bank``)
+     - +16.96
+     - 0
+     - +1.59
+     - 0
+     - every database from ``5_4_1_eco_groute`` to ``6_final`` the same as before; routing, drc and lvs pass
+     - 5,509 (cells)
+     - Thirteenth layout pass: the top with the allocator's bank order
+   * - ``build/lisr_top``: the same top's detailed route, THREADS=8
+     - top
+     - detailed route (routed extraction, before repair)
+     - -81.7, worst the offer stage's ``offer_sample[29]`` into ``g_dispatch[7].stored[5]``, capture clock 117 ps before launch
+     - -18,859.3
+     - -22.9
+     - 0 router markers
+     - not run
+     - not recorded
+     - Thirteenth layout pass: the top with the allocator's bank order
+   * - ``build/lisr_top``: the same top's repair round (commit 27a0b2f), on its estimates
+     - top
+     - repair round, before its route
+     - -24.7 (-3.3 after its setup repair)
+     - not recorded
+     - +9.9
+     - not routed
+     - not run
+     - not recorded
+     - Thirteenth layout pass: the top with the allocator's bank order
