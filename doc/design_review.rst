@@ -387,6 +387,28 @@ The stage then reads 482.2 to 558.7 ps on its estimates, 1.3 ps inside the
 window's end, which leaves the routed tree only the plan's 20 ps (record:
 Thirteenth layout pass).
 
+The ECO rounds timed the nets that they added or split on the wire load
+model, so their estimates could not judge a buffer on a long wire. The top's
+rounds now estimate every net from placement before the routed extraction
+replaces the routed nets' figures. The routed top then went from -81.7 ps to
+-57.8 ps at sign-off, and its slew misses of the release run are gone at
+every corner in both modes. The partition's rounds are unchanged (record:
+Thirteenth layout pass).
+
+The top's sign-off run misses only setup at the slow corner, by 57.8 ps. The
+worst path passes a 98.9 ps delay cell that the repair round's hold step put
+at the output of the allocator's ``cycle[1]``, ahead of a fan-out buffer of
+28 loads, so every path from that register carries it. Before repair the
+worst path ran from the offer stage's registers, whose clock is lifted for
+the issue ports, into dispatch registers clocked 117 ps earlier. Both are
+open (same record, pending).
+
+Flat timing of the same top puts the clock sinks of both levels at 468.4 to
+572.3 ps at the slow corner, 103.9 ps apart against the 100 ps limit. The
+clock-tree stage's estimates had put them at 482.2 to 558.7 ps. The latest
+sink is a top register, ``u_request_xbar/w_error_count[0]`` (same record,
+pending).
+
 Suspected but not shown
 -----------------------
 

@@ -309,12 +309,57 @@ The next round must mend such a hold miss at the failing load, or move the
 loop's loads back ahead of the cell. This was found on this top after its
 repair round's route and is not mended in this pass.
 
+Slew round, final database and GDS
+----------------------------------
+
+``make top-gds THREADS=8`` followed from 08:00 UTC. The slew round found 43
+slew or capacitance misses on the repair round's extraction
+(``repair_design``: 28 buffers on 43 nets), and its load-pin step found 132
+pins over 304 ps on 23 nets (23 buffers, 46 nets left). Its hold mend put in
+one delay cell. 470 cells changed and 2,428 nets were routed again: 17,056,
+2,560, 1,740, 146, 6, 3, 3 and 0 violations, 23 min. The final stage, on its
+own extraction, reads::
+
+   worst slack max -57.8
+   worst slack min 6.2
+   tns max -12063.7
+
+The GDS was written at 08:38 UTC.
+
+Sign-off
+--------
+
+``signoff run signoff/lisr_top.toml --record --out build/signoff/lisr_top
+-j 12`` ran from 08:42 to 09:48 UTC (DRC 61 min of it) with the pending list
+of the release run, and read::
+
+   SIGNOFF FAIL lisr_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=11387 wire_length_um=1.1573e+06 power_mw=152.42 period_ns=1.176 setup_slack_ns=-0.057783 hold_slack_ns=0.005703 timed_endpoints=41576
+
+The only failing item that is a miss is setup at the slow corner in the
+functional mode: -57.8 ps at 453 of 19,795 endpoints, TNS -12.06 ns, worst
+the path through the delay cell at ``cycle[1]`` above. The other failing
+items were the release run's pending rows, which no longer match a miss:
+slew at every corner in both modes passes (the load-pin step of both rounds
+buffered the far loads), and hold passes at +5.7 ps. Routing, DRC (the deck
+on 304 of 1,519 windows), the LVS trace, clocks, IR drop (VDD 1.52%, VSS
+1.37%, at the 45 VDD and 60 VSS bumps of the mended bump model), power
+(152.42 mW at the typical corner), the bench (16.00 pixel-components per
+cycle, latency 16), coverage, mutants (survivors 25, 29 and 96) and levels
+pass.
+
+The pending list was written again from this run, one row for the setup
+item, and the slack and electrical checks were run against it (``--only
+slack,electrical --out build/signoff/lisr_top-pending -j 6``, 9 min):
+electrical PASS, slack OPEN on ``setup/func/SS`` alone. The run's lines are
+in ``runs/signoff-lisr_top-thirteenth-pass.txt``.
+
 Not done
 --------
 
-The top was not routed in detail, repaired, signed off or timed flat, and the
-new bump model's IR drop was not computed. The TNS at global route needs
-reading before the detailed route. The clock window has no margin on the
-estimates. The ECO rounds still time their new nets on the wire load model,
-which cost the eleventh pass 173 ps after its repair round's route; that fix
-was not made.
+The top is not signed off: setup at the slow corner misses by 57.8 ps. The
+delay cell at ``cycle[1]`` and the offer stage's lifted launch clock are the
+two causes read here; neither is mended. The hand-off views (``make views``),
+the scan shift, the four-state check and the SLVT share were not run on
+this pass's final databases. The partition's ECO rounds still time their new
+nets on the wire load model.
