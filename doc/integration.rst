@@ -8,12 +8,17 @@ them. The shader core sees only the top's pins on the four edges of the
 outline and its supply pins on M9. The partition's views are handed over as
 well, since the top's timing and layout rest on them.
 
-The design is not signed off. The views and figures below come from the
-release run of release 1.0 (record: Release 1.0: the eighth pass's top
-through its repair rounds and sign-off), on the final databases in
-``build/lisr_bank`` and ``build/lisr_top``. Every figure that involves the
-SRAMs rests on the abstract ``fakeram_256x64`` model and is an estimate (see
-Estimates and open items).
+The design is not signed off. The views and the figures in the sections below
+come from the release run of release 1.0 (record: Release 1.0: the eighth
+pass's top through its repair rounds and sign-off), on the final databases in
+``build/lisr_bank`` and ``build/lisr_top``, unless a figure names the
+thirteenth layout pass. That pass laid the top out again with the RTL of
+today (record: Thirteenth layout pass: the top with the allocator's bank
+order) and signed off both levels: the partition reads SIGNOFF PASS, and the
+top misses only setup at the slow corner (see Estimates and open items). Its
+views have not been written. Every figure that involves the SRAMs rests on
+the abstract ``fakeram_256x64`` model and is an estimate (see Estimates and
+open items).
 
 Views
 -----
@@ -596,7 +601,7 @@ points where the bumps land on its M9 straps, three on each strap under a pad
 bump-sources``). The partition's run feeds its rails along
 its M6 strap pins.
 
-.. list-table:: Static IR drop, sign-off, typical corner, 0.7 V
+.. list-table:: Static IR drop, sign-off of the thirteenth pass, typical corner, 0.7 V
    :header-rows: 1
 
    * - level
@@ -610,10 +615,9 @@ its M6 strap pins.
      - 0.35% (2.5 mV)
      - 0.5%
    * - top
-     - the plan's bumps on its M9 straps, in the release run with 18 more VDD
-       bumps whose pads reached past the die's north and south edges
-     - 1.39% (9.7 mV)
-     - 1.35% (9.4 mV)
+     - the plan's bumps on its M9 straps (thirteenth pass)
+     - 1.52% (10.7 mV)
+     - 1.37% (9.6 mV)
      - 2.5%
 
 Power was estimated by the sign-off command at the typical corner, 0.7 V,
@@ -689,11 +693,14 @@ Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
 run's. The RTL of the top has changed since release 1.0 (the allocator, the
 texel buffer, the reciprocal's operand, the issue queue and the sample
-builder), and no top view has been built from it. The partition's RTL is
-unchanged.
+builder). The thirteenth layout pass built the top from it, but ``make
+views`` has not been run on that pass's databases, so no view below comes
+from it. The partition's RTL is unchanged.
 
-These items are open in the release run and stand in the pending list with
-the figures below.
+These items are open in the thirteenth pass's sign-off runs and stand in the
+pending list with the figures below. The release run's hold and slew misses
+at the top are closed there: hold reads +5.7 ps and slew passes at every
+corner in both modes.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -701,19 +708,14 @@ the figures below.
    * - item
      - figure
    * - top setup, slow corner
-     - -52.1 ps at 180 of 19,636 endpoints (TNS -4.26 ns), on the
-       allocator's loop from the ticket credits and the merge's hold request
-       into the next request masks, the dispatch words and the queues'
-       ``entry_remaining``
-   * - top hold
-     - -1.6 ps at the fast corner, ``texret_data[56]`` into the merge
-       buffer's texel register
-   * - top slew
-     - 81 load pins over 320 ps at the slow corner, up to 368.6 ps, on
-       buffered nets with many loads in the return crossbar, the offer stage
-       and the reciprocal
+     - -57.8 ps at 453 of 19,795 endpoints (TNS -12.06 ns), on the
+       allocator's loop into the dispatch words, the queues'
+       ``entry_remaining`` and the request masks, and on the sample
+       builder; the worst path passes a delay cell that the repair round
+       put at the allocator's ``cycle[1]`` output
    * - flat timing, both levels
-     - setup -52.1 ps at SS in the functional mode, the top's miss above;
-       hold and the fast corner pass; the shift mode was timed with
-       ``scan_en`` held at its port, which can stop the clock at every clock
-       gate in the standalone timer, so it is not counted
+     - setup -57.8 ps at SS in the functional mode, the top's miss above;
+       the clock sinks of both levels at 468.4 to 572.3 ps at SS, 103.9 ps
+       of skew against 100 ps; hold (+3.2 ps at SS, +1.6 ps at FF) and the
+       shift mode, now timed with ``scan_en`` held at the scan flops' SE
+       pins, pass

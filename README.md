@@ -21,9 +21,12 @@ runs and a record of each run that decided something.
 
 Release 1.0 is not signed off. Its release run (`runs/release-1.0.rst`)
 built both levels with the flow of commit 9507601. The partition read
-SIGNOFF PASS and the top SIGNOFF OPEN on setup, hold and slew. Each miss
-stands in `signoff/pending` with its figure and cause, and the integration
-notes list them.
+SIGNOFF PASS and the top SIGNOFF OPEN on setup, hold and slew. The pending
+list in `signoff/pending` now holds the misses of the thirteenth layout
+pass below, one row for each failing item with its figure and cause, and the
+integration notes list them. Every ECO on the tops so far was a stage of the
+flow (the repair and slew rounds); no script or patch of a separate ECO or
+metal change exists to keep.
 
 The RTL has changed since the release run. The allocator's second stage
 grants each bank by a flat blocking mask and offers each bank to the
@@ -36,46 +39,42 @@ selects. Each timing change is proved equal to the logic that it replaced
 (`make prove-*`), and the bank order is checked by the bench's starvation
 run.
 
-The thirteenth layout pass builds both levels from this RTL. The partition,
-built again from synthesis, reads SIGNOFF PASS with setup +16.96 ps and hold
-+1.59 ps at the fast corner, on a scan path inside it (run
-`build/signoff/lisr_bank`). The top is placed at -13.5 ps (TNS -20.4 ps, ideal
-clocks), worst from an issue port into the offer stage. Its clock-tree stage
-now stops the flow when the estimated sinks of both levels leave the plan's
-window (80 ps wide, ending by 560 ps at the slow corner). With the trunk kept
-inside the window, far sinks on nearer leaves and faster late gates, its trial
-on this top meets the window at 483.6 to 559.8 ps (76.2 ps wide). The
-stage's full run then read the window at 482.2 to 558.7 ps (76.5 ps wide),
-setup -23.8 ps (TNS -56.0 ps), worst from `issue3_data[2]` into the offer
-stage's `entry_pending[13]`, and hold +7.6 ps on its estimates. Its global
-route has no overflow and reads -52.5 ps (TNS -8.42 ns) and hold -11.7 ps,
-worst from the sample builder's sub-core select. The top is not yet routed in
-detail (record: Thirteenth layout pass). The figures below are the release run's and do not cover these
-changes.
+The thirteenth layout pass built both levels from this RTL (record:
+Thirteenth layout pass: the top with the allocator's bank order). The
+partition reads SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps at the
+fast corner (run `build/signoff/lisr_bank`). The top was placed, given its
+clock tree inside the plan's window on the tree's estimates, routed with 0
+router markers, and taken through both ECO rounds, whose new nets are now
+timed on the top's placement estimates. Its sign-off run
+(`build/signoff/lisr_top`, twelve jobs) passes every check but one: setup
+at the slow corner misses by 57.8 ps at 453 of 19,795 endpoints (TNS
+-12.06 ns), on the allocator's loop and the sample builder. Hold, slew,
+capacitance, clocks, IR drop, routing, LVS, the bench, coverage and mutants
+pass. That run read FAIL, because the pending list still held the release
+run's slew and hold rows, which no longer match a miss; the list now holds
+the setup row and the flat-timing row, and a run of the slack and
+electrical checks against it reads OPEN on setup alone (record: Thirteenth
+layout pass). The worst path passes a 98.9 ps delay cell that
+the repair round's hold step put at the allocator's `cycle[1]` output, ahead
+of a fan-out buffer of 28 loads, so the next repair round must mend such a
+hold miss at its failing load. The table below gives this run's figures
+where it names it, and the release run's elsewhere.
 
-Closed in the release run, at both levels unless named: routing (0 router
-markers), DRC (the kit's deck on 304 windows of the top), the LVS trace, IR
-drop at the plan's bumps, clock slew, capacitance, hold in flat timing,
-clock insertion and skew (473.8 to 573.3 ps, 99.5 ps at the slow corner), the
-bench (16.00 pixel-components per cycle, latency 16 on every bank),
-coverage, mutants, scan shift, four-state and the SLVT share.
+Closed in the thirteenth pass's sign-off runs, at both levels unless named:
+routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
+the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.37%), slew
+and capacitance, clock slew, hold (top +5.7 ps), the bench (16.00
+pixel-components per cycle, latency 16 on every bank), coverage, mutants
+and the SLVT share (13.5%). The release run had also closed scan shift and
+four-state, which have not been run on this pass's final databases.
 
 Open, in `signoff/pending`:
 
-- Top setup, -52.1 ps at the slow corner at 180 endpoints, on the
-  allocator's loop from the ticket credits' `available` and the merge's
-  `hold_req` into the next request masks. Setup repair on the routed
-  extraction did not close it.
-- Top hold, -1.6 ps at the fast corner on one input-port bit
-  (`texret_data[56]`).
-- Top slew, 81 load pins over 320 ps at the slow corner, up to 368.6 ps, on
-  buffered nets with many loads, which `repair_design` did not change. The
-  repair and slew rounds now buffer such nets, but no top has been routed
-  with that step yet.
-- Flat timing fails on the same setup miss. That run held `scan_en` at its
-  port in shift mode, which can stop the clock at every clock gate in the
-  standalone timer, so its shift-mode pass is not counted (record: Shift mode
-  behind clock gates).
+- Top setup, -57.8 ps at the slow corner at 453 of 19,795 endpoints (TNS
+  -12.06 ns), on the allocator's loop into the dispatch words, the queues'
+  `entry_remaining` and the request masks, and on the sample builder. The
+  worst path passes the repair round's delay cell at `cycle[1]`.
+- Flat timing fails on two items: setup -57.8 ps at SS in the functional mode, the top's miss; and the clock sinks of both levels span 468.4 to 572.3 ps at SS, a skew of 103.9 ps against the 100 ps limit. Hold passes (+3.2 ps at SS, +1.6 ps at FF), and shift mode, now timed with `scan_en` held at the scan flops' SE pins and the clock gates' free, passes at both corners with no unclocked sink or unconstrained endpoint (record: Thirteenth layout pass).
 
 Also open: a `make signoff` from an empty build folder takes longer than a
 working session on this machine (about 11 hours in all), so the release run
@@ -89,35 +88,37 @@ the status counters' clock-gate enable stuck on, which only costs power; a
 flush in the halving step that the next adder treats as zero; and the setup
 router's ready timing, which the interface leaves free.
 
-The design is 393,464 placed cells over the top and eight partitions against
+The design is 393,982 placed cells over the top and eight partitions against
 the plan's 225,000 (an estimate). Eight banks stay, because the locked
 throughput of 16.0 needs them.
 
-Figures come from the release run on the databases of commit 9507601 unless
-the table says otherwise. Everything measured on layout rests on the abstract SRAM model
+Figures marked "thirteenth pass" come from the sign-off runs of the thirteenth
+layout pass (`build/signoff/lisr_bank`, `build/signoff/lisr_top`, flow at
+commit 27a0b2f); the others come from the release run on the databases of
+commit 9507601. Everything measured on layout rests on the abstract SRAM model
 (`fakeram_256x64`) and is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 (four writes in every cycle from 459 to 1,073) | release run, bench `test=workload` in the top's sign-off run |
-| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | release run, bench `test=latency` |
-| partition timing, slow corner | 1.176 ns | setup +18.97 ps, hold +9.48 ps (fast corner), every slack item met: SIGNOFF PASS | release run, `build/signoff/lisr_bank` |
-| top timing, slow corner | 1.176 ns | setup -52.1 ps at 180 of 19,636 endpoints (TNS -4.26 ns), the allocator's loop; hold -1.6 ps at one input-port path (fast corner) | release run, `build/signoff/lisr_top` |
-| flat timing, both levels, SS and FF, both modes | met | setup -52.1 ps at SS in func mode, the top's miss; hold +8.1 ps (SS) and +7.0 ps (FF); shift mode timed with scan_en held at its port, so not counted; every driver with loads annotated | release run, `scripts/flat_timing.py` |
-| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 473.8 to 573.3 ps at SS, skew 99.5 ps; 312.6 to 386.3 ps at FF, skew 73.8 ps | release run, `scripts/flat_timing.py` |
-| slew, capacitance | 320 ps, the cells' limits | partition: pass; top: 81 pins over 320 ps at SS, up to 368.6 ps; capacitance passes | release run, sign-off `electrical` |
-| clock slew | 60 ps | pass at both levels | release run, sign-off `clocks` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.39%, VSS 1.35%, fed also by 18 VDD bumps whose pads reached past the die's edges, which the bump model now leaves out; not yet run with the 45 VDD bumps left | release run, sign-off `ir` |
-| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | release run, sign-off `routing`, `drc`, `lvs` |
-| power, sustained workload, typical corner | estimate | partition 16.57 mW; top with eight partitions 153.14 mW | release run, sign-off `power` |
-| SLVT share of cells | at most 28% | 14.1% over both levels (partition 13.8%, top's own cells 15.0%) | release run, `scripts/vt_share.py` |
+| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | thirteenth pass, bench `test=workload` in the top's sign-off run |
+| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | thirteenth pass, bench `test=latency` |
+| partition timing, slow corner | 1.176 ns | setup +16.96 ps, hold +1.59 ps (fast corner), every slack item met: SIGNOFF PASS | thirteenth pass, `build/signoff/lisr_bank` |
+| top timing, slow corner | 1.176 ns | setup -57.8 ps at 453 of 19,795 endpoints (TNS -12.06 ns), the allocator's loop and the sample builder; hold +5.7 ps | thirteenth pass, `build/signoff/lisr_top` |
+| flat timing, both levels, SS and FF, both modes | met | setup -57.8 ps at SS in func mode, the top's miss; hold +3.2 ps (SS) and +1.6 ps (FF); shift mode passes at SS and FF (scan_en held at the scan flops' SE pins); every driver with loads annotated, no unclocked sink, no unconstrained endpoint | thirteenth pass, `scripts/flat_timing.py` |
+| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 468.4 to 572.3 ps at SS, skew 103.9 ps: fails; 308.7 to 392.2 ps at FF, skew 83.5 ps | thirteenth pass, `scripts/flat_timing.py` |
+| slew, capacitance | 320 ps, the cells' limits | pass at both levels, every corner and mode | thirteenth pass, sign-off `electrical` |
+| clock slew | 60 ps | pass at both levels | thirteenth pass, sign-off `clocks` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.52%, VSS 1.37%, at the 45 VDD and 60 VSS bumps whose pads lie on the die | thirteenth pass, sign-off `ir` |
+| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | thirteenth pass, sign-off `routing`, `drc`, `lvs` |
+| power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.42 mW | thirteenth pass, sign-off `power` |
+| SLVT share of cells | at most 28% | 13.5% over both levels (partition 13.8%, top's own cells 12.6%) | thirteenth pass, `scripts/vt_share.py` on the final netlists |
 | scan | every chain shifts | 37 chains at the top, 4 in the partition, 52,840 flip-flops: pass | release run, `make scan-bank scan-top` |
 | partition utilization | 54% | 53.9% synthesized, 57.3% placed, 60.7% of the core after the slew round | release run, `make check-floorplan`, sign-off `placement` |
 | channels between partitions | at most 12 um | 10.368 um | `make check-top-floorplan` |
 | spine height | confirmed by the top's global route | 79.92 um, no overflow in the top's global route | eighth pass, `runs/layout-eighth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained; the top's sign-off `slack` and `sdc` items judge them | release run |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | release run, sign-off `coverage` |
-| cells | about 225,000 planned (estimate) | 393,464 placed over the top and eight partitions (partition 38,551, top's own 85,056) | release run, `scripts/vt_share.py` |
+| cells | about 225,000 planned (estimate) | 393,982 placed over the top and eight partitions (partition 38,553, top's own 85,558) | thirteenth pass, `scripts/vt_share.py` |
 
 ## Tools
 
@@ -162,8 +163,8 @@ The project's own checks, beside the sign-off command:
 | --- | --- | --- |
 | scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on both final databases of the release run, the top's 37 chains with the partition's netlist linked in (`runs/release-1.0.rst`) |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes in the release run (`runs/four-state.rst`, `runs/release-1.0.rst`) |
-| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails in the release run on setup only (-52.1 ps, the top's miss); hold, the shift mode, insertion and skew pass (`runs/release-1.0.rst`), before shift mode had its clock and constraint checks; fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
-| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the final netlists of the release run, 14.1% (`runs/release-1.0.rst`); fails on its bad inputs |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails on the thirteenth pass's top on setup (-57.8 ps, the top's miss) and skew (103.9 ps at SS); hold and both corners of the shift mode pass, with no unclocked sink or unconstrained endpoint (record: Thirteenth layout pass); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
+| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the thirteenth pass's final netlists, 13.5% (record: Thirteenth layout pass); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
 | equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset), the issue queue's write select (Yosys `equiv_*`, register by register) and the sample builder's sub-core selects (SymbiYosys k-induction from reset, under the sample protocol as assumptions, in nine tasks whose mutual reliance is argued by hand) | `make prove-reciprocal-operand`, `make prove-issue-queue`, `make prove-sample-builder` | all three pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks; Sample builder sub-core selects); not in CI |
 
