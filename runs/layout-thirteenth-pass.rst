@@ -354,12 +354,41 @@ slack,electrical --out build/signoff/lisr_top-pending -j 6``, 9 min):
 electrical PASS, slack OPEN on ``setup/func/SS`` alone. The run's lines are
 in ``runs/signoff-lisr_top-thirteenth-pass.txt``.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.py --top-out build/signoff/lisr_top --bank-out
+build/signoff/lisr_bank --out build/signoff/flat`` ran from 09:43 to
+10:12 UTC on both levels' sign-off netlists and parasitics, the first full
+design that its shift mode, holding ``scan_en`` at the scan flops' SE pins
+and leaving the clock gates' free, has timed::
+
+   func  SS  setup    -57.8 ps (TNS -12090.0)  hold      3.2 ps (TNS 0.0)  unannotated drivers 0  unclocked 0  unconstrained 0  FAIL
+   func  SS  clk sinks 52,780, other clocks 155, sequential instances 52,935  insertion 468.4 to 572.3 ps  skew 103.9 ps late, 94.4 ps early
+   func  FF  setup    181.1 ps (TNS 0.0)  hold      1.6 ps (TNS 0.0)  unannotated drivers 0  unclocked 0  unconstrained 0  PASS
+   func  FF  clk sinks 52,780, other clocks 155, sequential instances 52,935  insertion 308.7 to 392.2 ps  skew 83.5 ps late, 72.4 ps early
+   shift SS  setup    422.9 ps (TNS 0.0)  hold      3.2 ps (TNS 0.0)  unannotated drivers 0  unclocked 0  unconstrained 0  PASS
+   shift FF  setup    672.0 ps (TNS 0.0)  hold      1.6 ps (TNS 0.0)  unannotated drivers 0  unclocked 0  unconstrained 0  PASS
+   FAIL func SS: skew 103.9 ps is above 100 ps
+   CLOCK TREE FAIL
+   FLAT TIMING FAIL
+
+The clock sinks spread wider once routed than on the clock-tree stage's
+estimates (482.2 to 558.7 ps): the top's own 8,644 sinks lie at 477.5 to
+572.3 ps, the latest ``u_request_xbar/w_error_count[0]``, and the
+partitions' from 468.6 ps (``u_bank4``) to 552.2 ps (``u_bank6``). The
+plan's 20 ps for the routed tree was not enough at either end. Flat hold at
+the fast corner is +1.6 ps, against +5.7 ps in the top's own sign-off run.
+
+``scripts/vt_share.py`` on the final netlists: 13.5% SLVT over both levels
+(partition 13.8%, top's own cells 12.6%), 393,982 cells, VT SHARE PASS.
+
 Not done
 --------
 
 The top is not signed off: setup at the slow corner misses by 57.8 ps. The
 delay cell at ``cycle[1]`` and the offer stage's lifted launch clock are the
 two causes read here; neither is mended. The hand-off views (``make views``),
-the scan shift, the four-state check and the SLVT share were not run on
-this pass's final databases. The partition's ECO rounds still time their new
+the scan shift and the four-state check were not run on this pass's final
+databases. The partition's ECO rounds still time their new
 nets on the wire load model.

@@ -598,3 +598,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Thirteenth layout pass: the top with the allocator's bank order
+   * - ``build/lisr_top``: the same top's final database, signed off (``build/signoff/lisr_top``) and timed flat (``build/signoff/flat``)
+     - top
+     - sign-off (SIGNOFF FAIL on stale pending rows; OPEN on setup alone with the rows rewritten)
+     - -57.8, worst the allocator's ``cycle[1]`` through the repair round's delay cell into ``g_dispatch[1].stored[26]``
+     - -12,060
+     - +5.7 (flat +1.6 at FF)
+     - 0 router markers
+     - drc, lvs and routing pass; flat clock skew 103.9 ps at SS fails
+     - 11,387 (top's own cells)
+     - Thirteenth layout pass: the top with the allocator's bank order
