@@ -377,7 +377,9 @@ The clock sinks spread wider once routed than on the clock-tree stage's
 estimates (482.2 to 558.7 ps): the top's own 8,644 sinks lie at 477.5 to
 572.3 ps, the latest ``u_request_xbar/w_error_count[0]``, and the
 partitions' from 468.6 ps (``u_bank4``) to 552.2 ps (``u_bank6``). The
-plan's 20 ps for the routed tree was not enough at either end. Flat hold at
+routed window starts 13.8 ps earlier and ends 13.6 ps later than the
+estimates, 27.4 ps wider in all, where the plan allows the routed tree 20 ps
+of the skew limit. Flat hold at
 the fast corner is +1.6 ps, against +5.7 ps in the top's own sign-off run.
 
 ``scripts/vt_share.py`` on the final netlists: 13.5% SLVT over both levels
