@@ -9,16 +9,15 @@ outline and its supply pins on M9. The partition's views are handed over as
 well, since the top's timing and layout rest on them.
 
 The design is not signed off. The views and the figures in the sections below
-come from the release run of release 1.0 (record: Release 1.0: the eighth
-pass's top through its repair rounds and sign-off), on the final databases in
-``build/lisr_bank`` and ``build/lisr_top``, unless a figure names the
-thirteenth layout pass. That pass laid the top out again with the RTL of
-today (record: Thirteenth layout pass: the top with the allocator's bank
-order) and signed off both levels: the partition reads SIGNOFF PASS, and the
-top misses only setup at the slow corner (see Estimates and open items). Its
-views have not been written. Every figure that involves the SRAMs rests on
-the abstract ``fakeram_256x64`` model and is an estimate (see Estimates and
-open items).
+come from the thirteenth layout pass (record: Thirteenth layout pass: the top
+with the allocator's bank order), on the final databases in
+``build/lisr_bank`` and ``build/lisr_top``, unless a figure names another
+run. That pass laid the top out with the RTL of today and signed off both
+levels: the partition reads SIGNOFF PASS, and the top misses only setup at
+the slow corner; flat timing of both levels also reads 103.9 ps of clock skew
+against 100 ps (see Estimates and open items). Every figure that involves the
+SRAMs rests on the abstract ``fakeram_256x64`` model and is an estimate (see
+Estimates and open items).
 
 Views
 -----
@@ -32,7 +31,11 @@ view below exists and is not empty, and it fails otherwise, as it does when a
 database is missing. ``make signoff`` runs it after the sign-off runs and the
 project's own checks. Each level's folder also keeps the sessions' logs and
 the constraints that its timing models were written from
-(``lisr_bank.views.sdc``, ``lisr_top.views.sdc``).
+(``lisr_bank.views.sdc``, ``lisr_top.views.sdc``). Each timing model is
+written in a session with its corner alone. On the thirteenth pass's final
+databases ``make views`` wrote all 27 views and read VIEWS PASS in 10.7
+minutes; the top's fast model gives ``texreq_valid`` 478 to 601 ps of
+clock-to-output against 741 to 1,036 ps in its slow one.
 
 .. list-table:: Hand-off views in ``build/views``
    :header-rows: 1
@@ -87,9 +90,10 @@ arrival. The written SDC names that register with ``-reference_pin``, so it
 can be read without the procedure.
 
 The kit has one extraction model, so a single SPEF per level serves the SS,
-TT and FF corners. The sign-off command extracts the same layout again, and
-its SPEF of either level has the same values as the one handed over. The two
-differ only in the names of some clock-tree nets (1,528 at the top), in which
+TT and FF corners. The sign-off command extracts the same layout again. In
+the release run its SPEF of either level had the same values as the one
+handed over (not compared again on the thirteenth pass). The two differed
+only in the names of some clock-tree nets (1,528 at the top), in which
 the sign-off command removes the escape before a slash. The SPEF handed over
 keeps the names of the netlists handed over.
 
@@ -410,8 +414,8 @@ both levels.
 
 The figures below were measured by flat timing of both routed levels
 (``scripts/flat_timing.py``, parasitics of each level from its sign-off
-extraction) in the release run. Insertion is the late arrival and includes
-the trunk.
+extraction) on the thirteenth pass. Insertion is the late arrival and
+includes the trunk.
 
 .. list-table:: ``clk`` insertion by placement (ps)
    :header-rows: 1
@@ -424,79 +428,81 @@ the trunk.
      - FF latest
    * - ``u_bank0``
      - 5,517
-     - 480.1
-     - 544.8
-     - 325.3
-     - 372.3
+     - 468.4
+     - 533.2
+     - 314.6
+     - 361.7
    * - ``u_bank1``
      - 5,517
-     - 484.0
-     - 548.7
-     - 328.3
-     - 375.3
+     - 474.7
+     - 539.5
+     - 319.6
+     - 366.6
    * - ``u_bank2``
      - 5,517
-     - 495.0
-     - 559.7
-     - 337.3
-     - 384.3
+     - 487.4
+     - 552.2
+     - 330.8
+     - 377.8
    * - ``u_bank3``
      - 5,517
-     - 493.5
-     - 558.2
-     - 336.5
-     - 383.5
+     - 479.9
+     - 544.7
+     - 324.4
+     - 371.4
    * - ``u_bank4``
      - 5,517
-     - 480.5
-     - 545.2
-     - 325.7
-     - 372.7
+     - 468.6
+     - 533.4
+     - 314.8
+     - 361.8
    * - ``u_bank5``
      - 5,517
-     - 484.9
-     - 549.6
-     - 329.1
-     - 376.1
+     - 472.0
+     - 536.8
+     - 317.3
+     - 364.3
    * - ``u_bank6``
      - 5,517
-     - 497.2
-     - 561.9
-     - 339.4
-     - 386.3
+     - 487.3
+     - 552.2
+     - 330.8
+     - 377.8
    * - ``u_bank7``
      - 5,517
-     - 494.1
-     - 558.8
-     - 337.1
-     - 384.0
+     - 480.0
+     - 544.8
+     - 324.5
+     - 371.5
    * - top's own registers
-     - 8,565
-     - 473.8
-     - 573.3
-     - 312.6
-     - 374.6
+     - 8,644
+     - 477.5
+     - 572.3
+     - 308.7
+     - 392.2
    * - all
-     - 52,701
-     - 473.8
-     - 573.3
-     - 312.6
-     - 386.3
+     - 52,780
+     - 468.4
+     - 572.3
+     - 308.7
+     - 392.2
 
-The skew is 99.5 ps at SS, inside the 100 ps limit, and 73.8 ps at FF, both
-from the late analysis (89.5 ps and 62.9 ps from the early one). Insertion
-stays within 595 ps. A partition's sinks are its 5,515 flip-flops and two
-SRAMs, and each partition's latest sink is ``u_setup.q[84]``, which has a
-clock buffer of its own. The top's latest sinks are the dispatch registers,
-which the clock plan puts 20 ps after the median (Lenticular-ISR plan,
-section Clock tree). Within the partition alone, its sign-off run reads a
-clock arrival of 255.4 ps at SS and 160.7 ps at FF from its own clock pin,
-with 61.0 ps of skew.
+The skew is 103.9 ps at SS, over the 100 ps limit, and 83.5 ps at FF, both
+from the late analysis (94.4 ps and 72.4 ps from the early one). Insertion
+stays within 595 ps. The earliest sinks are the lookup registers of
+``u_bank0`` and ``u_bank4``, whose clock pins the trunk reaches 19 ps before
+those of ``u_bank2`` and ``u_bank6`` (240.7 against 259.7 ps at SS on the
+flow's extraction); the latest is the top's ``w_error_count[0]``. A
+partition's sinks are its 5,515 flip-flops and two SRAMs, and each
+partition's latest sink is ``u_setup.q[84]``, which has a clock buffer of its
+own. Within the partition alone, its sign-off run reads a mean clock arrival
+of 255.6 ps at SS and 160.8 ps at FF from its own clock pin, with 61.1 ps of
+skew.
 
 ``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the south edge and
 reaches only the top's ring node, its control registers and the ring side
-of the crossings, 155 flip-flops in all. In the top's sign-off run their
-mean insertion was 145.9 ps at SS and 91.2 ps at FF. In the shift mode both
+of the crossings, 155 flip-flops in all. Flat timing reads their mean
+insertion as 183.0 ps at SS and 116.4 ps at FF (late analysis). In the shift mode both
 clocks run at 10 ns.
 
 Resets
@@ -557,16 +563,11 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
      - ``clk``
      - 1,379
      - inverted
-   * - 32 to 34
+   * - 32 to 35
      - top
      - ``clk``
-     - 2,141
+     - 2,161
      - inverted
-   * - 35
-     - top
-     - ``clk``
-     - 2,142
-     - true
    * - 36
      - top
      - ``ring_clk``
@@ -574,10 +575,10 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
      - inverted
 
 SDFHx1 has only an inverted output, so a chain of odd length delivers its
-input inverted. The longest chain shifts in 2,142 cycles, 21.4 us at 100 MHz.
-The chains hold 52,840 flip-flops in all. ``make scan-bank scan-top`` shifted
-a pattern through every chain of the release run's final databases and
-passed. The partition's chains were stitched by clock gate and location in
+input inverted. The longest chain shifts in 2,161 cycles, 21.6 us at 100 MHz.
+The chains hold 52,919 flip-flops in all. ``make scan-top`` and ``make
+scan-bank`` shifted a pattern through every chain of the thirteenth pass's
+final databases and passed. The partition's chains were stitched by clock gate and location in
 its placement stage (record Scan shift through the placed partition).
 
 Power
@@ -622,7 +623,8 @@ its M6 strap pins.
 
 Power was estimated by the sign-off command at the typical corner, 0.7 V,
 with the activity of the testbench's sustained workload run
-(``test=workload``, 1,710 ns at the 1.176 ns clock). It adds 2.5 mW to the
+(``test=workload``, 1,700.1 ns at the 1.176 ns clock), in the thirteenth
+pass's sign-off runs of both levels. It adds 2.5 mW to the
 Liberty power of each SRAM, as the specification counts it.
 
 .. list-table:: Power estimate (mW)
@@ -634,15 +636,15 @@ Liberty power of each SRAM, as the specification counts it.
      - clock, own cells
      - leakage, own cells
    * - partition, one placement
-     - 16.57
+     - 16.38
      - 9.88 (two SRAMs)
-     - 1.60
-     - 0.40
+     - 1.61
+     - 0.39
    * - top, with eight partitions
-     - 153.14
-     - 132.56 (eight partitions)
-     - 5.01
-     - 0.26
+     - 152.42
+     - 131.05 (eight partitions)
+     - 5.28
+     - 0.24
 
 Latency and throughput
 ----------------------
@@ -654,8 +656,9 @@ the specification's limit, as the pipeline is built to give (Lenticular-ISR
 plan, section Pipeline and latency). A sample's texture request leaves 19
 cycles after its issue transfer. The sustained workload (``test=workload``)
 writes 16.00 pixel-components per cycle, with four writes in every cycle from
-cycle 459 to cycle 1,073. These are RTL runs of the bench in the release run's sign-off runs, in which
-the gate-level runs of the bench on both levels' final netlists passed too.
+cycle 458 to cycle 1,073. These are RTL runs of the bench in the thirteenth
+pass's sign-off run of the top, in which the gate-level runs of the bench on
+the synthesized and final netlists passed too.
 
 .. list-table:: Measured latency (cycles)
    :header-rows: 1
@@ -691,11 +694,10 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's. The RTL of the top has changed since release 1.0 (the allocator, the
-texel buffer, the reciprocal's operand, the issue queue and the sample
-builder). The thirteenth layout pass built the top from it, but ``make
-views`` has not been run on that pass's databases, so no view below comes
-from it. The partition's RTL is unchanged.
+run's. The views were written from the thirteenth pass's final databases,
+built from the RTL of today; the RTL of the top has changed since release 1.0
+(the allocator, the texel buffer, the reciprocal's operand, the issue queue
+and the sample builder), and the partition's has not.
 
 These items are open in the thirteenth pass's sign-off runs and stand in the
 pending list with the figures below. The release run's hold and slew misses

@@ -386,6 +386,15 @@ the fast corner is +1.6 ps, against +5.7 ps in the top's own sign-off run.
 all 37 chains, the partitions' 32 of 1,378 or 1,379 flip-flops, four of
 2,161 and the ring chain of 155, 52,919 scan flip-flops.
 
+``make scan-bank`` on the partition's final database (85 s, in a later
+session): SCAN PASS on its four chains (1,378 and three of 1,379), 5,515 scan
+flip-flops, 82 clock gates enabled from ``scan_en``.
+
+``make views`` on the final databases of both levels (10.7 min, in the same
+later session): VIEWS PASS, 27 views, each timing model written in a session
+of its own corner. The top's fast model gives ``texreq_valid`` 478 to 601 ps
+of clock-to-output, against 741 to 1,036 ps in its slow one.
+
 ``scripts/vt_share.py`` on the final netlists: 13.5% SLVT over both levels
 (partition 13.8%, top's own cells 12.6%), 393,982 cells, VT SHARE PASS.
 
@@ -394,7 +403,6 @@ Not done
 
 The top is not signed off: setup at the slow corner misses by 57.8 ps. The
 delay cell at ``cycle[1]`` and the offer stage's lifted launch clock are the
-two causes read here; neither is mended. The hand-off views (``make views``),
-and the partition's scan shift were not run on this pass's final
-databases. The partition's ECO rounds still time their new
+two causes read here; neither is mended (a trial is recorded under Slew
+round with setup repair). The partition's ECO rounds still time their new
 nets on the wire load model.

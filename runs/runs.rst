@@ -608,3 +608,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - drc, lvs and routing pass; flat clock skew 103.9 ps at SS fails
      - 11,387 (top's own cells)
      - Thirteenth layout pass: the top with the allocator's bank order
+   * - ``build/lisr_top``: the thirteenth pass's top, slew round with setup repair and clock columns (commit 7e9ef87, THREADS=8), taken out again
+     - top
+     - slew round, routed and extracted
+     - -77.1 (-1.2 on the round's estimates), worst ``u_bank7`` ``res_data[2]`` into the return crossbar's lane 5
+     - -4,429.6
+     - +6.3
+     - 0 router markers
+     - not run
+     - not recorded
+     - Slew round with setup repair

@@ -57,7 +57,10 @@ electrical checks against it reads OPEN on setup alone (record: Thirteenth
 layout pass). The worst path passes a 98.9 ps delay cell that
 the repair round's hold step put at the allocator's `cycle[1]` output, ahead
 of a fan-out buffer of 28 loads, so the next repair round must mend such a
-hold miss at its failing load. The table below gives this run's figures
+hold miss at its failing load. A slew round that repaired setup on the
+routed extraction was built and taken out again: -1.2 ps on its estimates,
+-77.1 ps once its changed nets were routed (record: Slew round with setup
+repair). The table below gives this run's figures
 where it names it, and the release run's elsewhere.
 
 Closed in the thirteenth pass's sign-off runs, at both levels unless named:
@@ -65,8 +68,9 @@ routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
 the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.37%), slew
 and capacitance, clock slew, hold (top +5.7 ps), the bench (16.00
 pixel-components per cycle, latency 16 on every bank), coverage, mutants
-and the SLVT share (13.5%). The scan shift through the top's 37 chains passes
-on the final database; four-state passes on the RTL (record: Four-state reset
+and the SLVT share (13.5%). The scan shift through every chain passes on both
+levels' final databases, and `make views` wrote the hand-off views from them
+(VIEWS PASS, 27 views); four-state passes on the RTL (record: Four-state reset
 simulation) and has no layout input.
 
 Open, in `signoff/pending`:
@@ -113,7 +117,8 @@ commit 9507601. Everything measured on layout rests on the abstract SRAM model
 | routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | thirteenth pass, sign-off `routing`, `drc`, `lvs` |
 | power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.42 mW | thirteenth pass, sign-off `power` |
 | SLVT share of cells | at most 28% | 13.5% over both levels (partition 13.8%, top's own cells 12.6%) | thirteenth pass, `scripts/vt_share.py` on the final netlists |
-| scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,161, the ring chain of 155), 52,919 flip-flops: pass | thirteenth pass, `make scan-top` on the final database |
+| scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,161, the ring chain of 155), 52,919 flip-flops: pass; the partition's four chains: pass | thirteenth pass, `make scan-top` and `make scan-bank` on the final databases |
+| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS | thirteenth pass, `make views` |
 | partition utilization | 54% | 53.9% synthesized, 57.3% placed, 60.7% of the core after the slew round | release run, `make check-floorplan`, sign-off `placement` |
 | channels between partitions | at most 12 um | 10.368 um | `make check-top-floorplan` |
 | spine height | confirmed by the top's global route | 79.92 um, no overflow in the top's global route | eighth pass, `runs/layout-eighth-pass.rst` |
@@ -162,7 +167,7 @@ The project's own checks, beside the sign-off command:
 
 | check | target | state |
 | --- | --- | --- |
-| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on the thirteenth pass's final top, its 37 chains with the partition's netlist linked in (record: Thirteenth layout pass), and on the release run's partition (`runs/release-1.0.rst`) |
+| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on the thirteenth pass's final top, its 37 chains with the partition's netlist linked in (record: Thirteenth layout pass), and on the same pass's partition, its four chains |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes in the release run (`runs/four-state.rst`, `runs/release-1.0.rst`) |
 | flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails on the thirteenth pass's top on setup (-57.8 ps, the top's miss) and skew (103.9 ps at SS); hold and both corners of the shift mode pass, with no unclocked sink or unconstrained endpoint (record: Thirteenth layout pass); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
 | SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the thirteenth pass's final netlists, 13.5% (record: Thirteenth layout pass); fails on its bad inputs |
