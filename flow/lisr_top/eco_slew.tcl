@@ -9,3 +9,114 @@ unset_dont_use $hold_cells
 mend_hold_paths 5 6 HB2xp67_ASAP7_75t_R 70 {} 10.0
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
+
+# delay cells on failing setup paths
+# the repair round's hold step can put a delay cell where the setup paths run: on the thirteenth pass,
+# repair_timing -hold put a 98.9 ps HB4xp67 (hold30158) at the output of the allocator's cycle[1], ahead of a fan-out
+# buffer of 28 loads, and 405 of the 453 endpoints that failed setup at sign-off (-57.8 ps) ran through it, each of
+# them positive without it. Every delay cell on a failing setup path becomes a BUFx2 (SLVT), and each register pin
+# whose hold slack falls under 5 ps by the swap gets a delay cell of its own (trial_hold_N): on the thirteenth pass
+# these were the allocator's own[18] (-6.8 ps, with 469.6 ps of setup slack) and own[7].
+# Setup repair is not run here: on the same round, repair_timing -setup reached -1.2 ps on its estimates and -77.1 ps
+# once its 1,375 changed cells were routed (record: Slew round with setup repair).
+# The edits are made in the database, since the resizer stops on the next command after a swap made outside its own
+# commands (EST-0104, inconsistent parasitics state), and insert_buffer is one. The slack report after the swap is
+# taken with scan_en free
+set swapped {}
+foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    if {[string match HB* [get_property $inst ref_name]]} { lappend swapped [get_full_name $inst] }
+  }
+}
+set swapped [lsort -unique $swapped]
+unset_case_analysis [get_ports scan_en]
+set before_hold {}
+foreach end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100000 -endpoint_path_count 1 -corner fast] {
+  lappend before_hold [get_full_name [get_property $end endpoint]]
+}
+foreach name $swapped {
+  set inst [$block findInst $name]
+  puts "setup delay cells: $name [[$inst getMaster] getName] -> BUFx2_ASAP7_75t_SL"
+  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+}
+report_worst_slack -max -digits 1
+set mend {}
+foreach end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100000 -endpoint_path_count 1 -corner fast] {
+  set name [get_full_name [get_property $end endpoint]]
+  if {[lsearch -exact $before_hold $name] >= 0 || [get_property [get_property $end endpoint] is_port]} continue
+  lappend mend [list $name [get_property $end slack]]
+}
+set n 0
+foreach item $mend {
+  lassign $item name slack
+  set setup [get_property [sta::find_pin $name] slack_max]
+  puts "setup delay cells: hold [format %.1f $slack] ps at $name, setup [format %.1f $setup] ps"
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  set net [$iterm getNet]
+  set load [$iterm getInst]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R] trial_hold_$n]
+  set cellnet [odb::dbNet_create $block trial_hold_net_$n]
+  $iterm disconnect
+  $iterm connect $cellnet
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $cellnet
+  $cell setLocation {*}[$load getLocation]
+  $cell setPlacementStatus PLACED
+  incr n
+}
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+report_worst_slack -max -digits 1
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+# partitions' clock columns
+# each column buffer of the trunk drives the clock pins of two partitions; on the thirteenth pass's routed top the
+# columns reached them at 240.7 to 259.7 ps (SS), and flat timing read the clock sinks of both levels from 468.4 ps
+# (u_bank0's lookup registers) to 572.3 ps (the top's w_error_count[0]), a skew of 103.9 ps against 100 ps. A column
+# that arrives more than the tolerance before the latest takes the slowest threshold voltage of its cell that keeps it
+# at or before the latest: the cells have one footprint, so no cell moves. On that database the first column went
+# from SLVT to RVT (240.7 to 257.0 ps) and the second to LVT (245.3 to 251.4 ps), which puts those partitions' earliest
+# registers after the top's earliest (477.5 ps); the partitions' interface paths had 45 ps of setup and 88 ps of
+# hold at the least.
+# The swap is made last, in the database: the resizer stops on a swap made outside its own commands (EST-0104)
+proc partition_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend pins [get_pins [$inst getName]/clk]
+  }
+  return $pins
+}
+proc balance_partition_columns {tolerance} {
+  set block [ord::get_db_block]
+  set pins [partition_clock_pins]
+  if {[llength $pins] == 0} { error "clock columns: no partition clock pins" }
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set drivers [dict create]
+  foreach pin $pins {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} { error "clock columns: [get_full_name $pin] has no single driver" }
+    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  dict for {name loads} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set early [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_max_rise}]]
+    puts [format "clock columns: %s (%s) at %.1f ps, the latest column at %.1f ps" $name $master $early $latest]
+    if {$latest - $early <= $tolerance} continue
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} { error "clock columns: $name is a $master" }
+    set chosen $master
+    foreach candidate [list ${base}L ${base}R] {
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      if {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin arrival_max_rise}]] <= $latest} { set chosen $candidate }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    puts [format "clock columns: %s %s -> %s, partition clock pins at %s ps" $name $master $chosen \
+      [join [lmap pin $loads {format %.1f [get_property $pin arrival_max_rise]}] { }]]
+  }
+}
+balance_partition_columns 10.0
