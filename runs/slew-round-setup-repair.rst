@@ -19,8 +19,10 @@ own, not the sign-off command):
 - 453 endpoints fail setup, worst -57.8 ps. The worst path of 405 of them
   passes ``u_request_xbar/u_allocator/hold30158``, an HB4xp67 of 98.9 ps
   that the repair round's ``repair_timing -hold`` put at the output of the
-  allocator's ``cycle[1]``, ahead of a fan-out buffer of 28 loads. Every one
-  of the 405 is positive without that cell's delay.
+  allocator's ``cycle[1]``, ahead of a fan-out buffer of 28 loads. Each of
+  those 405 worst paths is positive without that cell's delay; other paths
+  into the same endpoints were not read here (the next pass found the offer
+  stage's at -38.4 ps).
 - The other 48 are the sample builder (``stage3_dt_dy`` from
   ``stage2_core_select[0]``, to -47.3 ps; ``stage2_ds_dy`` from
   ``stage1_core_select[1]``, to -23.4 ps), ``u_bank7``'s ``res_data[2]``

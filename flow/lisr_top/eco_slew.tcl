@@ -13,8 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 # delay cells on failing setup paths
 # the repair round's hold step can put a delay cell where the setup paths run: on the thirteenth pass,
 # repair_timing -hold put a 98.9 ps HB4xp67 (hold30158) at the output of the allocator's cycle[1], ahead of a fan-out
-# buffer of 28 loads, and 405 of the 453 endpoints that failed setup at sign-off (-57.8 ps) ran through it, each of
-# them positive without it. Every delay cell on a failing setup path becomes a BUFx2 (SLVT), and each register pin
+# buffer of 28 loads, and the worst path of 405 of the 453 endpoints that failed setup at sign-off (-57.8 ps) ran
+# through it (without the cell's delay those paths pass, but the offer stage's paths into the same dispatch registers
+# still read -38.4 ps once it was gone). Every delay cell on a failing setup path becomes a BUFx2 (SLVT), and each register pin
 # whose hold slack falls under 5 ps by the swap gets a delay cell of its own (trial_hold_N): on the thirteenth pass
 # these were the allocator's own[18] (-6.8 ps, with 469.6 ps of setup slack) and own[7].
 # Setup repair is not run here: on the same round, repair_timing -setup reached -1.2 ps on its estimates and -77.1 ps
