@@ -9,13 +9,15 @@ outline and its supply pins on M9. The partition's views are handed over as
 well, since the top's timing and layout rest on them.
 
 The design is not signed off. The views and the figures in the sections below
-come from the thirteenth layout pass (record: Thirteenth layout pass: the top
-with the allocator's bank order), on the final databases in
-``build/lisr_bank`` and ``build/lisr_top``, unless a figure names another
-run. That pass laid the top out with the RTL of today and signed off both
-levels: the partition reads SIGNOFF PASS, and the top misses only setup at
-the slow corner; flat timing of both levels also reads 103.9 ps of clock skew
-against 100 ps (see Estimates and open items). Every figure that involves the
+come from the final databases in ``build/lisr_bank`` and ``build/lisr_top``,
+unless a figure names another run. The partition's are those of the
+thirteenth layout pass (record: Thirteenth layout pass: the top with the
+allocator's bank order), which laid the top out with the RTL of today and
+signed off the partition: SIGNOFF PASS. The top's are those of the
+fourteenth pass (record: Fourteenth layout pass: delay cells off the setup
+paths and the clock columns balanced), which took the thirteenth pass's top
+through a new slew round. The top misses setup at the slow corner and one
+slew limit by 0.03 ps (see Estimates and open items). Every figure that involves the
 SRAMs rests on the abstract ``fakeram_256x64`` model and is an estimate (see
 Estimates and open items).
 
@@ -414,8 +416,9 @@ both levels.
 
 The figures below were measured by flat timing of both routed levels
 (``scripts/flat_timing.py``, parasitics of each level from its sign-off
-extraction) on the thirteenth pass. Insertion is the late arrival and
-includes the trunk.
+extraction) on the fourteenth pass (record: Fourteenth layout pass: delay
+cells off the setup paths and the clock columns balanced). Insertion is the
+late arrival and includes the trunk.
 
 .. list-table:: ``clk`` insertion by placement (ps)
    :header-rows: 1
@@ -428,22 +431,22 @@ includes the trunk.
      - FF latest
    * - ``u_bank0``
      - 5,517
-     - 468.4
-     - 533.2
-     - 314.6
-     - 361.7
+     - 485.9
+     - 550.7
+     - 321.9
+     - 368.9
    * - ``u_bank1``
      - 5,517
-     - 474.7
-     - 539.5
-     - 319.6
-     - 366.6
+     - 480.8
+     - 545.6
+     - 321.7
+     - 368.7
    * - ``u_bank2``
      - 5,517
-     - 487.4
-     - 552.2
-     - 330.8
-     - 377.8
+     - 487.5
+     - 552.4
+     - 330.9
+     - 378.0
    * - ``u_bank3``
      - 5,517
      - 479.9
@@ -452,22 +455,22 @@ includes the trunk.
      - 371.4
    * - ``u_bank4``
      - 5,517
-     - 468.6
-     - 533.4
-     - 314.8
-     - 361.8
+     - 486.1
+     - 550.9
+     - 322.0
+     - 369.1
    * - ``u_bank5``
      - 5,517
-     - 472.0
-     - 536.8
-     - 317.3
-     - 364.3
+     - 478.1
+     - 542.9
+     - 319.3
+     - 366.4
    * - ``u_bank6``
      - 5,517
-     - 487.3
-     - 552.2
-     - 330.8
-     - 377.8
+     - 487.5
+     - 552.3
+     - 330.9
+     - 377.9
    * - ``u_bank7``
      - 5,517
      - 480.0
@@ -476,25 +479,27 @@ includes the trunk.
      - 371.5
    * - top's own registers
      - 8,644
-     - 477.5
-     - 572.3
+     - 478.2
+     - 572.4
      - 308.7
      - 392.2
    * - all
      - 52,780
-     - 468.4
-     - 572.3
+     - 478.1
+     - 572.4
      - 308.7
      - 392.2
 
-The skew is 103.9 ps at SS, over the 100 ps limit, and 83.5 ps at FF, both
-from the late analysis (94.4 ps and 72.4 ps from the early one). Insertion
-stays within 595 ps. The earliest sinks are the lookup registers of
-``u_bank0`` and ``u_bank4``, whose clock pins the trunk reaches 19 ps before
-those of ``u_bank2`` and ``u_bank6`` (240.7 against 259.7 ps at SS on the
-flow's extraction); the latest is the top's ``w_error_count[0]``. A
-partition's sinks are its 5,515 flip-flops and two SRAMs, and each
-partition's latest sink is ``u_setup.q[84]``, which has a clock buffer of its
+The skew is 94.3 ps at SS, inside the 100 ps limit, and 83.5 ps at FF, both
+from the late analysis (85.7 ps and 72.5 ps from the early one). Insertion
+stays within 595 ps. The trunk's column buffers for ``u_bank0`` and
+``u_bank4`` (RVT) and for ``u_bank1`` and ``u_bank5`` (LVT) are slower
+flavours than the other two (SLVT), which brings those partitions' clock pins
+to within 10 ps of the latest (257.4, 251.8, 261.7 and 253.1 ps at SS on the
+flow's extraction, by column); the latest sink is the top's
+``w_error_count[0]``. A partition's sinks are its 5,515 flip-flops and two
+SRAMs, and each partition's latest sink is ``u_setup.q[84]``, which has a
+clock buffer of its
 own. Within the partition alone, its sign-off run reads a mean clock arrival
 of 255.6 ps at SS and 160.8 ps at FF from its own clock pin, with 61.1 ps of
 skew.

@@ -44,24 +44,23 @@ Thirteenth layout pass: the top with the allocator's bank order). The
 partition reads SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps at the
 fast corner (run `build/signoff/lisr_bank`). The top was placed, given its
 clock tree inside the plan's window on the tree's estimates, routed with 0
-router markers, and taken through both ECO rounds, whose new nets are now
-timed on the top's placement estimates. Its sign-off run
-(`build/signoff/lisr_top`, twelve jobs) passes every check but one: setup
-at the slow corner misses by 57.8 ps at 453 of 19,795 endpoints (TNS
--12.06 ns), on the allocator's loop and the sample builder. Hold, slew,
-capacitance, clocks, IR drop, routing, LVS, the bench, coverage and mutants
-pass. That run read FAIL, because the pending list still held the release
-run's slew and hold rows, which no longer match a miss; the list now holds
-the setup row and the flat-timing row, and a run of the slack and
-electrical checks against it reads OPEN on setup alone (record: Thirteenth
-layout pass). The worst path passes a 98.9 ps delay cell that
-the repair round's hold step put at the allocator's `cycle[1]` output, ahead
-of a fan-out buffer of 28 loads, so the next repair round must mend such a
-hold miss at its failing load. A slew round that repaired setup on the
-routed extraction was built and taken out again: -1.2 ps on its estimates,
--77.1 ps once its changed nets were routed (record: Slew round with setup
-repair). The table below gives this run's figures
-where it names it, and the release run's elsewhere.
+router markers, and taken through both ECO rounds; it missed setup by
+57.8 ps, on paths through a 98.9 ps delay cell that the repair round's hold
+step had put at the allocator's `cycle[1]` output.
+
+The fourteenth layout pass took that top through a new slew round (record:
+Fourteenth layout pass: delay cells off the setup paths and the clock columns
+balanced). The round swaps each delay cell on a failing setup path for a
+plain buffer and mends the hold misses that this opens at their loads, and
+it moves the trunk's column buffers of `u_bank0`, `u_bank4` (RVT) and
+`u_bank1`, `u_bank5` (LVT) to slower flavours, so that their partitions'
+clock pins arrive within 10 ps of the latest. Flat timing of both levels now
+passes the clock tree (skew 94.3 ps at SS, was 103.9 ps). SIGNOFF_TOP_SUMMARY
+A slew round that repaired setup on the routed extraction was built and
+taken out again: -1.2 ps on its estimates, -77.1 ps once its changed nets
+were routed (record: Slew round with setup repair). The table below gives
+the fourteenth pass's figures where it names it, the thirteenth's for the
+partition, and the release run's elsewhere.
 
 Closed in the thirteenth pass's sign-off runs, at both levels unless named:
 routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
@@ -93,7 +92,7 @@ the status counters' clock-gate enable stuck on, which only costs power; a
 flush in the halving step that the next adder treats as zero; and the setup
 router's ready timing, which the interface leaves free.
 
-The design is 393,982 placed cells over the top and eight partitions against
+The design is 393,984 placed cells over the top and eight partitions against
 the plan's 225,000 (an estimate). Eight banks stay, because the locked
 throughput of 16.0 needs them.
 
@@ -109,22 +108,22 @@ commit 9507601. Everything measured on layout rests on the abstract SRAM model
 | latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | thirteenth pass, bench `test=latency` |
 | partition timing, slow corner | 1.176 ns | setup +16.96 ps, hold +1.59 ps (fast corner), every slack item met: SIGNOFF PASS | thirteenth pass, `build/signoff/lisr_bank` |
 | top timing, slow corner | 1.176 ns | setup -57.8 ps at 453 of 19,795 endpoints (TNS -12.06 ns), the allocator's loop and the sample builder; hold +5.7 ps | thirteenth pass, `build/signoff/lisr_top` |
-| flat timing, both levels, SS and FF, both modes | met | setup -57.8 ps at SS in func mode, the top's miss; hold +3.2 ps (SS) and +1.6 ps (FF); shift mode passes at SS and FF (scan_en held at the scan flops' SE pins); every driver with loads annotated, no unclocked sink, no unconstrained endpoint | thirteenth pass, `scripts/flat_timing.py` |
-| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 468.4 to 572.3 ps at SS, skew 103.9 ps: fails; 308.7 to 392.2 ps at FF, skew 83.5 ps | thirteenth pass, `scripts/flat_timing.py` |
+| flat timing, both levels, SS and FF, both modes | met | setup -46.5 ps at SS in func mode, the top's miss; hold +9.0 ps (SS) and +1.6 ps (FF); shift mode passes at SS and FF (scan_en held at the scan flops' SE pins); every driver with loads annotated, no unclocked sink, no unconstrained endpoint | fourteenth pass, `scripts/flat_timing.py` |
+| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 478.1 to 572.4 ps at SS, skew 94.3 ps; 308.7 to 392.2 ps at FF, skew 83.5 ps: CLOCK TREE PASS | fourteenth pass, `scripts/flat_timing.py` |
 | slew, capacitance | 320 ps, the cells' limits | pass at both levels, every corner and mode | thirteenth pass, sign-off `electrical` |
 | clock slew | 60 ps | pass at both levels | thirteenth pass, sign-off `clocks` |
 | static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.52%, VSS 1.37%, at the 45 VDD and 60 VSS bumps whose pads lie on the die | thirteenth pass, sign-off `ir` |
 | routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | thirteenth pass, sign-off `routing`, `drc`, `lvs` |
 | power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.42 mW | thirteenth pass, sign-off `power` |
-| SLVT share of cells | at most 28% | 13.5% over both levels (partition 13.8%, top's own cells 12.6%) | thirteenth pass, `scripts/vt_share.py` on the final netlists |
-| scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,161, the ring chain of 155), 52,919 flip-flops: pass; the partition's four chains: pass | thirteenth pass, `make scan-top` and `make scan-bank` on the final databases |
-| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS | thirteenth pass, `make views` |
+| SLVT share of cells | at most 28% | 13.5% over both levels (partition 13.8%, top's own cells 12.6%) | fourteenth pass, `scripts/vt_share.py` on the final netlists |
+| scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,161, the ring chain of 155), 52,919 flip-flops: pass; the partition's four chains: pass | fourteenth pass's top and thirteenth pass's partition, `make scan-top` and `make scan-bank` on the final databases |
+| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS; not written again from the fourteenth pass's top | thirteenth pass, `make views` |
 | partition utilization | 54% | 53.9% synthesized, 57.3% placed, 60.7% of the core after the slew round | release run, `make check-floorplan`, sign-off `placement` |
 | channels between partitions | at most 12 um | 10.368 um | `make check-top-floorplan` |
 | spine height | confirmed by the top's global route | 79.92 um, no overflow in the top's global route | eighth pass, `runs/layout-eighth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained; the top's sign-off `slack` and `sdc` items judge them | release run |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | release run, sign-off `coverage` |
-| cells | about 225,000 planned (estimate) | 393,982 placed over the top and eight partitions (partition 38,553, top's own 85,558) | thirteenth pass, `scripts/vt_share.py` |
+| cells | about 225,000 planned (estimate) | 393,984 placed over the top and eight partitions (partition 38,553, top's own 85,560) | fourteenth pass, `scripts/vt_share.py` |
 
 ## Tools
 
@@ -167,10 +166,10 @@ The project's own checks, beside the sign-off command:
 
 | check | target | state |
 | --- | --- | --- |
-| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on the thirteenth pass's final top, its 37 chains with the partition's netlist linked in (record: Thirteenth layout pass), and on the same pass's partition, its four chains |
+| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on the fourteenth pass's final top, its 37 chains with the partition's netlist linked in (record: Fourteenth layout pass), and on the thirteenth pass's partition, its four chains |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes in the release run (`runs/four-state.rst`, `runs/release-1.0.rst`) |
-| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails on the thirteenth pass's top on setup (-57.8 ps, the top's miss) and skew (103.9 ps at SS); hold and both corners of the shift mode pass, with no unclocked sink or unconstrained endpoint (record: Thirteenth layout pass); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
-| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the thirteenth pass's final netlists, 13.5% (record: Thirteenth layout pass); fails on its bad inputs |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails on the fourteenth pass's top on setup alone (-46.5 ps at SS, the top's miss); the clock tree passes (skew 94.3 ps at SS), and hold and both corners of the shift mode pass, with no unclocked sink or unconstrained endpoint (record: Fourteenth layout pass); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
+| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the fourteenth pass's final netlists, 13.5% (record: Fourteenth layout pass); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
 | equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset), the issue queue's write select (Yosys `equiv_*`, register by register) and the sample builder's sub-core selects (SymbiYosys k-induction from reset, under the sample protocol as assumptions, in nine tasks whose mutual reliance is argued by hand) | `make prove-reciprocal-operand`, `make prove-issue-queue`, `make prove-sample-builder` | all three pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks; Sample builder sub-core selects); not in CI |
 
