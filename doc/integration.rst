@@ -34,10 +34,11 @@ database is missing. ``make signoff`` runs it after the sign-off runs and the
 project's own checks. Each level's folder also keeps the sessions' logs and
 the constraints that its timing models were written from
 (``lisr_bank.views.sdc``, ``lisr_top.views.sdc``). Each timing model is
-written in a session with its corner alone. On the thirteenth pass's final
-databases ``make views`` wrote all 27 views and read VIEWS PASS in 10.7
-minutes; the top's fast model gives ``texreq_valid`` 478 to 601 ps of
-clock-to-output against 741 to 1,036 ps in its slow one.
+written in a session with its corner alone. On the final databases (the
+fourteenth pass's top, the thirteenth pass's partition) ``make views`` wrote
+all 27 views and read VIEWS PASS in 13.7 minutes; the top's fast model gives
+``texreq_valid`` 478 to 601 ps of clock-to-output against 741 to 1,036 ps in
+its slow one.
 
 .. list-table:: Hand-off views in ``build/views``
    :header-rows: 1
@@ -94,7 +95,7 @@ can be read without the procedure.
 The kit has one extraction model, so a single SPEF per level serves the SS,
 TT and FF corners. The sign-off command extracts the same layout again. In
 the release run its SPEF of either level had the same values as the one
-handed over (not compared again on the thirteenth pass). The two differed
+handed over (not compared again since). The two differed
 only in the names of some clock-tree nets (1,528 at the top), in which
 the sign-off command removes the escape before a slash. The SPEF handed over
 keeps the names of the netlists handed over.
@@ -582,8 +583,8 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
 SDFHx1 has only an inverted output, so a chain of odd length delivers its
 input inverted. The longest chain shifts in 2,161 cycles, 21.6 us at 100 MHz.
 The chains hold 52,919 flip-flops in all. ``make scan-top`` and ``make
-scan-bank`` shifted a pattern through every chain of the thirteenth pass's
-final databases and passed. The partition's chains were stitched by clock gate and location in
+scan-bank`` shifted a pattern through every chain of the final databases
+(the fourteenth pass's top, the thirteenth pass's partition) and passed. The partition's chains were stitched by clock gate and location in
 its placement stage (record Scan shift through the placed partition).
 
 Power
@@ -607,7 +608,7 @@ points where the bumps land on its M9 straps, three on each strap under a pad
 bump-sources``). The partition's run feeds its rails along
 its M6 strap pins.
 
-.. list-table:: Static IR drop, sign-off of the thirteenth pass, typical corner, 0.7 V
+.. list-table:: Static IR drop, sign-off runs of the final databases, typical corner, 0.7 V
    :header-rows: 1
 
    * - level
@@ -621,15 +622,15 @@ its M6 strap pins.
      - 0.35% (2.5 mV)
      - 0.5%
    * - top
-     - the plan's bumps on its M9 straps (thirteenth pass)
+     - the plan's bumps on its M9 straps (fourteenth pass)
      - 1.52% (10.7 mV)
-     - 1.37% (9.6 mV)
+     - 1.38% (9.6 mV)
      - 2.5%
 
 Power was estimated by the sign-off command at the typical corner, 0.7 V,
 with the activity of the testbench's sustained workload run
-(``test=workload``, 1,700.1 ns at the 1.176 ns clock), in the thirteenth
-pass's sign-off runs of both levels. It adds 2.5 mW to the
+(``test=workload``, 1,700.1 ns at the 1.176 ns clock), in the sign-off runs
+of the final databases. It adds 2.5 mW to the
 Liberty power of each SRAM, as the specification counts it.
 
 .. list-table:: Power estimate (mW)
@@ -646,7 +647,7 @@ Liberty power of each SRAM, as the specification counts it.
      - 1.61
      - 0.39
    * - top, with eight partitions
-     - 152.42
+     - 152.41
      - 131.05 (eight partitions)
      - 5.28
      - 0.24
@@ -661,7 +662,7 @@ the specification's limit, as the pipeline is built to give (Lenticular-ISR
 plan, section Pipeline and latency). A sample's texture request leaves 19
 cycles after its issue transfer. The sustained workload (``test=workload``)
 writes 16.00 pixel-components per cycle, with four writes in every cycle from
-cycle 458 to cycle 1,073. These are RTL runs of the bench in the thirteenth
+cycle 458 to cycle 1,073. These are RTL runs of the bench in the fourteenth
 pass's sign-off run of the top, in which the gate-level runs of the bench on
 the synthesized and final netlists passed too.
 
@@ -699,15 +700,14 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's. The views were written from the thirteenth pass's final databases,
-built from the RTL of today; the RTL of the top has changed since release 1.0
+run's. The views were written from the final databases, built from the RTL
+of today; the RTL of the top has changed since release 1.0
 (the allocator, the texel buffer, the reciprocal's operand, the issue queue
 and the sample builder), and the partition's has not.
 
-These items are open in the thirteenth pass's sign-off runs and stand in the
-pending list with the figures below. The release run's hold and slew misses
-at the top are closed there: hold reads +5.7 ps and slew passes at every
-corner in both modes.
+These items are open in the fourteenth pass's sign-off run of the top and
+stand in the pending list with the figures below; with them the run reads
+SIGNOFF OPEN. The release run's hold and slew misses at the top are closed.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -715,14 +715,14 @@ corner in both modes.
    * - item
      - figure
    * - top setup, slow corner
-     - -57.8 ps at 453 of 19,795 endpoints (TNS -12.06 ns), on the
-       allocator's loop into the dispatch words, the queues'
-       ``entry_remaining`` and the request masks, and on the sample
-       builder; the worst path passes a delay cell that the repair round
-       put at the allocator's ``cycle[1]`` output
+     - -46.5 ps at 240 of 19,795 endpoints (TNS -3.59 ns), on the sample
+       builder's ``stage3_dt_dy`` and ``stage2_ds_dy``, whose launch
+       registers are clocked through a 92.7 ps leaf, the offer stage into
+       the dispatch words (-38.4 ps) and the allocator's loop
+   * - top slew, slow corner
+     - one pin 0.03 ps over the 320 ps limit in both modes,
+       ``load_slew_r_10930794/A`` at 320.03 ps
    * - flat timing, both levels
-     - setup -57.8 ps at SS in the functional mode, the top's miss above;
-       the clock sinks of both levels at 468.4 to 572.3 ps at SS, 103.9 ps
-       of skew against 100 ps; hold (+3.2 ps at SS, +1.6 ps at FF) and the
-       shift mode, now timed with ``scan_en`` held at the scan flops' SE
-       pins, pass
+     - setup -46.5 ps at SS in the functional mode, the top's miss above;
+       the clock tree (skew 94.3 ps at SS), hold (+9.0 ps at SS, +1.6 ps at
+       FF) and the shift mode pass

@@ -127,3 +127,41 @@ chains, 52,919 scan flip-flops (the partitions' 32 of 1,378 or 1,379, four of
 ``scripts/vt_share.py`` on the final netlists: 13.5% SLVT over both levels
 (partition 13.8%, top's own cells 12.6%), 393,984 cells (top's own 85,560),
 VT SHARE PASS.
+
+``make views`` on the final databases (13.7 min, beside the sign-off run):
+VIEWS PASS, 27 views; the top's fast model gives ``texreq_valid`` 478 to
+601 ps of clock-to-output, against 741 to 1,036 ps in its slow one.
+
+Sign-off
+--------
+
+``signoff run signoff/lisr_top.toml --record --out build/signoff/lisr_top -j
+12`` (19:12 to 20:06 UTC; a first run at 18:37 ran out of memory after its
+slack checks, with flat timing and a scan-shift build beside it). SIGNOFF
+OPEN: 27 checks pass; slack and electrical are open under their pending rows.
+
+- ``setup/func/SS``: -46.5 ps at 240 of 19,795 endpoints, 3.593 ns in all;
+  the worst path runs from ``stage2_core_select[0]`` to
+  ``stage3_dt_dy[19]`` in the sample builder. Every other slack item passes;
+  hold is +12.3 ps at SS and +7.1 ps at FF.
+- ``slew/func/SS`` and ``slew/shift/SS``: one pin,
+  ``load_slew_r_10930794/A``, at 320.029 ps against 320 ps. The flow's own
+  report after the slew round's route read the same 320.03 ps; the slew
+  round's mend had not listed the pin over its 304 ps threshold on the
+  repair round's extraction.
+- Passing, among the others: DRC on 304 of 1,519 windows, the LVS trace,
+  routing (0 opens, shorts and rule markers), clocks, IR drop (VDD 1.52%,
+  VSS 1.38% at the plan's bumps), power 152.41 mW, the bench (16.00
+  pixel-components per cycle, latency 16), gate-level simulation, coverage
+  and mutants.
+
+The run's lines are in ``runs/signoff-lisr_top-fourteenth-pass.txt``.
+
+Not done
+--------
+
+The top is not signed off: setup misses by 46.5 ps and one slew pin by
+0.03 ps. The sample builder's late stage2 leaf and the offer stage's lifted
+launch clock against the dispatch registers' capture are the causes read
+here; neither is mended. A rebuild of the slew round from the committed
+script was not run (the databases came from the run described above).

@@ -618,3 +618,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Slew round with setup repair
+   * - ``build/lisr_top``: the thirteenth pass's top, slew round with delay cells off the setup paths and the clock columns balanced (commit 2602a7c, THREADS=8), signed off (``build/signoff/lisr_top``) and timed flat (``build/signoff/flat``)
+     - top
+     - sign-off (SIGNOFF OPEN on setup and one slew pin)
+     - -46.5, worst the sample builder's ``stage2_core_select[0]`` into ``stage3_dt_dy[19]``
+     - -3,593
+     - +7.1 at FF (flat +1.6 at FF)
+     - 0 router markers
+     - drc, lvs and routing pass; flat clock skew 94.3 ps at SS passes
+     - 11,387 (top's own cells)
+     - Fourteenth layout pass: delay cells off the setup paths and the clock columns balanced

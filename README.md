@@ -55,17 +55,23 @@ plain buffer and mends the hold misses that this opens at their loads, and
 it moves the trunk's column buffers of `u_bank0`, `u_bank4` (RVT) and
 `u_bank1`, `u_bank5` (LVT) to slower flavours, so that their partitions'
 clock pins arrive within 10 ps of the latest. Flat timing of both levels now
-passes the clock tree (skew 94.3 ps at SS, was 103.9 ps). SIGNOFF_TOP_SUMMARY
+passes the clock tree (skew 94.3 ps at SS, was 103.9 ps). The top's sign-off
+run on the new database (`build/signoff/lisr_top`) misses setup at the slow
+corner by 46.5 ps at 240 of 19,795 endpoints, on the sample builder, the
+offer stage into the dispatch words and the allocator's loop, and one slew
+limit by 0.03 ps (`load_slew_r_10930794/A`, 320.03 ps at SS); both stand in
+`signoff/pending`, and with them the run reads SIGNOFF OPEN: 27 checks pass,
+only slack and electrical are open (`runs/signoff-lisr_top-fourteenth-pass.txt`).
 A slew round that repaired setup on the routed extraction was built and
 taken out again: -1.2 ps on its estimates, -77.1 ps once its changed nets
 were routed (record: Slew round with setup repair). The table below gives
 the fourteenth pass's figures where it names it, the thirteenth's for the
 partition, and the release run's elsewhere.
 
-Closed in the thirteenth pass's sign-off runs, at both levels unless named:
+Closed in the sign-off runs (the top's of the fourteenth pass, the partition's of the thirteenth), at both levels unless named:
 routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
-the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.37%), slew
-and capacitance, clock slew, hold (top +5.7 ps), the bench (16.00
+the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.38%), slew
+and capacitance apart from the one pin below, clock slew, hold (top +7.1 ps at FF), the bench (16.00
 pixel-components per cycle, latency 16 on every bank), coverage, mutants
 and the SLVT share (13.5%). The scan shift through every chain passes on both
 levels' final databases, and `make views` wrote the hand-off views from them
@@ -74,11 +80,13 @@ simulation) and has no layout input.
 
 Open, in `signoff/pending`:
 
-- Top setup, -57.8 ps at the slow corner at 453 of 19,795 endpoints (TNS
-  -12.06 ns), on the allocator's loop into the dispatch words, the queues'
-  `entry_remaining` and the request masks, and on the sample builder. The
-  worst path passes the repair round's delay cell at `cycle[1]`.
-- Flat timing fails on two items: setup -57.8 ps at SS in the functional mode, the top's miss; and the clock sinks of both levels span 468.4 to 572.3 ps at SS, a skew of 103.9 ps against the 100 ps limit. Hold passes (+3.2 ps at SS, +1.6 ps at FF), and shift mode, now timed with `scan_en` held at the scan flops' SE pins and the clock gates' free, passes at both corners with no unclocked sink or unconstrained endpoint (record: Thirteenth layout pass).
+- Top setup, -46.5 ps at the slow corner at 240 of 19,795 endpoints (TNS
+  -3.59 ns), on the sample builder's `stage3_dt_dy` and `stage2_ds_dy`,
+  whose launch registers are clocked through a 92.7 ps leaf, the offer
+  stage into the dispatch words (-38.4 ps) and the allocator's loop.
+- Top slew, one pin 0.03 ps over: `load_slew_r_10930794/A` at 320.03 ps
+  against 320 ps at SS, in both modes.
+- Flat timing fails on setup alone: -46.5 ps at SS in the functional mode, the top's miss. The clock tree passes (sinks of both levels at 478.1 to 572.4 ps at SS, skew 94.3 ps), hold passes (+9.0 ps at SS, +1.6 ps at FF), and shift mode passes at both corners with no unclocked sink or unconstrained endpoint (record: Fourteenth layout pass).
 
 Also open: a `make signoff` from an empty build folder takes longer than a
 working session on this machine (about 11 hours in all), so the release run
@@ -96,28 +104,29 @@ The design is 393,984 placed cells over the top and eight partitions against
 the plan's 225,000 (an estimate). Eight banks stay, because the locked
 throughput of 16.0 needs them.
 
-Figures marked "thirteenth pass" come from the sign-off runs of the thirteenth
-layout pass (`build/signoff/lisr_bank`, `build/signoff/lisr_top`, flow at
-commit 27a0b2f); the others come from the release run on the databases of
+Figures marked "fourteenth pass" come from the top's sign-off run of the
+fourteenth layout pass (`build/signoff/lisr_top`, flow at commit 2602a7c),
+and those marked "thirteenth pass" from the partition's sign-off run of the
+thirteenth (`build/signoff/lisr_bank`, flow at commit 27a0b2f); the others come from the release run on the databases of
 commit 9507601. Everything measured on layout rests on the abstract SRAM model
 (`fakeram_256x64`) and is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | thirteenth pass, bench `test=workload` in the top's sign-off run |
-| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | thirteenth pass, bench `test=latency` |
+| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | fourteenth pass, bench `test=workload` in the top's sign-off run |
+| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | fourteenth pass, bench `test=latency` |
 | partition timing, slow corner | 1.176 ns | setup +16.96 ps, hold +1.59 ps (fast corner), every slack item met: SIGNOFF PASS | thirteenth pass, `build/signoff/lisr_bank` |
-| top timing, slow corner | 1.176 ns | setup -57.8 ps at 453 of 19,795 endpoints (TNS -12.06 ns), the allocator's loop and the sample builder; hold +5.7 ps | thirteenth pass, `build/signoff/lisr_top` |
+| top timing, slow corner | 1.176 ns | setup -46.5 ps at 240 of 19,795 endpoints (TNS -3.59 ns), the sample builder, the offer stage and the allocator's loop; hold +7.1 ps (FF) | fourteenth pass, `build/signoff/lisr_top` |
 | flat timing, both levels, SS and FF, both modes | met | setup -46.5 ps at SS in func mode, the top's miss; hold +9.0 ps (SS) and +1.6 ps (FF); shift mode passes at SS and FF (scan_en held at the scan flops' SE pins); every driver with loads annotated, no unclocked sink, no unconstrained endpoint | fourteenth pass, `scripts/flat_timing.py` |
 | clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 478.1 to 572.4 ps at SS, skew 94.3 ps; 308.7 to 392.2 ps at FF, skew 83.5 ps: CLOCK TREE PASS | fourteenth pass, `scripts/flat_timing.py` |
-| slew, capacitance | 320 ps, the cells' limits | pass at both levels, every corner and mode | thirteenth pass, sign-off `electrical` |
-| clock slew | 60 ps | pass at both levels | thirteenth pass, sign-off `clocks` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.52%, VSS 1.37%, at the 45 VDD and 60 VSS bumps whose pads lie on the die | thirteenth pass, sign-off `ir` |
-| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | thirteenth pass, sign-off `routing`, `drc`, `lvs` |
-| power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.42 mW | thirteenth pass, sign-off `power` |
+| slew, capacitance | 320 ps, the cells' limits | partition: pass; top: one pin 0.03 ps over at SS in both modes (`load_slew_r_10930794/A`, 320.03 ps), every other pin, corner and mode passes | fourteenth pass's top, thirteenth pass's partition, sign-off `electrical` |
+| clock slew | 60 ps | pass at both levels | fourteenth pass's top, thirteenth pass's partition, sign-off `clocks` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.52%, VSS 1.38%, at the 45 VDD and 60 VSS bumps whose pads lie on the die | fourteenth pass's top, thirteenth pass's partition, sign-off `ir` |
+| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | fourteenth pass's top, thirteenth pass's partition, sign-off `routing`, `drc`, `lvs` |
+| power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.41 mW | fourteenth pass's top, thirteenth pass's partition, sign-off `power` |
 | SLVT share of cells | at most 28% | 13.5% over both levels (partition 13.8%, top's own cells 12.6%) | fourteenth pass, `scripts/vt_share.py` on the final netlists |
 | scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,161, the ring chain of 155), 52,919 flip-flops: pass; the partition's four chains: pass | fourteenth pass's top and thirteenth pass's partition, `make scan-top` and `make scan-bank` on the final databases |
-| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS; not written again from the fourteenth pass's top | thirteenth pass, `make views` |
+| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS | fourteenth pass's top and thirteenth pass's partition, `make views` |
 | partition utilization | 54% | 53.9% synthesized, 57.3% placed, 60.7% of the core after the slew round | release run, `make check-floorplan`, sign-off `placement` |
 | channels between partitions | at most 12 um | 10.368 um | `make check-top-floorplan` |
 | spine height | confirmed by the top's global route | 79.92 um, no overflow in the top's global route | eighth pass, `runs/layout-eighth-pass.rst` |
