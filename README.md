@@ -22,7 +22,7 @@ runs and a record of each run that decided something.
 Release 1.0 is not signed off. Its release run (`runs/release-1.0.rst`)
 built both levels with the flow of commit 9507601. The partition read
 SIGNOFF PASS and the top SIGNOFF OPEN on setup, hold and slew. The pending
-list in `signoff/pending` now holds the misses of the thirteenth layout
+list in `signoff/pending` now holds the misses of the fourteenth layout
 pass below, one row for each failing item with its figure and cause, and the
 integration notes list them. Every ECO on the tops so far was a stage of the
 flow (the repair and slew rounds); no script or patch of a separate ECO or
