@@ -628,3 +628,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - drc, lvs and routing pass; flat clock skew 94.3 ps at SS passes
      - 11,387 (top's own cells)
      - Fourteenth layout pass: delay cells off the setup paths and the clock columns balanced
+   * - ``build/lisr_bank``: the partition again from empty build folders (commit bfd01fd, THREADS=8, 56 minutes to its GDS)
+     - partition
+     - sign-off (SIGNOFF PASS, ``build/signoff/lisr_bank``)
+     - +16.96
+     - 0
+     - +1.59
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 5,509 (cells)
+     - Fifteenth layout pass: the top built again from empty build folders, and a useful-skew trial
+   * - ``build/lisr_top``: the top again from empty build folders (commit bfd01fd, THREADS=8), to the repair round before its route
+     - top
+     - repair round, before its route (the route killed for memory)
+     - -79.1 routed before repair, -25.6 on the round's estimates
+     - -17,001.6 routed before repair
+     - +10.0 on the round's estimates
+     - 0 router markers at the detailed route
+     - not run
+     - not recorded
+     - Fifteenth layout pass: the top built again from empty build folders, and a useful-skew trial

@@ -68,6 +68,15 @@ were routed (record: Slew round with setup repair). The table below gives
 the fourteenth pass's figures where it names it, the thirteenth's for the
 partition, and the release run's elsewhere.
 
+The fifteenth pass built both levels again from empty build folders with the
+same flow: the partition came out the same (SIGNOFF PASS, same figures), and
+the top matched the thirteenth pass up to its clock tree and differed from
+its global route on; its repair round's route did not finish, so it is not
+signed off. Two useful-skew mends for the slew round were tried on its
+routed extraction and left out of the flow, since the registers' hold slack
+left no room for them (`flow/lisr_top/skew.tcl`, `scripts/skew_trial.tcl`;
+record: Fifteenth layout pass).
+
 Closed in the sign-off runs (the top's of the fourteenth pass, the partition's of the thirteenth), at both levels unless named:
 routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
 the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.38%), slew
