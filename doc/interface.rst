@@ -386,8 +386,8 @@ A free bank ``b`` is first offered to sub-core ``((t - b) / 2) mod 4`` in
 cycles where ``t - b`` is even (``t`` counts cycles modulo 8, from 0 in the
 first cycle after the synchronized reset ends), and otherwise to any sub-core
 with an eligible component for it. A bank goes to one sub-core in a cycle. If
-that sub-core takes a component on another bank, the bank stays unused in the
-cycle. Each sub-core dispatches the oldest (older request, then lower component
+that sub-core takes a component on another bank, or none, the bank stays
+unused in the cycle. Each sub-core dispatches the oldest (older request, then lower component
 index) of its eligible components on the banks that it is given in the cycle.
 
 The oldest eligible component of a sub-core is dispatched within eight cycles

@@ -421,6 +421,19 @@ that it is given in the cycle. Because the result halves of a component take
 two consecutive cycles on fixed lanes, this keeps the register file at one
 write per port per cycle.
 
+Every offer bids for its bank, positions and s included, and an s also bids
+for its t bank, which it must win as well. The position and sample tokens,
+which let at most one position and one s go in a cycle, are given after each
+sub-core has picked its oldest granted component. Each token goes to a
+sub-core whose pick is of its kind, one whose component lies on its own bank
+first, and otherwise in turn from the sub-core after the token's last holder.
+A sub-core that loses a token takes its next oldest granted component, which
+can win the other token when no pick claimed it. A token therefore never goes
+to a sub-core that does not use it, and a sub-core that is first offered a
+bank and picks a position or an s there dispatches it unless another
+sub-core does the same in that cycle. A held sub-core bids for nothing, so it
+takes no token either.
+
 Starvation bound
 ~~~~~~~~~~~~~~~~
 

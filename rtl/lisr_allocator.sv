@@ -78,27 +78,43 @@ module lisr_allocator #(
   logic [3:0][NUM_BANKS-1:0]           request_attribute;
   logic [3:0][NUM_BANKS-1:0]           request_position;
   logic [3:0][NUM_BANKS-1:0]           request_sample;
-  logic [NUM_BANKS-1:0]                claim;
 
-  logic [3:0]                          position_own;
-  logic [3:0]                          position_lead;
-  logic [3:0]                          position_fit;
-  logic [3:0]                          position_token;
   logic [3:0][NUM_BANKS-1:0]           sample_bank;
   logic [3:0][NUM_BANKS-1:0]           sample_t_bank;
-  logic [3:0]                          sample_own;
-  logic [3:0]                          sample_any;
-  logic [3:0]                          sample_token;
-  logic [NUM_BANKS-1:0]                sample_reserved;
   logic [3:0][3:0]                     sample_entry;
-  logic [4:0]                          token_quad;
+  logic [3:0][4:0]                     position_quad_of;
+  logic [1:0]                          position_turn;
+  logic [1:0]                          sample_turn;
+  logic [3:0][3:0]                     position_order;
+  logic [3:0][3:0]                     sample_order;
 
+  logic [3:0][NUM_BANKS-1:0]           offer_bid;
   logic [3:0][NUM_BANKS-1:0]           bid;
   logic [3:0][NUM_BANKS-1:0]           lead;
   logic [3:0][NUM_BANKS-1:0][3:0]      blocker;
   logic [3:0][NUM_BANKS-1:0]           grant;
   logic [3:0][NUM_BANKS-1:0]           winner_of;
   logic [3:0]                          drop_any;
+  logic [3:0][NUM_BANKS-1:0]           pick_all;
+  logic [3:0][NUM_BANKS-1:0]           pick_no_position;
+  logic [3:0][NUM_BANKS-1:0]           pick_no_sample;
+  logic [3:0][NUM_BANKS-1:0]           pick_plain;
+  logic [3:0]                          drop_all;
+  logic [3:0]                          drop_no_position;
+  logic [3:0]                          drop_no_sample;
+  logic [3:0]                          drop_plain;
+  logic [3:0]                          position_pick;
+  logic [3:0]                          position_pick_own;
+  logic [3:0]                          sample_pick;
+  logic [3:0]                          sample_pick_own;
+  logic [3:0]                          position_after_sample;
+  logic [3:0]                          position_after_sample_own;
+  logic [3:0]                          sample_after_position;
+  logic [3:0]                          sample_after_position_own;
+  logic [3:0]                          position_first;
+  logic [3:0]                          sample_first;
+  logic [3:0]                          position_token;
+  logic [3:0]                          sample_token;
   logic [3:0][NUM_BANKS-1:0]           pick;
   logic [3:0]                          pick_drop;
   logic [3:0][NUM_BANKS-1:0][3:0]      select_entry;
@@ -132,6 +148,28 @@ module lisr_allocator #(
       pick[p] = set[p] & ~|(set & order[p]);
     end
     return pick;
+  endfunction
+
+  function automatic logic [3:0] first_in_tiers(input logic [3:0] first_tier, input logic [3:0] set,
+                                                 input logic [3:0][3:0] order);
+    return (first_tier != '0) ? first_from(first_tier, order) : first_from(set, order);
+  endfunction
+
+  // oldest of the granted offers and the drop, the drop in the top bit
+  function automatic logic [NUM_BANKS:0] oldest_granted(input logic [NUM_BANKS-1:0] granted, input logic drop,
+                                                        input logic [NUM_BANKS:0][NUM_BANKS:0] order);
+    logic [NUM_BANKS:0] taken;
+    for (int b = 0; b <= NUM_BANKS; b++) begin
+      logic beaten;
+      beaten = (b < NUM_BANKS) & drop & order[NUM_BANKS][b];
+      for (int j = 0; j < NUM_BANKS; j++) begin
+        if (j != b) begin
+          beaten = beaten | (granted[j] & order[j][b]);
+        end
+      end
+      taken[b] = ((b < NUM_BANKS) ? granted[b] : drop) & ~beaten;
+    end
+    return taken;
   endfunction
 
   function automatic logic [BREQ_W-1:0] component_word(input logic [62:0] request, input int core, input logic [7:0] component);
@@ -266,64 +304,20 @@ module lisr_allocator #(
         request_sample[p][b] = offer_valid[p][b] & offer_sample[p][b] & sample_open[p][b];
       end
     end
-    claim = '0;
-    for (int p = 0; p < 4; p++) begin
-      claim = claim | (own[p] & (request_attribute[p] | request_position[p] | request_sample[p]));
-    end
   end
 
-  // position token, one position in any two cycles
-  // a position on its owner's bank goes first, then one whose core is first in turn at its bank, so that the
-  // cores fall into the rotation as soon as the banks' order does
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      position_own[p] = |(request_position[p] & own[p]);
-      position_lead[p] = |(request_position[p] & lead[p] & ~claim);
-      position_fit[p] = |(request_position[p] & (own[p] | ~claim));
-    end
-    if (position_own != '0) begin
-      position_token = first_from(position_own, ahead);
-    end else if (position_lead != '0) begin
-      position_token = first_from(position_lead, ahead);
-    end else begin
-      position_token = first_from(position_fit, ahead);
-    end
-  end
-
-  // sample token, one s per cycle with the t bank kept free
-  // banks of one parity are owned in a cycle, so the bank after an owned one is never
-  // claimed and a core's own sample needs no claim at all
+  // s requests with their t banks, and the fields that the tokens load
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        sample_bank[p][b] = request_sample[p][b] & t_open[(b + 1) % NUM_BANKS]
-                            & (own[p][b] | (~claim[b] & ~claim[(b + 1) % NUM_BANKS]));
+        sample_bank[p][b] = request_sample[p][b] & t_open[(b + 1) % NUM_BANKS];
         sample_t_bank[p][(b + 1) % NUM_BANKS] = sample_bank[p][b];
       end
-      sample_own[p] = |(sample_bank[p] & own[p]);
-      sample_any[p] = |sample_bank[p];
-    end
-    if (sample_own != '0) begin
-      sample_token = first_from(sample_own, ahead);
-    end else begin
-      sample_token = first_from(sample_any, ahead);
-    end
-    sample_reserved = '0;
-    for (int p = 0; p < 4; p++) begin
-      sample_reserved = sample_reserved | (sample_t_bank[p] & {NUM_BANKS{sample_token[p]}});
       sample_entry[p] = '0;
+      position_quad_of[p] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         sample_entry[p] = sample_entry[p] | (offer_entry[p][b] & {4{sample_bank[p][b]}});
-      end
-    end
-  end
-
-  // quad of the position that holds the token, used only if it is taken
-  always_comb begin
-    token_quad = '0;
-    for (int p = 0; p < 4; p++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        token_quad = token_quad | (offer_quad[p][b] & {5{position_token[p] & request_position[p][b]}});
+        position_quad_of[p] = position_quad_of[p] | (offer_quad[p][b] & {5{request_position[p][b]}});
       end
     end
   end
@@ -353,16 +347,17 @@ module lisr_allocator #(
     end
   end
 
-  // bank grant, rotation owner first
-  // hold_req arrives late, so a held core still claims its own bank and may win a
-  // token, and only its bids are withdrawn. a bank kept free for a t takes no bid,
-  // so its grant is cleared at the end
+  // bank grant, rotation turn first
+  // every offer bids, positions and s included, and an s bids for its t bank as well, which keeps that bank
+  // free for the t. the tokens come after the pick, so a bank stays with its winner even if that core then
+  // takes another component. hold_req arrives late and withdraws only the held core's bids
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      bid[p] = request_attribute[p]
-               | (request_position[p] & {NUM_BANKS{position_token[p]}})
-               | (sample_bank[p] & {NUM_BANKS{sample_token[p]}});
-      bid[p] = bid[p] & ~offer_stale[p] & {NUM_BANKS{~hold_req[p]}};
+      offer_bid[p] = (request_attribute[p] | request_position[p] | sample_bank[p])
+                     & ~offer_stale[p] & {NUM_BANKS{~hold_req[p]}};
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bid[p][(b + 1) % NUM_BANKS] = offer_bid[p][(b + 1) % NUM_BANKS] | (offer_bid[p][b] & offer_sample[p][b]);
+      end
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [3:0] bidders;
@@ -371,29 +366,88 @@ module lisr_allocator #(
       end
       for (int p = 0; p < 4; p++) begin
         winner_of[p][b] = bid[p][b] & ~|(bidders & blocker[p][b]);
-        grant[p][b] = winner_of[p][b] & ~sample_reserved[b];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        grant[p][b] = winner_of[p][b] & offer_bid[p][b]
+                      & (~offer_sample[p][b] | winner_of[p][(b + 1) % NUM_BANKS]);
       end
     end
   end
 
-  // each core takes its oldest granted component
+  // oldest granted component of each core, four ways
+  // with and without its position and its s, so that the tokens only choose among the four
   // a drop taken last cycle is still in this cycle's offer, so it waits a cycle
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       drop_any[p] = drop_valid[p] & ~last_drop[p] & core_open[p] & ~hold_req[p] & ~starving[p];
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        logic beaten;
-        beaten = drop_any[p] & precedes[p][NUM_BANKS][b];
-        for (int j = 0; j < NUM_BANKS; j++) begin
-          if (j != b) begin
-            beaten = beaten | (grant[p][j] & precedes[p][j][b]);
-          end
-        end
-        pick[p][b] = grant[p][b] & ~beaten;
+      {drop_all[p], pick_all[p]} = oldest_granted(grant[p], drop_any[p], precedes[p]);
+      {drop_no_position[p], pick_no_position[p]} = oldest_granted(grant[p] & ~offer_position[p], drop_any[p], precedes[p]);
+      {drop_no_sample[p], pick_no_sample[p]} = oldest_granted(grant[p] & ~offer_sample[p], drop_any[p], precedes[p]);
+      {drop_plain[p], pick_plain[p]} = oldest_granted(grant[p] & ~offer_position[p] & ~offer_sample[p], drop_any[p],
+                                                      precedes[p]);
+      position_pick[p] = |(pick_all[p] & offer_position[p]);
+      position_pick_own[p] = |(pick_all[p] & offer_position[p] & own[p]);
+      sample_pick[p] = |(pick_all[p] & offer_sample[p]);
+      sample_pick_own[p] = |(pick_all[p] & offer_sample[p] & own[p]);
+      position_after_sample[p] = sample_pick[p] & |(pick_no_sample[p] & offer_position[p]);
+      position_after_sample_own[p] = sample_pick[p] & |(pick_no_sample[p] & offer_position[p] & own[p]);
+      sample_after_position[p] = position_pick[p] & |(pick_no_position[p] & offer_sample[p]);
+      sample_after_position_own[p] = position_pick[p] & |(pick_no_position[p] & offer_sample[p] & own[p]);
+    end
+  end
+
+  // position and sample tokens
+  // each goes to a core whose pick it is, a core on its own bank first, then in turn after the last holder.
+  // a core that loses one token falls back to its next component, which can take the other token if no
+  // core picked that kind first
+  always_comb begin
+    position_first = first_in_tiers(position_pick_own, position_pick, position_order);
+    sample_first = first_in_tiers(sample_pick_own, sample_pick, sample_order);
+    if (position_pick != '0) begin
+      position_token = position_first;
+    end else begin
+      position_token = first_in_tiers(position_after_sample_own & ~sample_first, position_after_sample & ~sample_first,
+                                      position_order);
+    end
+    if (sample_pick != '0) begin
+      sample_token = sample_first;
+    end else begin
+      sample_token = first_in_tiers(sample_after_position_own & ~position_first, sample_after_position & ~position_first,
+                                    sample_order);
+    end
+  end
+
+  // each core's pick under the tokens
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic lost_position;
+      logic lost_sample;
+      lost_position = position_pick[p] & ~position_token[p];
+      lost_sample = sample_pick[p] & ~sample_token[p];
+      if (lost_position && sample_token[p]) begin
+        pick[p] = pick_no_position[p];
+        pick_drop[p] = drop_no_position[p];
+      end else if (lost_sample && position_token[p]) begin
+        pick[p] = pick_no_sample[p];
+        pick_drop[p] = drop_no_sample[p];
+      end else if (lost_position || lost_sample) begin
+        pick[p] = pick_plain[p];
+        pick_drop[p] = drop_plain[p];
+      end else begin
+        pick[p] = pick_all[p];
+        pick_drop[p] = drop_all[p];
       end
-      pick_drop[p] = drop_any[p];
-      for (int j = 0; j < NUM_BANKS; j++) begin
-        pick_drop[p] = pick_drop[p] & ~(grant[p][j] & precedes[p][j][NUM_BANKS]);
+    end
+  end
+
+  // token order, in turn from the core after the last holder
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        position_order[p][q] = (2'(q) - position_turn) < (2'(p) - position_turn);
+        sample_order[p][q] = (2'(q) - sample_turn) < (2'(p) - sample_turn);
       end
     end
   end
@@ -429,16 +483,10 @@ module lisr_allocator #(
       take_entry[p] = drop_entry[p] & {4{pick_drop[p]}};
       take_component[p] = drop_component[p] & {8{pick_drop[p]}};
       take_last[p] = pick_drop[p] & drop_empty_after[p];
-      took_position[p] = 1'b0;
-      took_sample[p] = 1'b0;
-      took_oldest[p] = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         take_entry[p] = take_entry[p] | (offer_entry[p][b] & {4{pick[p][b]}});
         take_component[p] = take_component[p] | (offer_component[p][b] & {8{pick[p][b]}});
         take_last[p] = take_last[p] | (pick[p][b] & empty_after[p][b]);
-        took_position[p] = took_position[p] | (pick[p][b] & offer_position[p][b]);
-        took_sample[p] = took_sample[p] | (pick[p][b] & offer_sample[p][b]);
-        took_oldest[p] = took_oldest[p] | (pick[p][b] & offer_position[p][b] & offer_oldest[p][b]);
       end
       take_drop[p] = pick_drop[p];
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -550,17 +598,17 @@ module lisr_allocator #(
   end
 
   // positions and samples taken
+  // a token's holder always takes its component, so these come from the tokens and not from the picks
   always_comb begin
-    position_taken = 1'b0;
     position_quad = '0;
-    sample_taken = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      position_taken = position_taken | took_position[p];
-      sample_taken = sample_taken | took_sample[p];
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        position_quad = position_quad | (offer_quad[p][b] & {5{pick[p][b] & offer_position[p][b]}});
-      end
+      took_position[p] = position_token[p];
+      took_sample[p] = sample_token[p];
+      took_oldest[p] = position_token[p] & |(request_position[p] & offer_oldest[p]);
+      position_quad = position_quad | (position_quad_of[p] & {5{position_token[p]}});
     end
+    position_taken = |position_token;
+    sample_taken = |sample_token;
   end
 
   // w errors
@@ -664,6 +712,8 @@ module lisr_allocator #(
       wait_count <= '0;
       starve_active <= 1'b0;
       starve_core <= '0;
+      position_turn <= '0;
+      sample_turn <= '0;
     end else begin
       cycle <= cycle + 3'd1;
       last_position <= position_taken;
@@ -673,6 +723,12 @@ module lisr_allocator #(
       wait_count <= wait_next;
       starve_active <= starve_active_next;
       starve_core <= starve_core_next;
+      if (position_taken) begin
+        position_turn <= {position_token[3] | position_token[2], position_token[3] | position_token[1]} + 2'd1;
+      end
+      if (sample_taken) begin
+        sample_turn <= {sample_token[3] | sample_token[2], sample_token[3] | sample_token[1]} + 2'd1;
+      end
     end
   end
 
@@ -688,9 +744,9 @@ module lisr_allocator #(
   end
 
   // the t of a core is used only after its s was taken, so these load in every cycle
-  // from the offers that won the tokens, to keep them off the pick
+  // from the s offers, to keep them off the pick
   always_ff @(posedge clk) begin
-    last_quad <= token_quad;
+    last_quad <= position_quad;
     for (int p = 0; p < 4; p++) begin
       t_entry[p] <= sample_entry[p];
       t_bank[p] <= sample_t_bank[p];
@@ -722,9 +778,11 @@ module lisr_allocator #(
           end
         end
       end
-      if (position_taken) begin
-        assert (token_quad == position_quad)
-          else $error("position of quad %0d taken, token held by quad %0d", position_quad, token_quad);
+      for (int p = 0; p < 4; p++) begin
+        assert (|(pick[p] & offer_position[p]) == position_token[p])
+          else $error("core %0d: position taken %0b, position token %0b", p, |(pick[p] & offer_position[p]), position_token[p]);
+        assert (|(pick[p] & offer_sample[p]) == sample_token[p])
+          else $error("core %0d: s taken %0b, sample token %0b", p, |(pick[p] & offer_sample[p]), sample_token[p]);
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
         assert ($countones({lead[3][b], lead[2][b], lead[1][b], lead[0][b]}) == 1)
