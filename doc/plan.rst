@@ -427,11 +427,14 @@ which let at most one position and one s go in a cycle, are given after each
 sub-core has picked its oldest granted component. Each token goes to a
 sub-core whose pick is of its kind, one whose component lies on its own bank
 first, and otherwise in turn from the sub-core after the token's last holder.
-A sub-core that loses a token takes its next oldest granted component, which
-can win the other token when no pick claimed it. A token therefore never goes
-to a sub-core that does not use it, and a sub-core that is first offered a
-bank and picks a position or an s there dispatches it unless another
-sub-core does the same in that cycle. A held sub-core bids for nothing, so it
+A sub-core that loses a token takes its oldest granted component that is
+neither a position nor an s, or none. A token therefore never goes to a
+sub-core that does not use it, and a sub-core that is first offered a bank
+and picks a position or an s there dispatches it unless another sub-core
+does the same in that cycle. The token decision comes after the pick, which
+is the allocator's longest path, so a sub-core that loses one token does not
+compete for the other: where its next component is an s (or a position) that
+no other pick claims, that component waits a cycle. A held sub-core bids for nothing, so it
 takes no token either.
 
 Starvation bound

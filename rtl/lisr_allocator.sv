@@ -96,25 +96,16 @@ module lisr_allocator #(
   logic [3:0][NUM_BANKS-1:0]           winner_of;
   logic [3:0]                          drop_any;
   logic [3:0][NUM_BANKS-1:0]           pick_all;
-  logic [3:0][NUM_BANKS-1:0]           pick_no_position;
-  logic [3:0][NUM_BANKS-1:0]           pick_no_sample;
   logic [3:0][NUM_BANKS-1:0]           pick_plain;
   logic [3:0]                          drop_all;
-  logic [3:0]                          drop_no_position;
-  logic [3:0]                          drop_no_sample;
   logic [3:0]                          drop_plain;
   logic [3:0]                          position_pick;
   logic [3:0]                          position_pick_own;
   logic [3:0]                          sample_pick;
   logic [3:0]                          sample_pick_own;
-  logic [3:0]                          position_after_sample;
-  logic [3:0]                          position_after_sample_own;
-  logic [3:0]                          sample_after_position;
-  logic [3:0]                          sample_after_position_own;
-  logic [3:0]                          position_first;
-  logic [3:0]                          sample_first;
   logic [3:0]                          position_token;
   logic [3:0]                          sample_token;
+  logic [3:0]                          lost_token;
   logic [3:0][NUM_BANKS-1:0]           pick;
   logic [3:0]                          pick_drop;
   logic [3:0][NUM_BANKS-1:0][3:0]      select_entry;
@@ -150,9 +141,22 @@ module lisr_allocator #(
     return pick;
   endfunction
 
+  // first member of a set, members in the first tier ahead of the rest, written flat to keep it shallow
   function automatic logic [3:0] first_in_tiers(input logic [3:0] first_tier, input logic [3:0] set,
                                                  input logic [3:0][3:0] order);
-    return (first_tier != '0) ? first_from(first_tier, order) : first_from(set, order);
+    logic [3:0] pick;
+    for (int p = 0; p < 4; p++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) begin
+          beaten = beaten | (set[q] & ((first_tier[q] & ~first_tier[p])
+                                       | (~(first_tier[q] ^ first_tier[p]) & order[p][q])));
+        end
+      end
+      pick[p] = set[p] & ~beaten;
+    end
+    return pick;
   endfunction
 
   // oldest of the granted offers and the drop, the drop in the top bit
@@ -272,8 +276,8 @@ module lisr_allocator #(
 
   // offers made stale by last cycle's position
   // the offer stage did not see a position dispatched in the cycle before, so a
-  // component of the same quad that needs w withdraws its bid. like hold_req this
-  // comes after the claims and tokens, which only a quad shared between cores can waste
+  // component of the same quad that needs w is not taken. it still bids and may
+  // keep its bank unused, which only a quad shared between cores can cost
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int r = 0; r < 4; r++) begin
@@ -353,8 +357,7 @@ module lisr_allocator #(
   // takes another component. hold_req arrives late and withdraws only the held core's bids
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      offer_bid[p] = (request_attribute[p] | request_position[p] | sample_bank[p])
-                     & ~offer_stale[p] & {NUM_BANKS{~hold_req[p]}};
+      offer_bid[p] = (request_attribute[p] | request_position[p] | sample_bank[p]) & {NUM_BANKS{~hold_req[p]}};
       for (int b = 0; b < NUM_BANKS; b++) begin
         bid[p][(b + 1) % NUM_BANKS] = offer_bid[p][(b + 1) % NUM_BANKS] | (offer_bid[p][b] & offer_sample[p][b]);
       end
@@ -370,75 +373,37 @@ module lisr_allocator #(
     end
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        grant[p][b] = winner_of[p][b] & offer_bid[p][b]
+        grant[p][b] = winner_of[p][b] & offer_bid[p][b] & ~offer_stale[p][b]
                       & (~offer_sample[p][b] | winner_of[p][(b + 1) % NUM_BANKS]);
       end
     end
   end
 
-  // oldest granted component of each core, four ways
-  // with and without its position and its s, so that the tokens only choose among the four
+  // oldest granted component of each core, with and without its position and its s
   // a drop taken last cycle is still in this cycle's offer, so it waits a cycle
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       drop_any[p] = drop_valid[p] & ~last_drop[p] & core_open[p] & ~hold_req[p] & ~starving[p];
       {drop_all[p], pick_all[p]} = oldest_granted(grant[p], drop_any[p], precedes[p]);
-      {drop_no_position[p], pick_no_position[p]} = oldest_granted(grant[p] & ~offer_position[p], drop_any[p], precedes[p]);
-      {drop_no_sample[p], pick_no_sample[p]} = oldest_granted(grant[p] & ~offer_sample[p], drop_any[p], precedes[p]);
       {drop_plain[p], pick_plain[p]} = oldest_granted(grant[p] & ~offer_position[p] & ~offer_sample[p], drop_any[p],
                                                       precedes[p]);
       position_pick[p] = |(pick_all[p] & offer_position[p]);
       position_pick_own[p] = |(pick_all[p] & offer_position[p] & own[p]);
       sample_pick[p] = |(pick_all[p] & offer_sample[p]);
       sample_pick_own[p] = |(pick_all[p] & offer_sample[p] & own[p]);
-      position_after_sample[p] = sample_pick[p] & |(pick_no_sample[p] & offer_position[p]);
-      position_after_sample_own[p] = sample_pick[p] & |(pick_no_sample[p] & offer_position[p] & own[p]);
-      sample_after_position[p] = position_pick[p] & |(pick_no_position[p] & offer_sample[p]);
-      sample_after_position_own[p] = position_pick[p] & |(pick_no_position[p] & offer_sample[p] & own[p]);
     end
   end
 
   // position and sample tokens
   // each goes to a core whose pick it is, a core on its own bank first, then in turn after the last holder.
-  // a core that loses one token falls back to its next component, which can take the other token if no
-  // core picked that kind first
+  // a core that loses a token takes its oldest granted component that is neither a position nor an s
   always_comb begin
-    position_first = first_in_tiers(position_pick_own, position_pick, position_order);
-    sample_first = first_in_tiers(sample_pick_own, sample_pick, sample_order);
-    if (position_pick != '0) begin
-      position_token = position_first;
-    end else begin
-      position_token = first_in_tiers(position_after_sample_own & ~sample_first, position_after_sample & ~sample_first,
-                                      position_order);
-    end
-    if (sample_pick != '0) begin
-      sample_token = sample_first;
-    end else begin
-      sample_token = first_in_tiers(sample_after_position_own & ~position_first, sample_after_position & ~position_first,
-                                    sample_order);
-    end
-  end
-
-  // each core's pick under the tokens
-  always_comb begin
+    position_token = first_in_tiers(position_pick_own, position_pick, position_order);
+    sample_token = first_in_tiers(sample_pick_own, sample_pick, sample_order);
+    lost_token = (position_pick & ~position_token) | (sample_pick & ~sample_token);
     for (int p = 0; p < 4; p++) begin
-      logic lost_position;
-      logic lost_sample;
-      lost_position = position_pick[p] & ~position_token[p];
-      lost_sample = sample_pick[p] & ~sample_token[p];
-      if (lost_position && sample_token[p]) begin
-        pick[p] = pick_no_position[p];
-        pick_drop[p] = drop_no_position[p];
-      end else if (lost_sample && position_token[p]) begin
-        pick[p] = pick_no_sample[p];
-        pick_drop[p] = drop_no_sample[p];
-      end else if (lost_position || lost_sample) begin
-        pick[p] = pick_plain[p];
-        pick_drop[p] = drop_plain[p];
-      end else begin
-        pick[p] = pick_all[p];
-        pick_drop[p] = drop_all[p];
-      end
+      pick[p] = lost_token[p] ? pick_plain[p] : pick_all[p];
+      pick_drop[p] = lost_token[p] ? drop_plain[p] : drop_all[p];
     end
   end
 
@@ -478,16 +443,32 @@ module lisr_allocator #(
 
   // t goes in the cycle after its s even under hold_req, because the sample builder
   // pairs them by cycle and t takes no register-file write slot
+  // both picks are formed into takes, and the token decides between them last
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      take_entry[p] = drop_entry[p] & {4{pick_drop[p]}};
-      take_component[p] = drop_component[p] & {8{pick_drop[p]}};
-      take_last[p] = pick_drop[p] & drop_empty_after[p];
+      logic [3:0] entry_all;
+      logic [3:0] entry_plain;
+      logic [7:0] component_all;
+      logic [7:0] component_plain;
+      logic       last_all;
+      logic       last_plain;
+      entry_all = drop_entry[p] & {4{drop_all[p]}};
+      entry_plain = drop_entry[p] & {4{drop_plain[p]}};
+      component_all = drop_component[p] & {8{drop_all[p]}};
+      component_plain = drop_component[p] & {8{drop_plain[p]}};
+      last_all = drop_all[p] & drop_empty_after[p];
+      last_plain = drop_plain[p] & drop_empty_after[p];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        take_entry[p] = take_entry[p] | (offer_entry[p][b] & {4{pick[p][b]}});
-        take_component[p] = take_component[p] | (offer_component[p][b] & {8{pick[p][b]}});
-        take_last[p] = take_last[p] | (pick[p][b] & empty_after[p][b]);
+        entry_all = entry_all | (offer_entry[p][b] & {4{pick_all[p][b]}});
+        entry_plain = entry_plain | (offer_entry[p][b] & {4{pick_plain[p][b]}});
+        component_all = component_all | (offer_component[p][b] & {8{pick_all[p][b]}});
+        component_plain = component_plain | (offer_component[p][b] & {8{pick_plain[p][b]}});
+        last_all = last_all | (pick_all[p][b] & empty_after[p][b]);
+        last_plain = last_plain | (pick_plain[p][b] & empty_after[p][b]);
       end
+      take_entry[p] = lost_token[p] ? entry_plain : entry_all;
+      take_component[p] = lost_token[p] ? component_plain : component_all;
+      take_last[p] = lost_token[p] ? last_plain : last_all;
       take_drop[p] = pick_drop[p];
       for (int b = 0; b < NUM_BANKS; b++) begin
         select_entry[p][b] = offer_entry[p][b];
@@ -512,7 +493,7 @@ module lisr_allocator #(
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [3:0] taken;
       for (int p = 0; p < 4; p++) begin
-        taken[p] = t_due[p] ? t_bank[p][b] : pick[p][b];
+        taken[p] = t_due[p] ? t_bank[p][b] : (lost_token[p] ? pick_plain[p][b] : pick_all[p][b]);
         chosen[p][b] = t_due[p] ? t_bank[p][b] : winner_of[p][b];
       end
       bank_take[b] = |taken;
