@@ -91,7 +91,8 @@
    "+test=reset_both",
    "+test=ring",
    "+test=special",
-   "+test=starvation"
+   "+test=starvation",
+   "+test=first_offer"
   ]
  },
  "spec": "doc/plan.rst",

@@ -372,8 +372,7 @@ The allocator's second stage ordered the bidders of a bank that its owner did
 not take by the cycle alone, the same order at every bank, so two sub-cores
 that kept one bank busy could keep a third off it for as long as they went on
 issuing, against the interface's eight-cycle bound. Each bank now offers
-itself in turn from its own rotation turn, and the position token follows that
-order. The bench's ``test=starvation`` run times each sub-core's oldest
+itself in turn from its own rotation turn. The bench's ``test=starvation`` run times each sub-core's oldest
 eligible component at the ports: it failed on the old allocator with waits of
 up to 128 cycles and passes on the new one, with the workload's throughput
 still 16.00 (record: Allocator bank order).
@@ -408,6 +407,22 @@ Flat timing of the same top puts the clock sinks of both levels at 468.4 to
 clock-tree stage's estimates had put them at 482.2 to 558.7 ps. The latest
 sink is a top register, ``u_request_xbar/w_error_count[0]`` (same record,
 pending).
+
+Shown by the first-offer tests
+------------------------------
+
+The allocator's second stage chose the position and sample tokens ahead of
+the grant, from the cycle alone, among sub-cores that requested a position
+or an s on a bank that they could win. A holder that then took an older
+component on another bank, or whose bids ``hold_req`` withdrew, dispatched no
+position or s, and the sub-core that was first offered the bank for its own
+position or s dispatched nothing. The tokens are now given after each
+sub-core's pick, to sub-cores whose pick is of their kind (plan, Rotation and
+bank offers). The bench's ``test=first_offer`` run builds the three cases at
+the ports (a holder with an older attribute, a holder held for a texel write,
+and an s behind a holder's older attribute). It failed on the old allocator
+in all three and passes on the new one, with the workload's throughput still
+16.00 (record: Allocator tokens after the pick).
 
 Suspected but not shown
 -----------------------

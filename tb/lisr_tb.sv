@@ -22,6 +22,9 @@ module lisr_tb;
   localparam int ROTATION_CYCLES = 8;
   localparam int ACCEPT_TO_DISPATCH = 2;
   localparam int DISPATCH_TO_WRITE = SPEC_LATENCY - ACCEPT_TO_DISPATCH;
+  localparam int DISPATCH_TO_REQUEST = SAMPLE_LATENCY - ACCEPT_TO_DISPATCH;
+  localparam int RESET_EDGES = 4;
+  localparam int TIMED_BARRIER = 64;
   localparam int W_READY_CYCLES = 10;
   localparam int RESERVE_CYCLES = 16;
   localparam int MAX_PENDING = 64;
@@ -60,6 +63,7 @@ module lisr_tb;
   localparam logic [31:0] SAMPLE_C_T = 32'hC02D_F854;
   localparam logic [10:0] FLOOD_SLOT = 11'd1976;
   localparam int FLOOD_REQUESTS = 2048;
+  localparam logic [10:0] READY_SLOT = 11'd200;
   localparam int COUNTER_MAX = 32'hFFFF;
 
   typedef struct packed {
@@ -204,6 +208,14 @@ module lisr_tb;
   logic [3:0] writes_at [MAX_WRITES];
   int last_write_cycle = 0;
   int last_accept_cycle = 0;
+
+  // cycles seen at the ports, for the tests that time single dispatches
+  int rotation_origin = 0;
+  int issue_accept_cycle [4][MAX_ISSUE];
+  int written_at [4][128];
+  int texture_request_at [128];
+  int texture_return_at [128];
+  int outstanding_at_target = 0;
 
   // stimulus settings
   bit traffic_on = 1'b0;
@@ -934,6 +946,7 @@ module lisr_tb;
             note_accept(p, issue_line[p][issue_next[p]][63:0]);
           end
           last_accept_cycle = cycle;
+          issue_accept_cycle[p][issue_next[p]] = cycle;
           issue_next[p]++;
           issue_offered[p] = 1'b0;
           progress_cycle = cycle;
@@ -1167,6 +1180,7 @@ module lisr_tb;
           note_write(p, rfwrite_data[p]);
         end
         last_write_cycle = cycle;
+        written_at[p][rfwrite_data[p][134:128]] = cycle;
         progress_cycle = cycle;
         if (latency_pending && latency_port == p && !latency_request[0]) begin
           if (latency_request[1]) begin
@@ -1189,6 +1203,7 @@ module lisr_tb;
     // texture requests
     if (texreq_valid && !quiet) begin
       check_texreq(texreq_data);
+      texture_request_at[texreq_data[331:325]] = cycle;
       progress_cycle = cycle;
       if (latency_pending && latency_request[0]) begin
         sample_latency = cycle - latency_accept;
@@ -1256,6 +1271,7 @@ module lisr_tb;
         ticket_busy[texret_ticket] = 1'b0;
         ticket_owed[texret_ticket] = 2'b11;
         ticket_return_cycle[texret_ticket] = cycle;
+        texture_return_at[ticket_texture[texret_ticket]] = cycle;
         tickets_outstanding--;
         texret_done++;
         texret_offered = 1'b0;
@@ -1456,6 +1472,7 @@ module lisr_tb;
 
   task automatic core_reset_end();
     rst_n = 1'b1;
+    rotation_origin = cycle + RESET_EDGES;
   endtask
 
   task automatic core_reset();
@@ -1473,6 +1490,7 @@ module lisr_tb;
     repeat (RESET_CYCLES + 6) @(posedge clk);
     #(clk_period * 0.37);
     rst_n = 1'b1;
+    rotation_origin = cycle + RESET_EDGES;
     bench_reset = 1'b0;
     repeat (4) @(posedge clk);
     while (ring_queue.size() > 0) @(posedge ring_clk);
@@ -1875,6 +1893,273 @@ module lisr_tb;
     check_case_counters(name);
   endtask
 
+  // first offers of a free bank, timed at the ports
+  // the core leaves reset RESET_EDGES cycles after rst_n rises between two edges, counting the next edge as the
+  // first, and t is 0 in the cycle after that
+  function automatic int rotation_t(int moment);
+    return ((moment - rotation_origin) % ROTATION_CYCLES + ROTATION_CYCLES) % ROTATION_CYCLES;
+  endfunction
+
+  // returns a quarter period after the edge that starts the cycle, so that the drivers see a change at its end
+  task automatic wait_cycle(input int target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(clk_period * 0.25);
+    end
+  endtask
+
+  function automatic logic [31:0] timed_value(int slot);
+    return 32'h4200_0000 | (32'(slot) << 8);
+  endfunction
+
+  task automatic add_timed_issue(input int port, input int offset, input logic [63:0] request);
+    issue_line[port][issue_count[port]] = {1'b0, 8'(offset == 0 ? 0 : TIMED_BARRIER + offset), request};
+    issue_count[port]++;
+  endtask
+
+  task automatic clear_timed_case();
+    clear_case();
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < 128; r++) begin
+        written_at[p][r] = NO_DISPATCH;
+      end
+    end
+    for (int k = 0; k < 128; k++) begin
+      texture_request_at[k] = NO_DISPATCH;
+      texture_return_at[k] = NO_DISPATCH;
+    end
+    add_setup(READY_SLOT, flat_entry(PROBE_TAG_GOOD, SAMPLE_C_POSITION));
+  endtask
+
+  task automatic timed_position(input int port, input int offset, input int quad, input int slot, input int dest);
+    if (slot != READY_SLOT) begin
+      add_setup(11'(slot), flat_entry(PROBE_TAG_GOOD, SAMPLE_C_POSITION));
+    end
+    add_timed_issue(port, offset, make_request(0, 1, quad, quad % 16, port, 15, slot, 0, dest, PROBE_TAG_GOOD));
+    add_expect(port, {5'(quad), 4'hF, 7'(dest), {4{SAMPLE_C_POSITION}}}, 1'b1);
+  endtask
+
+  // sent and written ahead of the timed requests, so the quad's w is 1.0 and ready
+  task automatic ready_quad(input int port, input int quad, input int dest);
+    timed_position(port, 0, quad, READY_SLOT, dest);
+  endtask
+
+  task automatic timed_attribute(input int port, input int offset, input int quad, input int slot, input int count,
+                                 input int dest);
+    for (int k = 0; k <= count; k++) begin
+      add_setup(11'(slot + k), flat_entry(PROBE_TAG_GOOD, timed_value(slot + k)));
+      add_expect(port, {5'(quad), 4'hF, 7'(dest + k), {4{timed_value(slot + k)}}}, 1'b1);
+    end
+    add_timed_issue(port, offset, make_request(0, 0, quad, quad % 16, port, 15, slot, count, dest, PROBE_TAG_GOOD));
+  endtask
+
+  task automatic timed_sample(input int port, input int offset, input int quad, input int slot, input int dest,
+                              input int texture);
+    logic [31:0] s;
+    logic [31:0] t;
+    s = timed_value(slot);
+    t = timed_value(slot + 1);
+    add_setup(11'(slot), flat_entry(PROBE_TAG_GOOD, s));
+    add_setup(11'(slot + 1), flat_entry(PROBE_TAG_GOOD, t));
+    add_timed_issue(port, offset, make_request(1, 0, quad, quad % 16, port, 15, slot, 0, dest, PROBE_TAG_GOOD) |
+                                  (64'(texture) << 56));
+    add_expect(port, {5'(quad), 4'hF, 7'(dest), {4{t[31:16], s[31:16]}}}, 1'b1);
+    add_expect(port, {5'(quad), 4'hF, 7'(dest + 1), {4{t[15:0], s[15:0]}}}, 1'b1);
+    texreq_line[texreq_count] = {4'hF, 7'(texture), 5'd0, 64'd0, {4{t, s}}};
+    texreq_used[texreq_count] = 1'b0;
+    texreq_count++;
+  endtask
+
+  // the requests at offset 0 are written first, then each timed request is accepted in cycle target + offset
+  task automatic run_timed_case(input string name, input int phase, input int texture_offset, output int target);
+    int ready_count;
+    int waited;
+    int planned;
+    build_barriers();
+    issue_barrier_open = 0;
+    traffic_on = 1'b1;
+
+    waited = 0;
+    for (int p = 0; p < 4; p++) begin
+      ready_count = 0;
+      for (int i = 0; i < issue_count[p]; i++) begin
+        if (issue_line[p][i][71:64] == 8'd0) begin
+          ready_count++;
+        end
+      end
+      while (expect_seen[p] < ready_count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > STALL_LIMIT) begin
+          abort_run($sformatf("%s: the positions of sub-core %0d were not written: %s", name, p, traffic_state()));
+        end
+      end
+    end
+
+    @(posedge clk);
+    #(clk_period * 0.25);
+    target = cycle + TIMED_BARRIER;
+    while (rotation_t(target) != phase) begin
+      target++;
+    end
+    for (int offset = 1 - TIMED_BARRIER; offset < 0; offset++) begin
+      wait_cycle(target + offset - 1);
+      issue_barrier_open = TIMED_BARRIER + offset;
+      if (offset == texture_offset) begin
+        for (int k = 0; k < TICKETS; k++) begin
+          ticket_due[k] = cycle;
+        end
+        texture_hold = 1'b0;
+      end
+    end
+    issue_barrier_open = 255;
+    wait_cycle(target);
+    outstanding_at_target = tickets_outstanding;
+    wait_traffic();
+
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < issue_count[p]; i++) begin
+        if (issue_line[p][i][71:64] != 8'd0) begin
+          planned = target + int'(issue_line[p][i][71:64]) - TIMED_BARRIER;
+          if (issue_accept_cycle[p][i] != planned) begin
+            report_error($sformatf("%s: situation not reached, issue%0d request %0d accepted in cycle %0d, planned %0d",
+                                   name, p, i, issue_accept_cycle[p][i], planned));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic int dispatch_cycle(int port, int dest);
+    if (written_at[port][dest] == NO_DISPATCH) begin
+      return NO_DISPATCH;
+    end
+    return written_at[port][dest] - DISPATCH_TO_WRITE;
+  endfunction
+
+  function automatic string cycle_text(int moment);
+    if (moment == NO_DISPATCH) begin
+      return "never";
+    end
+    return $sformatf("in cycle %0d (t = %0d)", moment, rotation_t(moment));
+  endfunction
+
+  // a setup step that did not happen as planned fails the run as well, since the case then proves nothing
+  task automatic require_dispatch(input string name, input string what, input int moment, input int planned);
+    if (moment != planned) begin
+      report_error($sformatf("%s: situation not reached, %s dispatched %s, planned %s", name, what, cycle_text(moment),
+                             cycle_text(planned)));
+    end
+  endtask
+
+  task automatic expect_dispatch(input string name, input string what, input string reason, input int moment,
+                                 input int planned);
+    if (moment != planned) begin
+      report_error($sformatf("%s: %s dispatched %s, expected %s, where %s", name, what, cycle_text(moment),
+                             cycle_text(planned), reason));
+    end else begin
+      $display("%s: %s dispatched %s", name, what, cycle_text(moment));
+    end
+  endtask
+
+  // sub-core 2 takes an older attribute, so the position of sub-core 0 is the only one that can go
+  task automatic first_offer_older_component();
+    string name;
+    int target;
+    name = "first_offer older component";
+    clear_timed_case();
+    ready_quad(1, 9, 100);
+    ready_quad(2, 17, 100);
+
+    // bank 6 taken at t = 3 by its only bidder, so the attribute of sub-core 2 cannot go before t = 5
+    timed_attribute(1, -4, 9, 22, 0, 10);
+    timed_attribute(2, -3, 17, 14, 0, 10);
+    timed_position(2, -2, 18, 9, 11);
+    timed_position(0, -2, 3, 37, 10);
+    run_timed_case(name, 5, NO_DISPATCH, target);
+
+    require_dispatch(name, "sub-core 1 attribute on bank 6", dispatch_cycle(1, 10), target - 2);
+    require_dispatch(name, "sub-core 2 attribute on bank 6", dispatch_cycle(2, 10), target);
+    expect_dispatch(name, "sub-core 0 position on bank 5",
+                    "bank 5 is first offered to sub-core 0 and sub-core 2 takes its older attribute instead of its position",
+                    dispatch_cycle(0, 10), target);
+  endtask
+
+  // sub-core 2 is held for a texel write in the cycle that banks 3 and 5 are first offered to sub-cores 3 and 2
+  task automatic first_offer_texel_hold();
+    string name;
+    int target;
+    name = "first_offer texel hold";
+    clear_timed_case();
+    ready_quad(2, 17, 100);
+    texture_hold = 1'b1;
+    timed_sample(2, -40, 17, 42, 40, 5);
+
+    // five attributes on the banks first offered to sub-core 2 in t = 0 to 4, so its port is busy when the
+    // texels come back, and the merge must hold the sub-core to write them
+    timed_attribute(2, -19, 17, 108, 4, 20);
+    timed_position(2, -2, 16, 21, 30);
+    timed_position(3, -2, 25, 59, 30);
+
+    // the return is taken at t = 6 and waits behind those writes, so sub-core 2 is held at t = 1 and 2
+    run_timed_case(name, 1, -3, target);
+
+    for (int k = 0; k < 5; k++) begin
+      require_dispatch(name, $sformatf("sub-core 2 attribute %0d on bank %0d", k, (4 + k) % BANKS),
+                       dispatch_cycle(2, 20 + k), target - 17 + k);
+    end
+    if (texture_return_at[5] != target - 3 || written_at[2][40] <= target) begin
+      report_error($sformatf("%s: situation not reached, the return for sub-core 2 was taken %s and first written %s, planned to wait in the merge from %s past %s",
+                             name, cycle_text(texture_return_at[5]), cycle_text(written_at[2][40]),
+                             cycle_text(target - 3), cycle_text(target)));
+    end
+    if (dispatch_cycle(2, 30) == target) begin
+      report_error($sformatf("%s: situation not reached, sub-core 2 was not held and dispatched its position on bank 5 %s",
+                             name, cycle_text(target)));
+    end
+    expect_dispatch(name, "sub-core 3 position on bank 3",
+                    "bank 3 is first offered to sub-core 3 and sub-core 2 is held for a texel write",
+                    dispatch_cycle(3, 30), target);
+  endtask
+
+  // sub-core 1 takes an older attribute, so the s of sub-core 2 is the only one that can go
+  task automatic first_offer_sample();
+    string name;
+    int target;
+    name = "first_offer sample";
+    clear_timed_case();
+    ready_quad(1, 9, 100);
+    ready_quad(1, 10, 101);
+    ready_quad(2, 17, 100);
+    ready_quad(3, 26, 100);
+
+    // bank 4 taken at t = 2 by sub-core 3, its first offer, so the attribute of sub-core 1 cannot go before t = 4
+    timed_attribute(3, -4, 26, 52, 0, 50);
+    timed_attribute(1, -3, 9, 60, 0, 50);
+    timed_sample(1, -2, 10, 10, 60, 11);
+    timed_sample(2, -2, 17, 16, 60, 12);
+    run_timed_case(name, 4, NO_DISPATCH, target);
+
+    if (outstanding_at_target != 0) begin
+      report_error($sformatf("%s: situation not reached, %0d texture requests outstanding %s", name,
+                             outstanding_at_target, cycle_text(target)));
+    end
+    require_dispatch(name, "sub-core 3 attribute on bank 4", dispatch_cycle(3, 50), target - 2);
+    require_dispatch(name, "sub-core 1 attribute on bank 4", dispatch_cycle(1, 50), target);
+    expect_dispatch(name, "sub-core 2 s on bank 0",
+                    "bank 0 is first offered to sub-core 2, bank 1 is free and sub-core 1 takes its older attribute instead of its s",
+                    texture_request_at[12] == NO_DISPATCH ? NO_DISPATCH : texture_request_at[12] - DISPATCH_TO_REQUEST,
+                    target);
+  endtask
+
+  task automatic test_first_offer();
+    first_offer_older_component();
+    first_offer_texel_hold();
+    first_offer_sample();
+    ring_cycles(CONTROL_SETTLE);
+    check_counters(0, 0, 0, 0, "first_offer");
+  endtask
+
   task automatic test_sample();
     int writes_before;
     int requests_before;
@@ -2232,6 +2517,7 @@ module lisr_tb;
 
     case (test_name)
       "workload": test_workload();
+      "first_offer": test_first_offer();
       "starvation": begin
         run_starvation_case("starvation", 4'b0011, 0);
         run_starvation_case("starvation", 4'b0011, 1);
