@@ -648,3 +648,23 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Fifteenth layout pass: the top built again from empty build folders, and a useful-skew trial
+   * - ``build/lisr_top``: the top with the allocator's tokens after the pick, first version (commit 7278b08, THREADS=8)
+     - top
+     - placement
+     - -89.0
+     - -19,596
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - Allocator tokens after the pick
+   * - ``build/lisr_top``: the top with the allocator's tokens after the pick (commit 94647f5, THREADS=8), the sixteenth layout pass
+     - top
+     - placement
+     - -3.7
+     - -8.4
+     - not timed
+     - not routed
+     - not run
+     - 108,561 (design area at placement)
+     - Allocator tokens after the pick
