@@ -666,5 +666,5 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not timed
      - not routed
      - not run
-     - 108,561 (design area at placement)
+     - 108,392 (design area at placement)
      - Allocator tokens after the pick
