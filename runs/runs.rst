@@ -656,7 +656,7 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not timed
      - not routed
      - not run
-     - not recorded
+     - 108,561 (design area at placement)
      - Allocator tokens after the pick
    * - ``build/lisr_top``: the top with the allocator's tokens after the pick (commit 94647f5, THREADS=8), the sixteenth layout pass
      - top
