@@ -91,8 +91,7 @@
    "+test=reset_both",
    "+test=ring",
    "+test=special",
-   "+test=starvation",
-   "+test=first_offer"
+   "+test=starvation"
   ]
  },
  "spec": "doc/plan.rst",

@@ -418,8 +418,8 @@ component on another bank, or whose bids ``hold_req`` withdrew, dispatched no
 position or s, and the sub-core that was first offered the bank for its own
 position or s dispatched nothing. The tokens are now given after each
 sub-core's pick, to sub-cores whose pick is of their kind (plan, Rotation and
-bank offers). The bench's ``test=first_offer`` run builds the three cases at
-the ports (a holder with an older attribute, a holder held for a texel write,
+bank offers). The bench's ``test=starvation`` run starts with the
+first-offer cases, which build three situations at the ports (a holder with an older attribute, a holder held for a texel write,
 and an s behind a holder's older attribute). It failed on the old allocator
 in all three and passes on the new one, with the workload's throughput still
 16.00 (record: Allocator tokens after the pick).

@@ -59,7 +59,9 @@ The bench (Verilator, seed 1, this commit's testbench on 94647f5) passes
 every test: the workload at 16.00 pixel-components per cycle with no cycle
 short of four writes in its window (cycles 458 to 1,073), latency 16 on
 every bank, the sample's 19 cycles and the starvation bound. The new
-``test=first_offer`` run failed on the allocator before 7278b08::
+first-offer cases (``test=first_offer`` alone, and at the start of
+``test=starvation``, since the sign-off bench takes at most twelve runs)
+failed on the allocator before 7278b08::
 
    first_offer older component: sub-core 0 position on bank 5 dispatched in cycle 194 (t = 0), expected in cycle 191 (t = 5)
    first_offer texel hold: sub-core 3 position on bank 3 dispatched in cycle 357 (t = 3), expected in cycle 355 (t = 1)

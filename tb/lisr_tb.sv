@@ -2519,6 +2519,7 @@ module lisr_tb;
       "workload": test_workload();
       "first_offer": test_first_offer();
       "starvation": begin
+        test_first_offer();
         run_starvation_case("starvation", 4'b0011, 0);
         run_starvation_case("starvation", 4'b0011, 1);
         for (int phase = 0; phase < ROTATION_CYCLES; phase++) begin
