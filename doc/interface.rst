@@ -355,7 +355,8 @@ window. ``issueN_ready`` is high when the queue has a free entry. A request
 leaves the queue when its last component has been dispatched or dropped. In
 each cycle the allocator dispatches at most one component for each sub-core
 and at most one to each bank, and a bank that took a component is busy in the
-next cycle. The rules below decide which components are eligible. Of a
+next cycle. The first two rules below decide which components are eligible;
+the others hold an eligible component in a cycle. Of a
 sub-core's position components only its oldest eligible one can be dispatched
 in a cycle, and of its s components only its oldest eligible one.
 
@@ -375,7 +376,8 @@ in a cycle, and of its s components only its oldest eligible one.
 - If the oldest position component of a sub-core has waited 16 cycles, it is
   reserved. Until it has been dispatched, no other sub-core dispatches a
   position or uses its bank, and its own sub-core uses no other bank. A t still
-  goes in the cycle after its s. The 16 cycles run without a break from the
+  goes in the cycle after its s. In the cycle after the reserved position is
+  dispatched, its sub-core sends no s. The 16 cycles run without a break from the
   first cycle in which the position could be dispatched as its sub-core's
   oldest position. Cycles in which its sub-core sends a t or is held for a
   texel write do not count, and the reservation holds from the cycle after the
@@ -389,6 +391,11 @@ with an eligible component for it. A bank goes to one sub-core in a cycle. If
 that sub-core takes a component on another bank, or none, the bank stays
 unused in the cycle. Each sub-core dispatches the oldest (older request, then lower component
 index) of its eligible components on the banks that it is given in the cycle.
+If that component is a position (or an s) and another sub-core dispatches a
+position (or an s) in the cycle, the sub-core dispatches its oldest eligible
+attribute on those banks instead, or none. A sub-core offers each bank only its
+oldest eligible component there; while a rule holds that component, the
+sub-core's younger components on that bank may wait.
 
 The oldest eligible component of a sub-core is dispatched within eight cycles
 of the first cycle in which it could be dispatched as the oldest, and within

@@ -392,7 +392,9 @@ grants the banks and picks one component for each sub-core. A component that
 becomes eligible in one cycle is dispatched at the earliest in the next. The
 first stage does not see a position dispatched by the second stage in the same
 cycle, so in the next cycle the second stage withdraws any offer that needs w
-of that position's quad.
+of that position's quad. A position or s that a second-stage rule holds keeps
+its bank's offer, so the sub-core's younger components on that bank wait with
+it, as the interface allows.
 
 Rotation and bank offers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,8 +436,8 @@ and picks a position or an s there dispatches it unless another sub-core
 does the same in that cycle. The token decision comes after the pick, which
 is the allocator's longest path, so a sub-core that loses one token does not
 compete for the other: where its next component is an s (or a position) that
-no other pick claims, that component waits a cycle. A held sub-core bids for nothing, so it
-takes no token either.
+no other pick claims, that component waits a cycle, as the interface allows. A
+held sub-core bids for nothing, so it takes no token either.
 
 Starvation bound
 ~~~~~~~~~~~~~~~~
@@ -462,7 +464,10 @@ be dispatched as its sub-core's oldest position. Cycles in which its sub-core
 sends a t or is held for a texel write do not count, and the reservation holds
 from the cycle after the 16th. One position is reserved at a time, and another
 waits until it has been dispatched. While a position is reserved its own
-sub-core uses no other bank, apart from a t. The Lenticular-ISR design review
+sub-core uses no other bank, apart from a t. The first stage leaves the
+reserved sub-core's s out of its offers by the registered reservation, which
+still names the sub-core in the cycle in which its position is dispatched, so
+that sub-core sends no s in the next cycle. The Lenticular-ISR design review
 lists the wait of a sample's s as suspected.
 
 Positions
