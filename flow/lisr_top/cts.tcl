@@ -131,6 +131,114 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# wire-repair buffers on late branches
+# the builder's wire repair can leave a branch on a long wire from a distant node: in the sixteenth pass's tree a
+# node at (184, 189) um fed ten leaf buffers at x = 312 to 418 um through one such buffer, and their registers came
+# at up to 651 ps against the window's end of 560 ps (slow corner, estimated); a wire-repair buffer whose sinks come
+# within 25 ps of the window's end therefore takes its clock from the buffer of the same tree that brings them
+# latest within 25 ps of that end, of the three nearest buffers up to 100 ps earlier than its driver
+proc subtree_latest {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^(BUF|ICG)} [$master getName]]} {
+      set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} { set latest [expr {max($latest, [subtree_latest [$output getNet]])}] }
+    } else {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+proc subtree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} continue
+    lappend buffers [$inst getName]
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    if {[$output getNet] ne "NULL"} { lappend buffers {*}[subtree_buffers [$output getNet]] }
+  }
+  return $buffers
+}
+proc tree_head {inst {pin A}} {
+  set net [[$inst findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set upper [$driver getInst]
+    if {![string match BUF* [[$upper getMaster] getName]] || [string match clk_trunk* [$upper getName]]} {
+      return [$upper getName]
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+  return ""
+}
+proc refeed_wire_buffers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set refed 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [$input getNet] eq "NULL"} continue
+    set before [subtree_latest $output]
+    if {$before <= $limit} continue
+    set home [$input getNet]
+    set home_arrival [get_property [get_pins [[[$home getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+    set head [tree_head $inst]
+    set inside [subtree_buffers $output]
+    lassign [$inst getLocation] x y
+    set candidates {}
+    foreach other [$block getInsts] {
+      set name [$other getName]
+      if {![string match BUF* [[$other getMaster] getName]] || [string match clk_trunk* $name] || [string match clk_far_* $name]} continue
+      if {$other eq $inst || $name in $inside} continue
+      set other_net [[$other findITerm Y] getNet]
+      if {$other_net eq "NULL" || [$other_net getSigType] ne "CLOCK" || $other_net eq $home} continue
+      if {[tree_head $other] ne $head} continue
+      set leaf 0
+      foreach iterm [$other_net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1; break }
+      }
+      if {$leaf} continue
+      set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+      if {$arrival >= $home_arrival || $arrival < $home_arrival - 100.0} continue
+      lassign [$other getLocation] ox oy
+      lappend candidates [list $other_net [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}] $name]
+    }
+    set best_net $home
+    set best $before
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 2] {
+      $input disconnect
+      $input connect [lindex $candidate 0]
+      estimate_parasitics -placement
+      set latest [subtree_latest $output]
+      puts [format "clock wire buffers: %s from %s (%.1f um), sinks by %.1f ps" [$inst getName] [lindex $candidate 2] \
+        [lindex $candidate 1] $latest]
+      if {($latest <= $limit && ($best > $limit || $latest > $best)) || ($best > $limit && $latest < $best - 10.0)} {
+        set best $latest
+        set best_net [lindex $candidate 0]
+      }
+    }
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+    if {$best_net ne $home} { incr refed }
+    puts [format "clock wire buffers: %s, sinks by %.1f ps, from %s, now %.1f ps from %s" [$inst getName] $before \
+      [$home getName] [subtree_latest $output] [$best_net getName]]
+  }
+  puts "clock wire buffers: $refed re-fed"
+}
+refeed_wire_buffers 535.0
+
 # balance both levels
 # the partitions' registers sit from the earliest to the latest insertion delay of the routed partition behind
 # its clock pin (written with its timing model), and their median is the target of the top's own registers
@@ -426,6 +534,129 @@ foreach {pattern offset} {*g_dispatch*stored* 30 u_reciprocal/stage3_* 45 u_reci
 foreach pattern $port_capture { lappend offsets $pattern [expr {min(45, $offset_limit)}] }
 puts "clock branches: goal $balance_target ps, useful skew offsets $offsets"
 balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 $balance_target 1 20 $offsets
+estimate_parasitics -placement
+
+# late branches after the balance
+# the balance moves branches by their mean, so a gated tree that spreads widely can end past the window: in the
+# sixteenth pass's probe the merge's port-0 register-file write tree (its gate fed through a far-sink buffer, its
+# sinks spread over 130 um) ended at 578.1 ps, the dispatch gates 85 um from their ungated leaf at 570.6 ps, and
+# the window read 477.1 to 578.1 ps; a clock gate whose sinks end past the limit, and then any clock buffer under
+# a gate or far-sink buffer whose sinks still do, takes its clock from one of the four nearest buffers of the same
+# tree (same gate, or the ungated tree) that drive no register and arrive up to 100 ps before its own driver, the
+# first that brings its sinks inside the limit without putting any before the floor; failing that, the one that
+# ends them earliest, if by 5 ps, with none before the floor
+proc subtree_range {net} {
+  set earliest 1e9
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^(BUF|ICG)} [$master getName]]} {
+      set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lassign [subtree_range [$output getNet]] early late
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+      }
+    } else {
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return [list $earliest $latest]
+}
+proc refeed_late_branches {limit floor} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set pins {CLK GCLK}
+    } elseif {[string match BUF* $master] && ![string match clk_trunk* [$inst getName]]} {
+      set pins {A Y}
+    } else continue
+    set output [[$inst findITerm [lindex $pins 1]] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [[$inst findITerm [lindex $pins 0]] getNet] eq "NULL"} continue
+    set latest [lindex [subtree_range $output] 1]
+    if {$latest <= $limit} continue
+    if {[lindex $pins 0] eq "CLK"} {
+      lappend gates [list $inst $pins $latest]
+    } else {
+      set head [$block findInst [tree_head $inst]]
+      if {![string match clk_far_* [$inst getName]] && ($head eq "NULL" || ![string match ICG* [[$head getMaster] getName]])} continue
+      lappend buffers [list $inst $pins $latest]
+    }
+  }
+  set refed 0
+  set late [concat [lsort -real -decreasing -index 2 $gates] [lsort -real -decreasing -index 2 $buffers]]
+  foreach entry $late {
+    lassign $entry inst pins
+    set input [$inst findITerm [lindex $pins 0]]
+    set output [[$inst findITerm [lindex $pins 1]] getNet]
+    lassign [subtree_range $output] before_early before
+    if {$before <= $limit} continue
+    set home [$input getNet]
+    set driver [$home getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set home_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set head [tree_head $inst [lindex $pins 0]]
+    set inside [subtree_buffers $output]
+    lassign [$inst getLocation] x y
+    set candidates {}
+    foreach other [$block getInsts] {
+      set name [$other getName]
+      if {![string match BUF* [[$other getMaster] getName]] || [string match clk_trunk* $name]} continue
+      if {$other eq $inst || $name in $inside} continue
+      set other_net [[$other findITerm Y] getNet]
+      if {$other_net eq "NULL" || [$other_net getSigType] ne "CLOCK" || $other_net eq $home} continue
+      if {[tree_head $other] ne $head} continue
+      set leaf 0
+      foreach iterm [$other_net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1; break }
+      }
+      if {$leaf} continue
+      set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+      if {$arrival >= $home_arrival || $arrival < $home_arrival - 100.0} continue
+      lassign [$other getLocation] ox oy
+      lappend candidates [list $other_net [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}] $name]
+    }
+    set best_net $home
+    set best $before
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+      $input disconnect
+      $input connect [lindex $candidate 0]
+      estimate_parasitics -placement
+      lassign [subtree_range $output] early latest
+      puts [format "clock late branches: %s from %s (%.1f um), sinks %.1f to %.1f ps" [$inst getName] [lindex $candidate 2] \
+        [lindex $candidate 1] $early $latest]
+      if {$early < $floor} continue
+      if {$latest <= $limit} {
+        set best $latest
+        set best_net [lindex $candidate 0]
+        break
+      }
+      if {$latest < $best - 5.0} {
+        set best $latest
+        set best_net [lindex $candidate 0]
+      }
+    }
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+    if {$best_net ne $home} { incr refed }
+    puts [format "clock late branches: %s, sinks by %.1f ps from %s, now %.1f ps from %s" [$inst getName] $before \
+      [$home getName] [lindex [subtree_range $output] 1] [$best_net getName]]
+  }
+  puts "clock late branches: [llength $late] late, $refed re-fed"
+}
+# every sink by 8 ps inside the window's end, and none more than 76 ps before that limit, so the window is 80 ps
+# wide at most once the earliest sinks lie inside the floor
+refeed_late_branches [expr {$window_end - 8}] [expr {$window_end - 8 - 76}]
 estimate_parasitics -placement
 
 report_clock_latency -clock clk
