@@ -12,12 +12,16 @@ The design is not signed off. The views and the figures in the sections below
 come from the final databases in ``build/lisr_bank`` and ``build/lisr_top``,
 unless a figure names another run. The partition's are those of the
 thirteenth layout pass (record: Thirteenth layout pass: the top with the
-allocator's bank order), which laid the top out with the RTL of today and
-signed off the partition: SIGNOFF PASS. The top's are those of the
+allocator's bank order), which signed off the partition: SIGNOFF PASS. The
+partition's RTL has not changed since. The top's are those of the
 fourteenth pass (record: Fourteenth layout pass: delay cells off the setup
 paths and the clock columns balanced), which took the thirteenth pass's top
 through a new slew round. The top misses setup at the slow corner and one
-slew limit by 0.03 ps (see Estimates and open items). Every figure that involves the
+slew limit by 0.03 ps (see Estimates and open items). That top was built
+from the RTL before the allocator's position and sample tokens moved after
+the pick (commit 94647f5). The top with today's RTL is the sixteenth pass's
+(record: Sixteenth layout pass: the top with the allocator's tokens after the
+pick); it is not signed off, and no figure below comes from it. Every figure that involves the
 SRAMs rests on the abstract ``fakeram_256x64`` model and is an estimate (see
 Estimates and open items).
 
@@ -700,10 +704,9 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's. The views were written from the final databases, built from the RTL
-of today; the RTL of the top has changed since release 1.0
-(the allocator, the texel buffer, the reciprocal's operand, the issue queue
-and the sample builder), and the partition's has not.
+run's. The views were written from the final databases of the fourteenth
+pass's top and the thirteenth pass's partition; the top's RTL has changed
+since (the allocator's tokens), and the partition's has not.
 
 These items are open in the fourteenth pass's sign-off run of the top and
 stand in the pending list with the figures below; with them the run reads

@@ -668,3 +668,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - 108,392 (design area at placement)
      - Allocator tokens after the pick
+   * - ``build/lisr_top``: the sixteenth layout pass with the clock-tree stage of commit 6fb04cd (THREADS=8), to GDS
+     - top
+     - slew round's route, final report, GDS
+     - -113.9 routed (-98.0 after the repair round's route, -124.6 before repair)
+     - -9,654.8 routed
+     - -60.9 at FF routed (+5.9 on the slew round's estimates)
+     - 0 router markers after each route
+     - not run (no sign-off run)
+     - not recorded
+     - Sixteenth layout pass: the top with the allocator's tokens after the pick

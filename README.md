@@ -31,7 +31,12 @@ metal change exists to keep.
 The RTL has changed since the release run. The allocator's second stage
 grants each bank by a flat blocking mask and offers each bank to the
 sub-cores in turn from its own rotation turn, which restores the interface's
-eight-cycle bound (record: Allocator bank order). The texel buffer's gate
+eight-cycle bound (record: Allocator bank order). Since commit 94647f5 it
+gives the position and sample tokens after each sub-core's pick, so a
+sub-core first offered its bank for a position or an s dispatches it unless
+another sub-core dispatches the same kind in the cycle; the bench's
+first-offer cases (run at the start of `test=starvation`) failed before that
+commit and pass on it (record: Allocator tokens after the pick). The texel buffer's gate
 enables no longer come from the port, the reciprocal takes its operand from a
 register, the issue queue's write select takes `issue_valid` last, and the
 sample builder selects a sample's later halves by registered sub-core
@@ -76,6 +81,22 @@ signed off. Two useful-skew mends for the slew round were tried on its
 routed extraction and left out of the flow, since the registers' hold slack
 left no room for them (`flow/lisr_top/skew.tcl`, `scripts/skew_trial.tcl`;
 record: Fifteenth layout pass).
+
+The sixteenth pass lays out the top with the allocator's tokens after the
+pick (commit 94647f5) and the partition of the fifteenth pass (record:
+Sixteenth layout pass: the top with the allocator's tokens after the pick).
+Its clock-tree stage now re-feeds late wire-repair buffers, clock gates and
+gated branches from earlier buffers of their own tree (commit 6fb04cd), and
+the tree met the plan's window on its estimates (475.5 to 549.3 ps). The
+pass reached its GDS with 0 router markers, but the flow's own routed
+extraction after the slew round reads setup -113.9 ps (TNS -9.65 ns) and
+hold -60.9 ps at the fast corner, worse than the fourteenth pass; the record
+names the worst paths (a slow clock leaf behind the re-fed wire-repair
+buffer, and a lane leaf of the return crossbar at 114 ps at the fast
+corner). No sign-off run was made on it. Until a top with this RTL is signed
+off, the fourteenth pass stays the top whose figures the table below, the
+pending list and the integration notes give, and that top predates the
+allocator's token change.
 
 Closed in the sign-off runs (the top's of the fourteenth pass, the partition's of the thirteenth), at both levels unless named:
 routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
