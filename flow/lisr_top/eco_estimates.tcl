@@ -6,3 +6,40 @@
 remove_fillers
 source [file dirname [info script]]/wire_rc.tcl
 estimate_parasitics -placement
+
+# incremental global route of the round's changed nets
+# the round's global route counts the routed wires as they lie, so the derating of the first global route
+# (flow/lisr_top/layers.tcl), which leaves the detailed router room that the global router does not model, is not
+# applied again. With it, on the sixteenth pass, the changed nets of the crowded spine were routed around it: the
+# guide of the reciprocal's operand select (u_reciprocal/net21393, 29 loads within 54 um) grew from 56 to 128 um
+# of bounding box in the repair round, 38 nets grew by more than 40 um, and after the slew round the select's loads
+# read 921 ps of slew against the 320 ps limit
+set_global_routing_layer_adjustment M2-M6 0
+
+# legalisation of the round's own cells
+# flow/scripts/eco.tcl legalises the whole top after its repairs, and every net on a cell that moves loses its
+# wires; on the sixteenth pass the slew round moved or changed 1,084 cells and routed 3,391 nets again, among them
+# the root net of the return crossbar's lane-7 clock (guide from 50 to 104 um), and hold at FF fell from +5.9 ps on
+# the round's estimates to -60.9 ps after its route. Here the cells that the round left as they were (the same cell
+# at the same place, as the round recorded them before its repairs) are locked while the round legalises, so that
+# only the cells that it added or resized move
+rename detailed_placement eco_detailed_placement_all
+proc detailed_placement {args} {
+  if {![info exists ::before]} {
+    error "eco: legalisation before the round recorded its cells"
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $::before $name]} continue
+    set state [dict get $::before $name]
+    if {[lindex $state 0] ne [[$inst getMaster] getName] || [lrange $state 1 2] ne [$inst getLocation]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "eco: [llength $locked] unchanged cells locked for the legalisation"
+  set status [catch {eco_detailed_placement_all {*}$args} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$status} { error $message }
+}
