@@ -1,3 +1,12 @@
+# setup on the extraction of the repair round's route
+# the repair round repairs setup with its changed nets on estimates; on the seventeenth pass it read +5.1 ps on them
+# and -66.8 ps (TNS -9.0 ns) once they were routed, so the slew round repairs setup again on that route's extraction,
+# as the repair round does (flow/lisr_top/eco_repair.tcl). Its own changes are legalised alone and routed without
+# the first route's derating (flow/lisr_top/eco_estimates.tcl)
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100
+puts "setup after the round's setup repair"
+report_worst_slack -max -digits 1
+
 # hold on the extraction of the repair round's route
 # the repair round mends hold on its estimates, and on the eleventh pass it left the texel buffer's ticket
 # registers at -22.9 ps for their setup slack, so the slew round mends what is left upstream of such endpoints
@@ -18,8 +27,9 @@ set_case_analysis 0 [get_ports scan_en]
 # still read -38.4 ps once it was gone). Every delay cell on a failing setup path becomes a BUFx2 (SLVT), and each register pin
 # whose hold slack falls under 5 ps by the swap gets a delay cell of its own (trial_hold_N): on the thirteenth pass
 # these were the allocator's own[18] (-6.8 ps, with 469.6 ps of setup slack) and own[7].
-# Setup repair is not run here: on the same round, repair_timing -setup reached -1.2 ps on its estimates and -77.1 ps
-# once its 1,375 changed cells were routed (record: Slew round with setup repair).
+# On the thirteenth pass, a setup repair in this round reached -1.2 ps on its estimates and -77.1 ps once its 1,375
+# changed cells were routed (record: Slew round with setup repair); the round then legalised the whole top and
+# routed its changed nets with the first route's derating.
 # The edits are made in the database, since the resizer stops on the next command after a swap made outside its own
 # commands (EST-0104, inconsistent parasitics state), and insert_buffer is one. The slack report after the swap is
 # taken with scan_en free
