@@ -14,16 +14,15 @@ unless a figure names another run. The partition's are those of the
 thirteenth layout pass (record: Thirteenth layout pass: the top with the
 allocator's bank order), which signed off the partition: SIGNOFF PASS. The
 partition's RTL has not changed since. The top's are those of the
-fourteenth pass (record: Fourteenth layout pass: delay cells off the setup
-paths and the clock columns balanced), which took the thirteenth pass's top
-through a new slew round. The top misses setup at the slow corner and one
-slew limit by 0.03 ps (see Estimates and open items). That top was built
-from the RTL before the allocator's position and sample tokens moved after
-the pick (commit 94647f5). The top with today's RTL is the sixteenth pass's
-(record: Sixteenth layout pass: the top with the allocator's tokens after the
-pick); it is not signed off, and no figure below comes from it. Every figure that involves the
-SRAMs rests on the abstract ``fakeram_256x64`` model and is an estimate (see
-Estimates and open items).
+seventeenth pass (record: Seventeenth layout pass: ECO rounds that legalise
+only their own cells), built from today's RTL (the allocator's position and
+sample tokens given after the pick, commit 94647f5). That top misses setup at
+the slow corner, one output port budget, the port skew of three port
+registers and the slew limit at two port buffers' inputs (see Estimates and
+open items). Figures that name the fourteenth pass come from an earlier top,
+built from the RTL before that commit, and were not measured again. Every
+figure that involves the SRAMs rests on the abstract ``fakeram_256x64``
+model and is an estimate (see Estimates and open items).
 
 Views
 -----
@@ -39,9 +38,9 @@ project's own checks. Each level's folder also keeps the sessions' logs and
 the constraints that its timing models were written from
 (``lisr_bank.views.sdc``, ``lisr_top.views.sdc``). Each timing model is
 written in a session with its corner alone. On the final databases (the
-fourteenth pass's top, the thirteenth pass's partition) ``make views`` wrote
-all 27 views and read VIEWS PASS in 13.7 minutes; the top's fast model gives
-``texreq_valid`` 478 to 601 ps of clock-to-output against 741 to 1,036 ps in
+seventeenth pass's top, the thirteenth pass's partition) ``make views`` wrote
+all 27 views and read VIEWS PASS in 12.8 minutes; the top's fast model gives
+``texreq_valid`` 473 to 597 ps of clock-to-output against 708 to 1,003 ps in
 its slow one.
 
 .. list-table:: Hand-off views in ``build/views``
@@ -421,9 +420,9 @@ both levels.
 
 The figures below were measured by flat timing of both routed levels
 (``scripts/flat_timing.py``, parasitics of each level from its sign-off
-extraction) on the fourteenth pass (record: Fourteenth layout pass: delay
-cells off the setup paths and the clock columns balanced). Insertion is the
-late arrival and includes the trunk.
+extraction) on the seventeenth pass (record: Seventeenth layout pass: ECO
+rounds that legalise only their own cells). Insertion is the late arrival
+and includes the trunk.
 
 .. list-table:: ``clk`` insertion by placement (ps)
    :header-rows: 1
@@ -436,75 +435,78 @@ late arrival and includes the trunk.
      - FF latest
    * - ``u_bank0``
      - 5,517
-     - 485.9
-     - 550.7
-     - 321.9
-     - 368.9
+     - 479.6
+     - 544.4
+     - 317.8
+     - 364.8
    * - ``u_bank1``
      - 5,517
-     - 480.8
-     - 545.6
-     - 321.7
-     - 368.7
+     - 485.1
+     - 549.9
+     - 321.8
+     - 368.9
    * - ``u_bank2``
      - 5,517
-     - 487.5
-     - 552.4
-     - 330.9
-     - 378.0
+     - 515.9
+     - 580.7
+     - 357.5
+     - 404.6
    * - ``u_bank3``
      - 5,517
-     - 479.9
-     - 544.7
-     - 324.4
-     - 371.4
+     - 510.3
+     - 575.1
+     - 349.2
+     - 396.2
    * - ``u_bank4``
      - 5,517
-     - 486.1
-     - 550.9
-     - 322.0
-     - 369.1
+     - 479.8
+     - 544.7
+     - 318.0
+     - 365.0
    * - ``u_bank5``
      - 5,517
-     - 478.1
-     - 542.9
-     - 319.3
-     - 366.4
+     - 485.0
+     - 549.8
+     - 321.8
+     - 368.8
    * - ``u_bank6``
      - 5,517
-     - 487.5
-     - 552.3
-     - 330.9
-     - 377.9
+     - 520.3
+     - 585.1
+     - 361.6
+     - 408.6
    * - ``u_bank7``
      - 5,517
-     - 480.0
-     - 544.8
-     - 324.5
-     - 371.5
+     - 510.2
+     - 575.1
+     - 349.1
+     - 396.1
    * - top's own registers
-     - 8,644
-     - 478.2
-     - 572.4
-     - 308.7
-     - 392.2
+     - 8,648
+     - 482.5
+     - 594.4
+     - 316.0
+     - 416.1
    * - all
-     - 52,780
-     - 478.1
-     - 572.4
-     - 308.7
-     - 392.2
+     - 52,784
+     - 479.6
+     - 594.4
+     - 316.0
+     - 416.1
 
-The skew is 94.3 ps at SS, inside the 100 ps limit, and 83.5 ps at FF, both
-from the late analysis (85.7 ps and 72.5 ps from the early one). Insertion
-stays within 595 ps. The trunk's column buffers for ``u_bank0`` and
-``u_bank4`` (RVT) and for ``u_bank1`` and ``u_bank5`` (LVT) are slower
-flavours than the other two (SLVT), which brings those partitions' clock pins
-to within 10 ps of the latest (257.4, 251.8, 261.7 and 253.1 ps at SS on the
-flow's extraction, by column); the latest sink is the top's
-``w_error_count[0]``. A partition's sinks are its 5,515 flip-flops and two
-SRAMs, and each partition's latest sink is ``u_setup.q[84]``, which has a
-clock buffer of its
+The skew is 114.8 ps at SS, over the 100 ps limit, and 100.1 ps at FF, both
+from the late analysis (104.2 ps and 88.1 ps from the early one). Insertion
+stays within 595 ps, by 0.6 ps at SS. The latest sink is the top's
+``u_reset_tree.g_bank[3].u_stage``, on the clock branch behind the
+wire-repair buffer ``wire26927`` (see Estimates and open items). The slew
+round moves the trunk's column buffers for ``u_bank0``, ``u_bank4``,
+``u_bank1`` and ``u_bank5`` to RVT and for ``u_bank3`` and ``u_bank7`` to
+LVT, the slowest flavour that keeps each column at or before the latest
+(289.0 ps at SS on the flow's extraction): their partitions' clock pins come
+at 250.1, 256.1 and 281.9 ps, and those of ``u_bank2`` and ``u_bank6`` (SLVT)
+at 285.9 to 289.0 ps. A
+partition's sinks are its 5,515 flip-flops and two SRAMs, and each
+partition's latest sink is ``u_setup.q[84]``, which has a clock buffer of its
 own. Within the partition alone, its sign-off run reads a mean clock arrival
 of 255.6 ps at SS and 160.8 ps at FF from its own clock pin, with 61.1 ps of
 skew.
@@ -576,8 +578,8 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
    * - 32 to 35
      - top
      - ``clk``
-     - 2,161
-     - inverted
+     - 2,162
+     - true
    * - 36
      - top
      - ``ring_clk``
@@ -585,10 +587,10 @@ chain ``4b + k`` is chain ``k`` of ``u_bank<b>``.
      - inverted
 
 SDFHx1 has only an inverted output, so a chain of odd length delivers its
-input inverted. The longest chain shifts in 2,161 cycles, 21.6 us at 100 MHz.
-The chains hold 52,919 flip-flops in all. ``make scan-top`` and ``make
+input inverted. The longest chain shifts in 2,162 cycles, 21.6 us at 100 MHz.
+The chains hold 52,923 flip-flops in all. ``make scan-top`` and ``make
 scan-bank`` shifted a pattern through every chain of the final databases
-(the fourteenth pass's top, the thirteenth pass's partition) and passed. The partition's chains were stitched by clock gate and location in
+(the seventeenth pass's top, the thirteenth pass's partition) and passed. The partition's chains were stitched by clock gate and location in
 its placement stage (record Scan shift through the placed partition).
 
 Power
@@ -704,13 +706,19 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's. The views were written from the final databases of the fourteenth
-pass's top and the thirteenth pass's partition; the top's RTL has changed
-since (the allocator's tokens), and the partition's has not.
+run's. The views were written from the final databases of the seventeenth
+pass's top and the thirteenth pass's partition.
 
-These items are open in the fourteenth pass's sign-off run of the top and
-stand in the pending list with the figures below; with them the run reads
-SIGNOFF OPEN. The release run's hold and slew misses at the top are closed.
+These items are open in the seventeenth pass's sign-off run of the top and
+stand in the pending list with the figures below. The setup, port-budget,
+port-skew and flat-timing misses come from the clock tree: the failing paths
+start at registers behind one wire-repair buffer (``wire26927``), whose ten
+east leaf buffers take their clock 44 to 75 ps after it, and the latest
+registers sit on that branch and on the merge's register-file write tree.
+The slew misses are two port nets that the repair round routed again down a
+channel on M3. Their remedies need the top laid out again from its clock
+tree and its ECO rounds (record: Seventeenth layout pass: ECO rounds that
+legalise only their own cells).
 
 .. list-table:: Open items
    :header-rows: 1
@@ -718,14 +726,22 @@ SIGNOFF OPEN. The release run's hold and slew misses at the top are closed.
    * - item
      - figure
    * - top setup, slow corner
-     - -46.5 ps at 240 of 19,795 endpoints (TNS -3.59 ns), on the sample
-       builder's ``stage3_dt_dy`` and ``stage2_ds_dy``, whose launch
-       registers are clocked through a 92.7 ps leaf, the offer stage into
-       the dispatch words (-38.4 ps) and the allocator's loop
-   * - top slew, slow corner
-     - one pin 0.03 ps over the 320 ps limit in both modes,
-       ``load_slew_r_10930794/A`` at 320.03 ps
+     - -33.8 ps at 204 of 19,803 endpoints (TNS -2.77 ns), from registers
+       behind ``wire26927``, among them the merge's ``hold_req`` into the
+       allocator's ``sample_open`` and ``attribute_open``
+   * - top output port budget, slow corner
+     - -0.6 ps on ``setup_ready``, from ``u_reset_tree.u_core_stage`` on the
+       same clock branch
+   * - top port skew, slow corner
+     - 61.2 ps against 58.8 ps at three of 3,399 port registers, the latest
+       ``u_merge/g_port[0].rfwrite[55]`` at 557.9 ps
+   * - top slew
+     - ``wire14969/A`` (``issue1_data[0]``) at 446.0 ps at SS, 412.1 ps at
+       TT and 397.0 ps at FF; ``wire14964/A`` (``issue1_data[21]``) at
+       371.0 ps at SS and 330.3 ps at TT; both modes; limit 320 ps
    * - flat timing, both levels
-     - setup -46.5 ps at SS in the functional mode, the top's miss above;
-       the clock tree (skew 94.3 ps at SS), hold (+9.0 ps at SS, +1.6 ps at
-       FF) and the shift mode pass
+     - setup -33.8 ps at SS in the functional mode, the top's miss above;
+       hold -2.9 ps at SS in both modes (``texret_data[144]`` into the texel
+       buffer's ``g_texel[1].data[144]``, captured 102 ps after the register
+       that its input budget counts from); clock skew 114.8 ps at SS and
+       100.1 ps at FF against 100 ps; the fast corner passes

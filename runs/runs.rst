@@ -678,3 +678,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run (no sign-off run)
      - not recorded
      - Sixteenth layout pass: the top with the allocator's tokens after the pick
+   * - ``build/lisr_top``: the sixteenth pass's routed top through both ECO rounds with commits 9a65beb and 6d81981 (THREADS=8), to GDS and sign-off
+     - top
+     - slew round's route, final report, GDS, sign-off run
+     - -33.8 in sign-off (-66.8 after the repair round's route, -124.6 before repair)
+     - -2,769 in sign-off
+     - +5.3 in sign-off, every corner and mode
+     - 0 router markers after each route
+     - pass (304 windows)
+     - 108,972 (design area)
+     - Seventeenth layout pass: ECO rounds that legalise only their own cells

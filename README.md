@@ -22,7 +22,7 @@ runs and a record of each run that decided something.
 Release 1.0 is not signed off. Its release run (`runs/release-1.0.rst`)
 built both levels with the flow of commit 9507601. The partition read
 SIGNOFF PASS and the top SIGNOFF OPEN on setup, hold and slew. The pending
-list in `signoff/pending` now holds the misses of the fourteenth layout
+list in `signoff/pending` now holds the misses of the seventeenth layout
 pass below, one row for each failing item with its figure and cause, and the
 integration notes list them. Every ECO on the tops so far was a stage of the
 flow (the repair and slew rounds); no script or patch of a separate ECO or
@@ -64,14 +64,12 @@ passes the clock tree (skew 94.3 ps at SS, was 103.9 ps). The top's sign-off
 run on the new database (`build/signoff/lisr_top`) misses setup at the slow
 corner by 46.5 ps at 240 of 19,795 endpoints, on the sample builder, the
 offer stage into the dispatch words and the allocator's loop, and one slew
-limit by 0.03 ps (`load_slew_r_10930794/A`, 320.03 ps at SS); both stand in
-`signoff/pending`, and with them the run reads SIGNOFF OPEN: 27 checks pass,
-only slack and electrical are open (`runs/signoff-lisr_top-fourteenth-pass.txt`).
+limit by 0.03 ps (`load_slew_r_10930794/A`, 320.03 ps at SS); with both in
+the pending list of that time, the run read SIGNOFF OPEN: 27 checks passed,
+only slack and electrical were open (`runs/signoff-lisr_top-fourteenth-pass.txt`).
 A slew round that repaired setup on the routed extraction was built and
 taken out again: -1.2 ps on its estimates, -77.1 ps once its changed nets
-were routed (record: Slew round with setup repair). The table below gives
-the fourteenth pass's figures where it names it, the thirteenth's for the
-partition, and the release run's elsewhere.
+were routed (record: Slew round with setup repair).
 
 The fifteenth pass built both levels again from empty build folders with the
 same flow: the partition came out the same (SIGNOFF PASS, same figures), and
@@ -93,30 +91,68 @@ extraction after the slew round reads setup -113.9 ps (TNS -9.65 ns) and
 hold -60.9 ps at the fast corner, worse than the fourteenth pass; the record
 names the worst paths (a slow clock leaf behind the re-fed wire-repair
 buffer, and a lane leaf of the return crossbar at 114 ps at the fast
-corner). No sign-off run was made on it. Until a top with this RTL is signed
-off, the fourteenth pass stays the top whose figures the table below, the
-pending list and the integration notes give, and that top predates the
-allocator's token change.
+corner). A later sign-off run of its timing group alone read setup
+-113.9 ps at 328 endpoints, hold -60.9 ps at FF and 150 pins over the slew
+limit (record: Seventeenth layout pass).
 
-Closed in the sign-off runs (the top's of the fourteenth pass, the partition's of the thirteenth), at both levels unless named:
+The seventeenth pass took the sixteenth pass's routed top through both ECO
+rounds again (record: Seventeenth layout pass: ECO rounds that legalise only
+their own cells). The rounds had legalised the whole top, so every net on a
+moved cell was routed again, and their incremental global route applied the
+first route's derating over wires that it counts as they lie: changed nets
+of the spine were routed round it (38 guides grew by more than 40 um), among
+them the reciprocal's operand select (921.8 ps of slew) and the return
+crossbar's lane-7 clock root (the hold miss). Each round now locks the cells
+that it left as they were while it legalises, and routes without that
+derating (commit 9a65beb); the slew round also repairs setup again on the
+repair round's routed extraction (commit 6d81981). The top's sign-off run on
+the result (`build/signoff/lisr_top`) passes hold at every corner and in both
+modes, and misses setup by 33.8 ps at 204 of 19,803 endpoints (TNS
+-2.77 ns), the `setup_ready` port budget by 0.6 ps, the port skew of three
+port registers by up to 2.4 ps, and the slew limit at two port buffers'
+inputs (446.0 and 371.0 ps at SS). The setup, port-budget and port-skew
+misses come from the clock tree: the failing paths start at registers behind
+one wire-repair buffer (`wire26927`) whose ten east leaves take their clock
+44 to 75 ps after it, and the latest port register is on the merge's
+register-file write tree, the tree's latest branch. The slew misses are two
+port nets that the repair round routed again down a channel on M3. Each
+stands in `signoff/pending`. The remedies need the top laid out again from
+its clock tree, which this pass did not run. The table below gives the
+seventeenth pass's figures for the top where it names it.
+
+Closed in the sign-off runs (the top's of the seventeenth pass, the partition's of the thirteenth), at both levels unless named:
 routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
-the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.38%), slew
-and capacitance apart from the one pin below, clock slew, hold (top +7.1 ps at FF), the bench (16.00
-pixel-components per cycle, latency 16 on every bank), coverage, mutants
-and the SLVT share (13.5%). The scan shift through every chain passes on both
-levels' final databases, and `make views` wrote the hand-off views from them
-(VIEWS PASS, 27 views); four-state passes on the RTL (record: Four-state reset
-simulation) and has no layout input.
+the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.57%), slew
+and capacitance apart from the two pins below, clock slew (top 57.6 ps at TT
+against 60 ps), hold at every corner and in both modes (top +5.3 ps), the
+bench (16.00 pixel-components per cycle, latency 16 on every bank),
+coverage, mutants and the SLVT share (13.2%). The scan shift through every
+chain passes on both levels' final databases, and `make views` wrote the
+hand-off views from them (VIEWS PASS, 27 views); four-state passes on the RTL
+(record: Four-state reset simulation) and has no layout input.
 
-Open, in `signoff/pending`:
+Open, in `signoff/pending` (the seventeenth pass's top):
 
-- Top setup, -46.5 ps at the slow corner at 240 of 19,795 endpoints (TNS
-  -3.59 ns), on the sample builder's `stage3_dt_dy` and `stage2_ds_dy`,
-  whose launch registers are clocked through a 92.7 ps leaf, the offer
-  stage into the dispatch words (-38.4 ps) and the allocator's loop.
-- Top slew, one pin 0.03 ps over: `load_slew_r_10930794/A` at 320.03 ps
-  against 320 ps at SS, in both modes.
-- Flat timing fails on setup alone: -46.5 ps at SS in the functional mode, the top's miss. The clock tree passes (sinks of both levels at 478.1 to 572.4 ps at SS, skew 94.3 ps), hold passes (+9.0 ps at SS, +1.6 ps at FF), and shift mode passes at both corners with no unclocked sink or unconstrained endpoint (record: Fourteenth layout pass).
+- Top setup, -33.8 ps at the slow corner at 204 of 19,803 endpoints (TNS
+  -2.77 ns). The failing paths start at registers clocked behind the
+  wire-repair buffer `wire26927`, among them the merge's `hold_req` into the
+  allocator's `sample_open` and `attribute_open`.
+- Top output port budget, -0.6 ps at SS on `setup_ready`, from
+  `u_reset_tree.u_core_stage`, a register on the same clock branch.
+- Top port skew at SS, 61.2 ps against 58.8 ps, at three of 3,399 port
+  registers: `u_merge/g_port[0].rfwrite[55]` at 557.9 ps, on the clock
+  tree's latest branch.
+- Top slew, two port buffers' inputs: `wire14969/A` (`issue1_data[0]`) at
+  446.0 ps at SS, 412.1 ps at TT and 397.0 ps at FF, and `wire14964/A`
+  (`issue1_data[21]`) at 371.0 ps at SS and 330.3 ps at TT, in both modes.
+- Flat timing fails: setup -33.8 ps at SS in the functional mode (the top's
+  miss); hold -2.9 ps at SS in both modes on `texret_data[144]` into the
+  texel buffer, whose input budget counts from a register 102 ps before the
+  capture register's clock; and the clock tree's skew, 114.8 ps at SS and
+  100.1 ps at FF against 100 ps, with the latest sink
+  (`u_reset_tree.g_bank[3].u_stage`, 594.4 ps) on the branch behind
+  `wire26927`. The fast corner passes in both modes (hold +1.0 ps), and no
+  sink is unclocked and no endpoint unconstrained.
 
 Also open: a `make signoff` from an empty build folder takes longer than a
 working session on this machine (about 11 hours in all), so the release run
@@ -134,35 +170,37 @@ The design is 393,984 placed cells over the top and eight partitions against
 the plan's 225,000 (an estimate). Eight banks stay, because the locked
 throughput of 16.0 needs them.
 
-Figures marked "fourteenth pass" come from the top's sign-off run of the
-fourteenth layout pass (`build/signoff/lisr_top`, flow at commit 2602a7c),
-and those marked "thirteenth pass" from the partition's sign-off run of the
-thirteenth (`build/signoff/lisr_bank`, flow at commit 27a0b2f); the others come from the release run on the databases of
-commit 9507601. Everything measured on layout rests on the abstract SRAM model
-(`fakeram_256x64`) and is an estimate.
+Figures marked "seventeenth pass" come from the top's sign-off run of the
+seventeenth layout pass (`build/signoff/lisr_top`, flow at commit 6d81981)
+and the project's own checks on its databases, and those marked "thirteenth
+pass" from the partition's sign-off run of the thirteenth
+(`build/signoff/lisr_bank`, flow at commit 27a0b2f); the others come from
+the release run on the databases of commit 9507601. Everything measured on
+layout rests on the abstract SRAM model (`fakeram_256x64`) and is an
+estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | fourteenth pass, bench `test=workload` in the top's sign-off run |
-| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | fourteenth pass, bench `test=latency` |
+| throughput, interpolate-only quads of eight components | at least 16.0 pixel-components per cycle | 16.00 | seventeenth pass, bench `test=workload` in the top's sign-off run |
+| latency, issue port to register-file write, every bank | equal, at most 16 cycles | 16 on all eight banks | seventeenth pass, bench `test=latency` |
 | partition timing, slow corner | 1.176 ns | setup +16.96 ps, hold +1.59 ps (fast corner), every slack item met: SIGNOFF PASS | thirteenth pass, `build/signoff/lisr_bank` |
-| top timing, slow corner | 1.176 ns | setup -46.5 ps at 240 of 19,795 endpoints (TNS -3.59 ns), the sample builder, the offer stage and the allocator's loop; hold +7.1 ps (FF) | fourteenth pass, `build/signoff/lisr_top` |
-| flat timing, both levels, SS and FF, both modes | met | setup -46.5 ps at SS in func mode, the top's miss; hold +9.0 ps (SS) and +1.6 ps (FF); shift mode passes at SS and FF (scan_en held at the scan flops' SE pins); every driver with loads annotated, no unclocked sink, no unconstrained endpoint | fourteenth pass, `scripts/flat_timing.py` |
-| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 478.1 to 572.4 ps at SS, skew 94.3 ps; 308.7 to 392.2 ps at FF, skew 83.5 ps: CLOCK TREE PASS | fourteenth pass, `scripts/flat_timing.py` |
-| slew, capacitance | 320 ps, the cells' limits | partition: pass; top: one pin 0.03 ps over at SS in both modes (`load_slew_r_10930794/A`, 320.03 ps), every other pin, corner and mode passes | fourteenth pass's top, thirteenth pass's partition, sign-off `electrical` |
-| clock slew | 60 ps | pass at both levels | fourteenth pass's top, thirteenth pass's partition, sign-off `clocks` |
-| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.52%, VSS 1.38%, at the 45 VDD and 60 VSS bumps whose pads lie on the die | fourteenth pass's top, thirteenth pass's partition, sign-off `ir` |
-| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | fourteenth pass's top, thirteenth pass's partition, sign-off `routing`, `drc`, `lvs` |
-| power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.41 mW | fourteenth pass's top, thirteenth pass's partition, sign-off `power` |
-| SLVT share of cells | at most 28% | 13.5% over both levels (partition 13.8%, top's own cells 12.6%) | fourteenth pass, `scripts/vt_share.py` on the final netlists |
-| scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,161, the ring chain of 155), 52,919 flip-flops: pass; the partition's four chains: pass | fourteenth pass's top and thirteenth pass's partition, `make scan-top` and `make scan-bank` on the final databases |
-| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS | fourteenth pass's top and thirteenth pass's partition, `make views` |
+| top timing, slow corner | 1.176 ns | setup -33.8 ps at 204 of 19,803 endpoints (TNS -2.77 ns), from registers behind the clock tree's `wire26927`; `setup_ready` port budget -0.6 ps; hold +5.3 ps, every corner and mode | seventeenth pass, `build/signoff/lisr_top` |
+| flat timing, both levels, SS and FF, both modes | met | setup -33.8 ps at SS in func mode, the top's miss; hold -2.9 ps at SS in both modes (`texret_data[144]` into the texel buffer), +1.0 ps at FF; every driver with loads annotated, no unclocked sink, no unconstrained endpoint | seventeenth pass, `scripts/flat_timing.py` |
+| clock insertion and skew, every flop and SRAM clock pin | at most 595 ps, at most 100 ps | 479.6 to 594.4 ps at SS, skew 114.8 ps; 316.0 to 416.1 ps at FF, skew 100.1 ps: CLOCK TREE FAIL; top port skew 61.2 ps against 58.8 ps at three port registers | seventeenth pass, `scripts/flat_timing.py`, sign-off `clocks` |
+| slew, capacitance | 320 ps, the cells' limits | partition: pass; top: two port buffers' inputs over, `wire14969/A` at 446.0 ps (SS), 412.1 ps (TT), 397.0 ps (FF) and `wire14964/A` at 371.0 ps (SS), 330.3 ps (TT), both modes; every other pin passes | seventeenth pass's top, thirteenth pass's partition, sign-off `electrical` |
+| clock slew | 60 ps | pass at both levels (top 57.6 ps at TT) | seventeenth pass's top, thirteenth pass's partition, sign-off `clocks` |
+| static IR drop | 3% (0.5% partition, 2.5% top) | partition VDD 0.30%, VSS 0.35%; top VDD 1.52%, VSS 1.57%, at the bumps whose pads lie on the die | seventeenth pass's top, thirteenth pass's partition, sign-off `ir` |
+| routing, DRC, LVS | clean | partition: all pass; top: 0 router markers, LVS trace passes, the kit's deck on 304 of 1,519 windows passes | seventeenth pass's top, thirteenth pass's partition, sign-off `routing`, `drc`, `lvs` |
+| power, sustained workload, typical corner | estimate | partition 16.38 mW; top with eight partitions 152.48 mW | seventeenth pass's top, thirteenth pass's partition, sign-off `power` |
+| SLVT share of cells | at most 28% | 13.2% over both levels (partition 13.8%, top's own cells 11.1%) | seventeenth pass, `scripts/vt_share.py` on the final netlists |
+| scan | every chain shifts | the top's 37 chains with the partition's netlist linked in (32 of 1,378 or 1,379, four of 2,162, the ring chain of 155), 52,923 flip-flops: pass; the partition's four chains: pass | seventeenth pass's top and thirteenth pass's partition, `make scan-top` and `make scan-bank` on the final databases |
+| hand-off views | every view written | 27 views of both levels, each timing model in a session of its own corner: VIEWS PASS | seventeenth pass's top and thirteenth pass's partition, `make views` |
 | partition utilization | 54% | 53.9% synthesized, 57.3% placed, 60.7% of the core after the slew round | release run, `make check-floorplan`, sign-off `placement` |
 | channels between partitions | at most 12 um | 10.368 um | `make check-top-floorplan` |
 | spine height | confirmed by the top's global route | 79.92 um, no overflow in the top's global route | eighth pass, `runs/layout-eighth-pass.rst` |
 | port budgets (issue 530, write 470, texture 640, setup 590 ps, ring 40%) | locked | constrained; the top's sign-off `slack` and `sdc` items judge them | release run |
 | code coverage | 90% of lines and branches | 100% and 100% at both levels | release run, sign-off `coverage` |
-| cells | about 225,000 planned (estimate) | 393,984 placed over the top and eight partitions (partition 38,553, top's own 85,560) | fourteenth pass, `scripts/vt_share.py` |
+| cells | about 225,000 planned (estimate) | 394,718 placed over the top and eight partitions (partition 38,553, top's own 86,294) | seventeenth pass, `scripts/vt_share.py` |
 
 ## Tools
 
@@ -205,10 +243,10 @@ The project's own checks, beside the sign-off command:
 
 | check | target | state |
 | --- | --- | --- |
-| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on the fourteenth pass's final top, its 37 chains with the partition's netlist linked in (record: Fourteenth layout pass), and on the thirteenth pass's partition, its four chains |
+| scan shift through every chain (Verilator, from the layout database) | `make scan-bank`, `make scan-top` | passes on the seventeenth pass's final top, its 37 chains with the partition's netlist linked in (record: Seventeenth layout pass), and on the thirteenth pass's partition, its four chains |
 | four-state reset simulation in Icarus, no control output unknown | `make four-state` | passes in the release run (`runs/four-state.rst`, `runs/release-1.0.rst`) |
-| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails on the fourteenth pass's top on setup alone (-46.5 ps at SS, the top's miss); the clock tree passes (skew 94.3 ps at SS), and hold and both corners of the shift mode pass, with no unclocked sink or unconstrained endpoint (record: Fourteenth layout pass); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
-| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the fourteenth pass's final netlists, 13.5% (record: Fourteenth layout pass); fails on its bad inputs |
+| flat timing of the top with every partition's netlist and parasitics, both modes, SS and FF, with clock insertion and skew at every flop and SRAM clock pin of every placement, failing on any driver with loads and no parasitics, on a clock pin without a clock arrival and on an unconstrained endpoint; shift mode holds scan_en at the flops' SE pins and leaves the clock gates' free | `scripts/flat_timing.py`, in `make signoff`; `make flat-shift-case` | fails on the seventeenth pass's top: setup -33.8 ps at SS (the top's miss), hold -2.9 ps at SS in both modes on an input path into the texel buffer, and the clock tree's skew (114.8 ps at SS, 100.1 ps at FF); the fast corner passes in both modes, with no unclocked sink or unconstrained endpoint (record: Seventeenth layout pass); fails on its bad inputs (`runs/clock-and-vt-checks.rst`, `tests/cases/own_checks`; record: Shift mode behind clock gates) |
+| SLVT share of the top and eight partitions | `scripts/vt_share.py`, in `make signoff` | passes on the seventeenth pass's final netlists, 13.2% (record: Seventeenth layout pass); fails on its bad inputs |
 | partition utilization, channel widths and spine | `make check-floorplan check-top-floorplan`, in CI and `make signoff` | pass |
 | equivalence of a changed unit to the commit before the change: the reciprocal's operand register (yosys-abc, four steps from reset), the issue queue's write select (Yosys `equiv_*`, register by register) and the sample builder's sub-core selects (SymbiYosys k-induction from reset, under the sample protocol as assumptions, in nine tasks whose mutual reliance is argued by hand) | `make prove-reciprocal-operand`, `make prove-issue-queue`, `make prove-sample-builder` | all three pass; each fails on two planted bugs (records: Reciprocal operand register; Issue-port capture: write select and capture clocks; Sample builder sub-core selects); not in CI |
 
