@@ -1,5 +1,5 @@
 Seventeenth layout pass: ECO rounds that legalise only their own cells
-=====================================================================
+======================================================================
 
 The top's two ECO rounds were run again from the sixteenth pass's routed
 database (``build/lisr_top/5_3_route.odb``: RTL of commit 94647f5, clock-tree
@@ -46,10 +46,12 @@ The changes
 -----------
 
 - Commit 9a65beb (``flow/lisr_top/eco_estimates.tcl``):
+
   - While a round legalises, it locks the cells that it left as they were,
     so only the cells that it added or resized move.
   - Its incremental global route runs with no derating on M2 to M6.
   - Both are in the top's own file, so the partition's rounds are unchanged.
+
 - Commit 6d81981 (``flow/lisr_top/eco_slew.tcl``): the slew round repairs
   setup again, on the extraction of the repair round's route, before its hold
   and slew steps.
@@ -187,6 +189,7 @@ Sign-off and the project's checks
 - ``signoff run signoff/lisr_top.toml --record --out build/signoff/lisr_top -j 8``
   (72.4 min, beside ``make scan-top``, ``make views`` and flat timing):
   SIGNOFF FAIL, 25 checks passed. The failed checks were:
+
   - slack: setup -33.8 ps at SS at 204 of 19,803 endpoints (TNS -2.77 ns),
     and output setup -0.6 ps on ``setup_ready``;
   - clocks: the port skew at SS, 61.2 ps against 58.8 ps, at three of 3,399
@@ -194,6 +197,7 @@ Sign-off and the project's checks
   - electrical: the two port buffers' inputs above, at SS, TT and FF;
   - levels: the partition's sign-off run predates the allocator's RTL
     change.
+
 - Passed: hold at every corner and in both modes (+5.3 ps), clock slew
   (57.6 ps at TT), routing, DRC (304 windows), LVS, IR drop (VDD 1.52%,
   VSS 1.57%), power (152.48 mW), the bench (16.00 pixel-components per
@@ -203,6 +207,7 @@ Sign-off and the project's checks
   fourteenth pass.
 - ``scripts/flat_timing.py`` on both levels' sign-off extractions: FLAT
   TIMING FAIL and CLOCK TREE FAIL.
+
   - Setup -33.8 ps at SS in the functional mode.
   - Hold -2.9 ps at SS in both modes, from ``texret_data[144]`` into
     ``u_merge/u_buffer/g_texel[1].data[144]``. The input budget counts from
@@ -212,6 +217,7 @@ Sign-off and the project's checks
     479.6 to 594.4 ps at SS, the latest sink
     ``u_reset_tree.g_bank[3].u_stage``.
   - The fast corner passes in both modes.
+
 - ``make scan-top``: SCAN PASS, 37 chains, 52,923 flip-flops, 7.0 min.
 - ``make views``: VIEWS PASS, 27 views, 12.8 min.
 - ``scripts/vt_share.py``: VT SHARE PASS, 13.2% SLVT over 394,718 cells.
