@@ -218,6 +218,14 @@ Sign-off and the project's checks
     ``u_reset_tree.g_bank[3].u_stage``.
   - The fast corner passes in both modes.
 
+- ``signoff run signoff/lisr_top.toml --only timing -j 4`` with the new
+  rows (out ``build/signoff/top-pending17``): SIGNOFF PARTIAL. Slack,
+  clocks and electrical are open, and every failing item is on the list.
+- The partition's sign-off run again on today's RTL
+  (``signoff run signoff/lisr_bank.toml --record --out build/signoff/lisr_bank -j 6``,
+  42 min): SIGNOFF PASS, the same figures as the thirteenth pass (setup
+  +16.96 ps, hold +1.59 ps at FF). After it, the top's ``levels`` check
+  passes (``--only levels``).
 - ``make scan-top``: SCAN PASS, 37 chains, 52,923 flip-flops, 7.0 min.
 - ``make views``: VIEWS PASS, 27 views, 12.8 min.
 - ``scripts/vt_share.py``: VT SHARE PASS, 13.2% SLVT over 394,718 cells.

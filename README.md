@@ -116,7 +116,11 @@ one wire-repair buffer (`wire26927`) whose ten east leaves take their clock
 44 to 75 ps after it, and the latest port register is on the merge's
 register-file write tree, the tree's latest branch. The slew misses are two
 port nets that the repair round routed again down a channel on M3. Each
-stands in `signoff/pending`. The remedies need the top laid out again from
+stands in `signoff/pending`; a timing-group run with those rows reads them
+all as open (`build/signoff/top-pending17`). The partition's sign-off run
+was made again on today's RTL, since the top's `levels` check reads the
+partition's run against the sources: SIGNOFF PASS with the thirteenth pass's
+figures, and the top's `levels` check then passes. The remedies need the top laid out again from
 its clock tree, which this pass did not run. The table below gives the
 seventeenth pass's figures for the top where it names it.
 
