@@ -239,6 +239,87 @@ proc refeed_wire_buffers {limit} {
 }
 refeed_wire_buffers 535.0
 
+# drivers near their loads
+# a buffer that drives only other buffers and clock gates, some of them far from it, is moved to the centre of its
+# loads: in the seventeenth pass the re-fed wire-repair buffer wire26927 stood at (310, 181) um and drove ten leaf
+# buffers at x = 348 to 418 um, whose inputs came 44 to 75 ps after its output once routed; its leaves launched
+# 281 of the 297 failing setup paths, and its latest register came 45 ps later than on this stage's estimates
+# (594.4 against 549.3 ps), since a long wire to many loads is where the routed tree departs most from the
+# estimate; a move stands only if it brings the latest sink under the buffer earlier by 5 ps and delays the other
+# loads of its own driver by 3 ps at most
+proc home_load_arrivals {net skip} {
+  set arrivals [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $skip || [[[$iterm getInst] getMaster] isBlock]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
+  }
+  return $arrivals
+}
+proc move_distant_drivers {distance {tries 24}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_trunk* $name]} continue
+    set output [[$inst findITerm Y] getNet]
+    set home [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $home eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    lassign [inst_centre $inst] x y
+    set loads 0
+    set only_tree 1
+    set far 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]]} { set only_tree 0; break }
+      lassign [inst_centre [$iterm getInst]] lx ly
+      set far [expr {max($far, (abs($lx - $x) + abs($ly - $y)) / double($dbu))}]
+      set sum_x [expr {$sum_x + $lx}]
+      set sum_y [expr {$sum_y + $ly}]
+      incr loads
+    }
+    if {!$only_tree || $loads == 0 || $far <= $distance} continue
+    lappend candidates [list $inst [subtree_latest $output] $far [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+  }
+  set moved 0
+  foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {$tries - 1}]] {
+    lassign $candidate inst - far cx cy
+    set home [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set before [subtree_latest $output]
+    set siblings [home_load_arrivals $home $inst]
+    set location [$inst getLocation]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    $inst setLocation [expr {round($cx - $width / 2.0)}] [expr {round($cy - $height / 2.0)}]
+    estimate_parasitics -placement
+    set after [subtree_latest $output]
+    set slowed 0.0
+    dict for {pin arrival} [home_load_arrivals $home $inst] {
+      set slowed [expr {max($slowed, $arrival - [dict get $siblings $pin])}]
+    }
+    set kept [expr {$after < $before - 5.0 && $slowed <= 3.0}]
+    if {$kept} {
+      incr moved
+    } else {
+      $inst setLocation {*}$location
+      estimate_parasitics -placement
+    }
+    puts [format "clock drivers: %s, loads up to %.1f um away, to (%.1f, %.1f) um: latest sink %.1f ps, moved %.1f ps, other loads of %s %.1f ps later, %s" \
+      [$inst getName] $far [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $before $after [$home getName] $slowed \
+      [expr {$kept ? "kept" : "undone"}]]
+  }
+  puts "clock drivers: [llength $candidates] with loads over $distance um away, $moved moved"
+  detailed_placement
+  estimate_parasitics -placement
+}
+move_distant_drivers 40.0
+
 # balance both levels
 # the partitions' registers sit from the earliest to the latest insertion delay of the routed partition behind
 # its clock pin (written with its timing model), and their median is the target of the top's own registers
@@ -654,9 +735,11 @@ proc refeed_late_branches {limit floor} {
   }
   puts "clock late branches: [llength $late] late, $refed re-fed"
 }
-# every sink by 8 ps inside the window's end, and none more than 76 ps before that limit, so the window is 80 ps
-# wide at most once the earliest sinks lie inside the floor
-refeed_late_branches [expr {$window_end - 8}] [expr {$window_end - 8 - 76}]
+# every sink by 15 ps inside the window's end, and none before 84 ps ahead of it, so the window is 80 ps wide at
+# most once the earliest sinks lie inside the floor; the 15 ps are for routing: in the seventeenth pass the merge's
+# port-0 register-file write tree, re-fed here to 549.3 ps, came 8.6 ps later once routed, and its registers then
+# lay 61.2 ps from the port registers' mean arrival, against the 58.8 ps of sign-off's port skew
+refeed_late_branches [expr {$window_end - 15}] [expr {$window_end - 8 - 76}]
 estimate_parasitics -placement
 
 report_clock_latency -clock clk
@@ -686,34 +769,10 @@ check_placement -verbose
 check_supply $block
 
 # clock window
-# every register and sram clock pin of both levels must arrive inside the plan's window at the slow corner, a
-# partition's sinks from its clock pin plus its earliest and latest insertion; the estimate leaves the routed tree
-# 20 ps of the skew limit, so a tree outside the window stops the flow here
-proc check_clock_window {width end} {
-  global bank_pins bank_insertion_min bank_insertion_max
-  set sinks {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    lappend sinks [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
-  }
-  foreach iterm $bank_pins {
-    set name [[$iterm getInst] getName]/clk
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    lappend sinks [list "$name (earliest register)" [expr {$arrival + $bank_insertion_min}]]
-    lappend sinks [list "$name (latest register)" [expr {$arrival + $bank_insertion_max}]]
-  }
-  foreach sink $sinks {
-    if {![string is double -strict [lindex $sink 1]]} { error "clock window: no arrival at [lindex $sink 0]" }
-  }
-  set sinks [lsort -real -index 1 $sinks]
-  lassign [lindex $sinks 0] first_name first
-  lassign [lindex $sinks end] last_name last
-  puts [format "clock window: %d sinks from %.1f ps (%s) to %.1f ps (%s), %.1f ps wide" \
-    [llength $sinks] $first $first_name $last $last_name [expr {$last - $first}]]
-  if {$last - $first > $width || $last > $end} {
-    error [format "clock window: %.1f to %.1f ps leaves the plan's window of %.0f ps ending by %.0f ps" $first $last $width $end]
-  }
-}
+# every register and sram clock pin of both levels must arrive inside the plan's window at the slow corner
+# (flow/lisr_top/window.tcl); the estimate leaves the routed tree 20 ps of the skew limit, so a tree outside the
+# window stops the flow here, and the global-route stage checks the tree again on its own parasitics
+source [file dirname [info script]]/window.tcl
 estimate_parasitics -placement
 check_clock_window 80.0 $window_end
 

@@ -43,3 +43,25 @@ proc detailed_placement {args} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   if {$status} { error $message }
 }
+
+# port buffers
+# the buffers that take the input ports' nets are kept as routed: on the seventeenth pass the repair round resized
+# two of them (BUFx16f at the spine's north edge, 114 um below their ports), their port nets were routed again
+# along the top margin on M6 and down a channel on M3 rather than on the port's own M7 track, and sign-off read
+# 446.0 ps of slew at the input of the one on issue1_data[0], against the 320 ps limit; their neighbours, left as
+# they were, kept the straight M7 route
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+    incr port_buffers
+  }
+}
+if {$port_buffers == 0} {
+  error "eco: no port buffer found on the input ports"
+}
+puts "eco: $port_buffers port buffers kept as routed"

@@ -66,5 +66,13 @@ check_antennas -report_file $reports/groute_antennas.rpt
 estimate_parasitics -global_routing
 report_stage
 
+# clock window on the global route's parasitics
+# the clock-tree stage checks the plan's window (80 ps, ending by 560 ps) on placement estimates; in the
+# seventeenth pass its latest sink came at 549.3 ps there and at 594.4 ps once routed, and the skew at SS read
+# 114.8 ps in flat timing, so the tree is checked again here, on the wires that the global route gave it,
+# against the requirements' own limits (Targets: insertion at most 595 ps, skew 100 ps), before detailed routing
+source [file dirname [info script]]/window.tcl
+check_clock_window 100.0 595.0
+
 write_guides $::env(TOP_DIR)/5_2_groute.guide
 write_db $::env(TOP_DIR)/5_2_groute.odb
