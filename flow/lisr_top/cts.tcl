@@ -239,14 +239,107 @@ proc refeed_wire_buffers {limit} {
 }
 refeed_wire_buffers 535.0
 
+# far loads of the tree's own buffers
+# a long clock wire to many buffer inputs is where the routed tree departs most from this stage's estimates, since
+# the wire's resistance drives the inputs' whole capacitance: in the seventeenth pass the re-fed wire-repair buffer
+# wire26927 at (310, 181) um drove ten leaf buffers at x = 348 to 418 um, their inputs came 44 to 75 ps after its
+# output once routed, and its latest register came 45 ps later than on this stage's estimates (594.4 against
+# 549.3 ps); its leaves launched 281 of the 297 failing setup paths. A buffer that drives only buffers and clock
+# gates therefore gives each group of two or more of its loads that lie over the distance from it, and within half
+# of it from one another, a buffer of their own at their centre, fed from the far driver's own input, so that
+# those loads keep their number of stages and the long wire drives one input (with the new buffer behind the far
+# driver instead, the added stage put a leaf's mean at 572 ps, past the plan's window, on a trial of this stage)
+proc split_far_clock_loads {distance cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_trunk* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [inst_centre $inst] dx dy
+    set far {}
+    set only_tree 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]]} { set only_tree 0; break }
+      lassign [inst_centre [$iterm getInst]] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $distance} {
+        lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {!$only_tree} continue
+    while {[llength $far]} {
+      lassign [lindex $far 0] name x y
+      set group [list $name]
+      set sum_x $x
+      set sum_y $y
+      set rest {}
+      foreach load [lrange $far 1 end] {
+        lassign $load other ox oy
+        if {(abs($ox - $x) + abs($oy - $y)) / double($dbu) <= $distance / 2.0} {
+          lappend group $other
+          set sum_x [expr {$sum_x + $ox}]
+          set sum_y [expr {$sum_y + $oy}]
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      if {[llength $group] < 2} continue
+      set count [llength $group]
+      lappend groups [list [$net getName] [$inst getName] $group \
+        [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    }
+  }
+  set inserted 0
+  foreach entry $groups {
+    lassign $entry net_name driver pins x y
+    set pin_list {}
+    foreach name $pins { lappend pin_list [sta::find_pin $name] }
+    insert_buffer -buffer_cell $cell -load_pins $pin_list -location [list $x $y] \
+      -buffer_name clk_split_$inserted -net_name clk_split_net_$inserted
+    set new_net [[sta::sta_to_db_pin [lindex $pin_list 0]] getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq $net_name} { error "split_far_clock_loads: no new net at [lindex $pins 0]" }
+    $new_net setSigType CLOCK
+    # the new buffer takes the far driver's own input, so that its loads keep their number of stages
+    set feed [[[$block findInst $driver] findITerm A] getNet]
+    set fed "its driver"
+    if {$feed ne "NULL" && [$feed getFirstOutput] ne "NULL" && ![string match clk_trunk* [[[$feed getFirstOutput] getInst] getName]]} {
+      set input [[[$new_net getFirstOutput] getInst] findITerm A]
+      $input disconnect
+      $input connect $feed
+      set fed [$feed getName]
+    }
+    puts [format "clock far loads: %s (%s), %d loads at (%.1f, %.1f) um behind %s, fed from %s" $driver $net_name [llength $pins] $x $y \
+      [$new_net getName] $fed]
+    incr inserted
+  }
+  # a far driver whose loads all went to the new buffers is removed
+  set removed 0
+  foreach driver [lsort -unique [lmap entry $groups {lindex $entry 1}]] {
+    set inst [$block findInst $driver]
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads > 0} continue
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "clock far loads: $inserted buffers, $removed drivers left without loads removed"
+  detailed_placement
+  estimate_parasitics -placement
+}
+split_far_clock_loads 40.0 BUFx12_ASAP7_75t_SL
+
 # drivers near their loads
-# a buffer that drives only other buffers and clock gates, some of them far from it, is moved to the centre of its
-# loads: in the seventeenth pass the re-fed wire-repair buffer wire26927 stood at (310, 181) um and drove ten leaf
-# buffers at x = 348 to 418 um, whose inputs came 44 to 75 ps after its output once routed; its leaves launched
-# 281 of the 297 failing setup paths, and its latest register came 45 ps later than on this stage's estimates
-# (594.4 against 549.3 ps), since a long wire to many loads is where the routed tree departs most from the
-# estimate; a move stands only if it brings the latest sink under the buffer earlier by 5 ps and delays the other
-# loads of its own driver by 3 ps at most
+# a buffer that drives only other buffers and clock gates, some of them still over 40 um away, is moved to the
+# centre of its loads when that brings its latest sink 5 ps earlier on the estimates and delays the other loads of
+# its own driver by 3 ps at most
 proc home_load_arrivals {net skip} {
   set arrivals [dict create]
   foreach iterm [$net getITerms] {
