@@ -66,19 +66,14 @@ check_antennas -report_file $reports/groute_antennas.rpt
 estimate_parasitics -global_routing
 report_stage
 
-# clock window on the global route's parasitics, reported and not checked
-# the clock-tree stage checks the plan's window on placement estimates, and its latest sink came 45 ps later once
-# routed in the seventeenth pass; the global route's parasitics are printed here beside it, to be compared with the
-# routed tree. They are no gate: on the eighteenth pass's tree they read every sink a median 19.9 ps later than
-# the placement estimates (90th percentile 49.3 ps), while the seventeenth pass's routed tree had met the placement
-# estimates within 4 ps at its earliest sink and 8.6 ps at the merge's write tree
-# the requirements' limits (Targets: insertion at most 595 ps, skew 100 ps) are printed against them; an arrival
-# that cannot be read still stops the stage
+# clock window on the global route's parasitics
+# the clock-tree stage checks the plan's window (80 ps, ending by 560 ps) on placement estimates; in the
+# seventeenth pass its latest sink came at 549.3 ps there and at 594.4 ps once routed, so the tree is checked again
+# here, on the wires that the global route gave it, against the requirements' own limits (Targets: insertion at
+# most 595 ps, skew 100 ps), before detailed routing; on the eighteenth pass's first tree this check read 477.7 to
+# 621.6 ps, and the routed extraction then read 451.8 to 629.5 ps with the same latest sink
 source [file dirname [info script]]/window.tcl
-if {[catch {check_clock_window 100.0 595.0} message]} {
-  if {![string match "clock window: * leaves the window *" $message]} { error $message }
-  puts "$message (global-route parasitics, reported only)"
-}
+check_clock_window 100.0 595.0
 
 write_guides $::env(TOP_DIR)/5_2_groute.guide
 write_db $::env(TOP_DIR)/5_2_groute.odb
