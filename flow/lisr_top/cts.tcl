@@ -239,22 +239,24 @@ proc refeed_wire_buffers {limit} {
 }
 refeed_wire_buffers 535.0
 
-# far loads of the tree's own buffers
+# far loads of the builder's wire-repair buffers
 # a long clock wire to many buffer inputs is where the routed tree departs most from this stage's estimates, since
 # the wire's resistance drives the inputs' whole capacitance: in the seventeenth pass the re-fed wire-repair buffer
 # wire26927 at (310, 181) um drove ten leaf buffers at x = 348 to 418 um, their inputs came 44 to 75 ps after its
-# output once routed, and its latest register came 45 ps later than on this stage's estimates (594.4 against
-# 549.3 ps); its leaves launched 281 of the 297 failing setup paths. A buffer that drives only buffers and clock
-# gates therefore gives each group of two or more of its loads that lie over the distance from it, and within half
-# of it from one another, a buffer of their own at their centre, fed from the far driver's own input, so that
-# those loads keep their number of stages and the long wire drives one input (with the new buffer behind the far
-# driver instead, the added stage put a leaf's mean at 572 ps, past the plan's window, on a trial of this stage)
+# output once routed, and its leaves launched 281 of the 297 failing setup paths. A wire-repair buffer that drives
+# only buffers and clock gates therefore gives each group of two or more of its loads that lie over the distance
+# from it, and within half of it from one another, a buffer of their own at their centre, fed from the wire-repair
+# buffer's own input, so that those loads keep their number of stages and the long wire drives one input; a
+# wire-repair buffer left without loads is removed
+# on the eighteenth pass's placement the global route's parasitics read the tree at 483.0 to 589.0 ps with this
+# step and 477.9 to 611.9 ps without it; applied to every buffer of the tree that drives only buffers and gates,
+# it loaded the upper nets with the new long wires, and the routed tree came at 451.8 to 629.5 ps
 proc split_far_clock_loads {distance cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set groups {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_trunk* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match wire* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     lassign [inst_centre $inst] dx dy
@@ -336,82 +338,6 @@ proc split_far_clock_loads {distance cell} {
 }
 split_far_clock_loads 40.0 BUFx12_ASAP7_75t_SL
 
-# drivers near their loads
-# a buffer that drives only other buffers and clock gates, some of them still over 40 um away, is moved to the
-# centre of its loads when that brings its latest sink 5 ps earlier on the estimates and delays the other loads of
-# its own driver by 3 ps at most
-proc home_load_arrivals {net skip} {
-  set arrivals [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $skip || [[[$iterm getInst] getMaster] isBlock]} continue
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
-  }
-  return $arrivals
-}
-proc move_distant_drivers {distance {tries 24}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_trunk* $name]} continue
-    set output [[$inst findITerm Y] getNet]
-    set home [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $home eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    lassign [inst_centre $inst] x y
-    set loads 0
-    set only_tree 1
-    set far 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]]} { set only_tree 0; break }
-      lassign [inst_centre [$iterm getInst]] lx ly
-      set far [expr {max($far, (abs($lx - $x) + abs($ly - $y)) / double($dbu))}]
-      set sum_x [expr {$sum_x + $lx}]
-      set sum_y [expr {$sum_y + $ly}]
-      incr loads
-    }
-    if {!$only_tree || $loads == 0 || $far <= $distance} continue
-    lappend candidates [list $inst [subtree_latest $output] $far [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
-  }
-  set moved 0
-  foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {$tries - 1}]] {
-    lassign $candidate inst - far cx cy
-    set home [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set before [subtree_latest $output]
-    set siblings [home_load_arrivals $home $inst]
-    set location [$inst getLocation]
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    $inst setLocation [expr {round($cx - $width / 2.0)}] [expr {round($cy - $height / 2.0)}]
-    estimate_parasitics -placement
-    set after [subtree_latest $output]
-    set slowed 0.0
-    dict for {pin arrival} [home_load_arrivals $home $inst] {
-      set slowed [expr {max($slowed, $arrival - [dict get $siblings $pin])}]
-    }
-    set kept [expr {$after < $before - 5.0 && $slowed <= 3.0}]
-    if {$kept} {
-      incr moved
-    } else {
-      $inst setLocation {*}$location
-      estimate_parasitics -placement
-    }
-    puts [format "clock drivers: %s, loads up to %.1f um away, to (%.1f, %.1f) um: latest sink %.1f ps, moved %.1f ps, other loads of %s %.1f ps later, %s" \
-      [$inst getName] $far [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $before $after [$home getName] $slowed \
-      [expr {$kept ? "kept" : "undone"}]]
-  }
-  puts "clock drivers: [llength $candidates] with loads over $distance um away, $moved moved"
-  detailed_placement
-  estimate_parasitics -placement
-}
-move_distant_drivers 40.0
 
 # balance both levels
 # the partitions' registers sit from the earliest to the latest insertion delay of the routed partition behind
