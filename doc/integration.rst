@@ -9,9 +9,12 @@ outline and its supply pins on M9. The partition's views are handed over as
 well, since the top's timing and layout rest on them.
 
 The design is not signed off. The views and the figures in the sections below
-come from the final databases in ``build/lisr_bank`` and ``build/lisr_top``,
-unless a figure names another run. The partition's are those of the
-thirteenth layout pass (record: Thirteenth layout pass: the top with the
+come from the final databases of the seventeenth pass's top and the
+thirteenth pass's partition, unless a figure names another run. The flow at
+this commit has not built a final top: it stops at the top's global route,
+whose clock window check the tree does not meet (record: Eighteenth layout
+pass: far clock loads split, stopped after routing). The partition's are
+those of the thirteenth layout pass (record: Thirteenth layout pass: the top with the
 allocator's bank order), which signed off the partition: SIGNOFF PASS. The
 partition's RTL has not changed since. The top's are those of the
 seventeenth pass (record: Seventeenth layout pass: ECO rounds that legalise
@@ -716,9 +719,13 @@ start at registers behind one wire-repair buffer (``wire26927``), whose ten
 east leaf buffers take their clock 44 to 75 ps after it, and the latest
 registers sit on that branch and on the merge's register-file write tree.
 The slew misses are two port nets that the repair round routed again down a
-channel on M3. Their remedies need the top laid out again from its clock
-tree and its ECO rounds (record: Seventeenth layout pass: ECO rounds that
-legalise only their own cells).
+channel on M3. The flow's ECO rounds now keep the input ports' buffers as
+routed, and its clock-tree stage splits the far loads of the tree builder's
+wire-repair buffers, ``wire26927`` among them; neither has reached a finished
+layout. On the global route's parasitics that tree still ends at 589.0 ps on
+the merge's register-file write tree, 106.0 ps after its earliest sink, and
+the global-route stage stops there (record: Eighteenth layout pass: far
+clock loads split, stopped after routing).
 
 .. list-table:: Open items
    :header-rows: 1

@@ -688,3 +688,33 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - pass (304 windows)
      - 108,972 (design area)
      - Seventeenth layout pass: ECO rounds that legalise only their own cells
+   * - ``build/lisr_bank``: the partition from an empty build folder (THREADS=8), RTL of commit 94647f5
+     - partition
+     - GDS, sign-off run
+     - +16.96 in sign-off
+     - 0
+     - +1.59 in sign-off (FF)
+     - 0 router markers
+     - pass
+     - not recorded
+     - Eighteenth layout pass: far clock loads split, stopped after routing
+   * - ``build/lisr_top``: the top from an empty build folder with far clock loads split behind every tree buffer (commit c3d1666, THREADS=12)
+     - top
+     - detailed route; repair round on its estimates, its route stopped
+     - -98.3 on the routed extraction before repair (-63.0 at global route)
+     - -4,545 at global route
+     - -35.7 on the routed extraction before repair
+     - none at global route, 0 router markers
+     - not run
+     - 108,878 (design area at global route)
+     - Eighteenth layout pass: far clock loads split, stopped after routing
+   * - ``build/trial_v1``, ``build/trial_v3``: clock-tree trials from the same placement (THREADS=5)
+     - top
+     - global route, stopped by its clock window check
+     - -113.1 and -59.8 at global route
+     - -19,687 and -4,368 at global route
+     - -30.7 and -17.1 at global route
+     - none
+     - not run
+     - not recorded
+     - Eighteenth layout pass: far clock loads split, stopped after routing

@@ -19,112 +19,49 @@ runs and a record of each run that decided something.
 
 ## Status
 
-Release 1.0 is not signed off. Its release run (`runs/release-1.0.rst`)
-built both levels with the flow of commit 9507601. The partition read
-SIGNOFF PASS and the top SIGNOFF OPEN on setup, hold and slew. The pending
-list in `signoff/pending` now holds the misses of the seventeenth layout
-pass below, one row for each failing item with its figure and cause, and the
-integration notes list them. Every ECO on the tops so far was a stage of the
-flow (the repair and slew rounds); no script or patch of a separate ECO or
-metal change exists to keep.
+Release 1.0 is not signed off. The partition reads SIGNOFF PASS; the top does
+not. Each run and its figures is described in its record in `runs/`, and
+`runs/runs.rst` lists them.
 
-The RTL has changed since the release run. The allocator's second stage
-grants each bank by a flat blocking mask and offers each bank to the
-sub-cores in turn from its own rotation turn, which restores the interface's
-eight-cycle bound (record: Allocator bank order). Since commit 94647f5 it
-gives the position and sample tokens after each sub-core's pick, so a
-sub-core first offered its bank for a position or an s dispatches it unless
-another sub-core dispatches the same kind in the cycle; the bench's
-first-offer cases (run at the start of `test=starvation`) failed before that
-commit and pass on it (record: Allocator tokens after the pick). The texel buffer's gate
-enables no longer come from the port, the reciprocal takes its operand from a
-register, the issue queue's write select takes `issue_valid` last, and the
-sample builder selects a sample's later halves by registered sub-core
-selects. Each timing change is proved equal to the logic that it replaced
-(`make prove-*`), and the bank order is checked by the bench's starvation
-run.
+- RTL: the allocator's second stage grants each bank by a flat blocking
+  mask from the bank's own rotation turn, and gives the position and sample
+  tokens after each sub-core's pick (commit 94647f5; records: Allocator bank
+  order; Allocator tokens after the pick). The timing changes to the texel
+  buffer, reciprocal, issue queue and sample builder are each proved equal to
+  the logic that they replaced (`make prove-*`).
+- Partition: built from this RTL with the flow at this commit, it reads
+  SIGNOFF PASS, setup +16.96 ps and hold +1.59 ps at the fast corner (its
+  sign-off run of 30 December, `build/signoff/lisr_bank`; the same figures
+  as the thirteenth pass, record: Thirteenth layout pass).
+- Top: the last finished layout is the seventeenth pass (flow of commit
+  6d81981, records and sign-off at commit 5ca383b; record: Seventeenth layout
+  pass: ECO rounds that legalise only their own cells). Its misses stand in
+  `signoff/pending` and below; they all come from its clock tree, apart from
+  two port nets that its repair round routed again.
+- The flow at this commit differs from that pass's in four places, none of
+  which has reached a finished layout: the ECO rounds keep the buffers on the
+  input ports as routed (the slew misses' remedy); the clock-tree stage gives
+  far loads of the tree builder's wire-repair buffers (`wire26927` among
+  them) buffers of their own, and re-feeds late gated branches 15 ps inside
+  the plan's window instead of 8 ps; and the global-route stage checks the
+  clock window of both levels on its own parasitics against the
+  requirements' limits, before detailed routing. The eighteenth pass (record: Eighteenth layout pass: far clock
+  loads split, stopped after routing) built the top with a clock-tree step
+  that split far buffer loads; its routed clock came at 451.8 to 629.5 ps,
+  worse than the seventeenth pass. Trials from the same placement to the
+  global route then limited the split to the tree builder's wire-repair
+  buffers, which gave the best tree of three (483.0 to 589.0 ps on the
+  global route's parasitics, against 477.9 to 611.9 ps with the seventeenth
+  pass's stage). With the flow at this commit the global-route stage still
+  stops the top: the tree is 106.0 ps wide. Its latest sinks are on the
+  merge's port-0 register-file write tree, which the clock-tree stage's
+  estimates put 40 to 90 ps earlier than the global route and the routed
+  extraction do. `make signoff` therefore builds and signs off the partition
+  and stops at the top's global route.
+- No ECO script or metal patch outside the flow exists to keep: every ECO on
+  the tops so far was a stage of the flow (the repair and slew rounds).
 
-The thirteenth layout pass built both levels from this RTL (record:
-Thirteenth layout pass: the top with the allocator's bank order). The
-partition reads SIGNOFF PASS with setup +16.96 ps and hold +1.59 ps at the
-fast corner (run `build/signoff/lisr_bank`). The top was placed, given its
-clock tree inside the plan's window on the tree's estimates, routed with 0
-router markers, and taken through both ECO rounds; it missed setup by
-57.8 ps, on paths through a 98.9 ps delay cell that the repair round's hold
-step had put at the allocator's `cycle[1]` output.
-
-The fourteenth layout pass took that top through a new slew round (record:
-Fourteenth layout pass: delay cells off the setup paths and the clock columns
-balanced). The round swaps each delay cell on a failing setup path for a
-plain buffer and mends the hold misses that this opens at their loads, and
-it moves the trunk's column buffers of `u_bank0`, `u_bank4` (RVT) and
-`u_bank1`, `u_bank5` (LVT) to slower flavours, so that their partitions'
-clock pins arrive within 10 ps of the latest. Flat timing of both levels now
-passes the clock tree (skew 94.3 ps at SS, was 103.9 ps). The top's sign-off
-run on the new database (`build/signoff/lisr_top`) misses setup at the slow
-corner by 46.5 ps at 240 of 19,795 endpoints, on the sample builder, the
-offer stage into the dispatch words and the allocator's loop, and one slew
-limit by 0.03 ps (`load_slew_r_10930794/A`, 320.03 ps at SS); with both in
-the pending list of that time, the run read SIGNOFF OPEN: 27 checks passed,
-only slack and electrical were open (`runs/signoff-lisr_top-fourteenth-pass.txt`).
-A slew round that repaired setup on the routed extraction was built and
-taken out again: -1.2 ps on its estimates, -77.1 ps once its changed nets
-were routed (record: Slew round with setup repair).
-
-The fifteenth pass built both levels again from empty build folders with the
-same flow: the partition came out the same (SIGNOFF PASS, same figures), and
-the top matched the thirteenth pass up to its clock tree and differed from
-its global route on; its repair round's route did not finish, so it is not
-signed off. Two useful-skew mends for the slew round were tried on its
-routed extraction and left out of the flow, since the registers' hold slack
-left no room for them (`flow/lisr_top/skew.tcl`, `scripts/skew_trial.tcl`;
-record: Fifteenth layout pass).
-
-The sixteenth pass lays out the top with the allocator's tokens after the
-pick (commit 94647f5) and the partition of the fifteenth pass (record:
-Sixteenth layout pass: the top with the allocator's tokens after the pick).
-Its clock-tree stage now re-feeds late wire-repair buffers, clock gates and
-gated branches from earlier buffers of their own tree (commit 6fb04cd), and
-the tree met the plan's window on its estimates (475.5 to 549.3 ps). The
-pass reached its GDS with 0 router markers, but the flow's own routed
-extraction after the slew round reads setup -113.9 ps (TNS -9.65 ns) and
-hold -60.9 ps at the fast corner, worse than the fourteenth pass; the record
-names the worst paths (a slow clock leaf behind the re-fed wire-repair
-buffer, and a lane leaf of the return crossbar at 114 ps at the fast
-corner). A later sign-off run of its timing group alone read setup
--113.9 ps at 328 endpoints, hold -60.9 ps at FF and 150 pins over the slew
-limit (record: Seventeenth layout pass).
-
-The seventeenth pass took the sixteenth pass's routed top through both ECO
-rounds again (record: Seventeenth layout pass: ECO rounds that legalise only
-their own cells). The rounds had legalised the whole top, so every net on a
-moved cell was routed again, and their incremental global route applied the
-first route's derating over wires that it counts as they lie: changed nets
-of the spine were routed round it (38 guides grew by more than 40 um), among
-them the reciprocal's operand select (921.8 ps of slew) and the return
-crossbar's lane-7 clock root (the hold miss). Each round now locks the cells
-that it left as they were while it legalises, and routes without that
-derating (commit 9a65beb); the slew round also repairs setup again on the
-repair round's routed extraction (commit 6d81981). The top's sign-off run on
-the result (`build/signoff/lisr_top`) passes hold at every corner and in both
-modes, and misses setup by 33.8 ps at 204 of 19,803 endpoints (TNS
--2.77 ns), the `setup_ready` port budget by 0.6 ps, the port skew of three
-port registers by up to 2.4 ps, and the slew limit at two port buffers'
-inputs (446.0 and 371.0 ps at SS). The setup, port-budget and port-skew
-misses come from the clock tree: the failing paths start at registers behind
-one wire-repair buffer (`wire26927`) whose ten east leaves take their clock
-44 to 75 ps after it, and the latest port register is on the merge's
-register-file write tree, the tree's latest branch. The slew misses are two
-port nets that the repair round routed again down a channel on M3. Each
-stands in `signoff/pending`; a timing-group run with those rows reads them
-all as open (`build/signoff/top-pending17`). The partition's sign-off run
-was made again on today's RTL, since the top's `levels` check reads the
-partition's run against the sources: SIGNOFF PASS with the thirteenth pass's
-figures, and the top's `levels` check then passes. The remedies need the top laid out again from
-its clock tree, which this pass did not run. The table below gives the
-seventeenth pass's figures for the top where it names it.
-
-Closed in the sign-off runs (the top's of the seventeenth pass, the partition's of the thirteenth), at both levels unless named:
+Closed in the sign-off runs (the top's of the seventeenth pass, the partition's of 30 December, with the thirteenth pass's figures), at both levels unless named:
 routing (0 router markers), DRC (the kit's deck on 304 windows of the top),
 the LVS trace, IR drop at the plan's bumps (top VDD 1.52%, VSS 1.57%), slew
 and capacitance apart from the two pins below, clock slew (top 57.6 ps at TT
@@ -158,10 +95,13 @@ Open, in `signoff/pending` (the seventeenth pass's top):
   `wire26927`. The fast corner passes in both modes (hold +1.0 ps), and no
   sink is unclocked and no endpoint unconstrained.
 
-Also open: a `make signoff` from an empty build folder takes longer than a
-working session on this machine (about 11 hours in all), so the release run
-resumed from build folders that the committed flow had built, and each stage
-is redone only when its sources' content changes. The flow files repeat a
+Also open: the release run resumed from build folders that the committed flow
+had built, and each stage is redone only when its sources' content changes.
+From empty build folders, the eighteenth pass took 53 minutes for the
+partition to GDS (THREADS=8). The top took 27 minutes for placement,
+39 for its clock tree, 10 for its global route and 44 for its detailed route
+(THREADS=12). No top has been built from empty folders to sign-off in one
+session. The flow files repeat a
 few blocks between the two levels (place, clock tree, floorplan and power
 grid headers), left unfolded because each fold redoes both levels from
 synthesis. 189 cells without loads, left by module-wise synthesis, stay in
