@@ -124,6 +124,11 @@ limits (100 ps, by 595 ps).
      - 475.1 to 548.6 ps
      - 483.0 to 589.0 ps (``rfwrite[47]``), 106.0 ps wide: stopped
      - -59.8 ps, -17.1 ps, -4.37 ns
+   * - the wire-repair split, with late gated branches re-fed 40 ps inside
+       the window's end (the flow after commit 6864e9e)
+     - 473.9 to 548.6 ps
+     - 478.4 to 565.1 ps (``u_offer/same_quad[17]``), 86.7 ps wide: passes
+     - -54.1 ps, +3.2 ps, -3.28 ns
    * - the first tree above (commit c3d1666)
      - 474.4 to 548.6 ps
      - 477.7 to 621.6 ps
@@ -139,8 +144,9 @@ These results set the flow at commit fdb2915:
 - The latest sink is still on the merge's port-0 write tree. The stage's
   estimates put it at about 541 ps, and the global route and the routed
   extraction put it 40 to 90 ps later.
-- A fix has to shorten that tree's own wires, or feed it earlier, in the
-  clock-tree stage. None was run.
+- Re-feeding late gated branches 40 ps inside the window's end, rather than
+  15, brings the write tree in, and the tree passes the global-route check.
+  The flow now does this. It has not been routed.
 
 The checks
 ----------

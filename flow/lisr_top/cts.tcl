@@ -754,11 +754,11 @@ proc refeed_late_branches {limit floor} {
   }
   puts "clock late branches: [llength $late] late, $refed re-fed"
 }
-# every sink by 15 ps inside the window's end, and none before 84 ps ahead of it, so the window is 80 ps wide at
-# most once the earliest sinks lie inside the floor; the 15 ps are for routing: in the seventeenth pass the merge's
-# port-0 register-file write tree, re-fed here to 549.3 ps, came 8.6 ps later once routed, and its registers then
-# lay 61.2 ps from the port registers' mean arrival, against the 58.8 ps of sign-off's port skew
-refeed_late_branches [expr {$window_end - 15}] [expr {$window_end - 8 - 76}]
+# every sink by 40 ps inside the window's end, and none before 84 ps ahead of it; the 40 ps are for routing, which
+# puts the gated trees later than these estimates: on the eighteenth pass's placement, with 15 ps the global route's
+# parasitics read the merge's port-0 register-file write tree at 589.0 ps and the window 106.0 ps wide, and with
+# 40 ps they read 478.4 to 565.1 ps, 86.7 ps wide (setup -54.1 ps, hold +3.2 ps)
+refeed_late_branches [expr {$window_end - 40}] [expr {$window_end - 8 - 76}]
 estimate_parasitics -placement
 
 report_clock_latency -clock clk

@@ -42,7 +42,7 @@ not. Each run and its figures is described in its record in `runs/`, and
   which has reached a finished layout: the ECO rounds keep the buffers on the
   input ports as routed (the slew misses' remedy); the clock-tree stage gives
   far loads of the tree builder's wire-repair buffers (`wire26927` among
-  them) buffers of their own, and re-feeds late gated branches 15 ps inside
+  them) buffers of their own, and re-feeds late gated branches 40 ps inside
   the plan's window instead of 8 ps; and the global-route stage checks the
   clock window of both levels on its own parasitics against the
   requirements' limits, before detailed routing. The eighteenth pass (record: Eighteenth layout pass: far clock
@@ -52,12 +52,12 @@ not. Each run and its figures is described in its record in `runs/`, and
   global route then limited the split to the tree builder's wire-repair
   buffers, which gave the best tree of three (483.0 to 589.0 ps on the
   global route's parasitics, against 477.9 to 611.9 ps with the seventeenth
-  pass's stage). With the flow at this commit the global-route stage still
-  stops the top: the tree is 106.0 ps wide. Its latest sinks are on the
-  merge's port-0 register-file write tree, which the clock-tree stage's
-  estimates put 40 to 90 ps earlier than the global route and the routed
-  extraction do. `make signoff` therefore builds and signs off the partition
-  and stops at the top's global route.
+  pass's stage). Its latest sinks were on the merge's port-0 register-file
+  write tree, which the clock-tree stage's estimates put 40 to 90 ps earlier
+  than the global route and the routed extraction do. The stage now re-feeds
+  late gated branches 40 ps inside the plan's window's end, and a trial of
+  it passes the global-route check: 478.4 to 565.1 ps, 86.7 ps wide,
+  setup -54.1 ps, hold +3.2 ps. No top has been routed with it.
 - No ECO script or metal patch outside the flow exists to keep: every ECO on
   the tops so far was a stage of the flow (the repair and slew rounds).
 
