@@ -194,7 +194,8 @@ ci: function-bank function-top ci-flow
 # the partition's sign-off run goes on beside the top's build, since the top needs only the partition's views
 # the line that runs the checks calls make by name: a line that names $(MAKE) runs even under make -n, and with
 # it a dry run started the partition's sign-off run
-# each check runs even when an earlier one failed, and the target fails if any did
+# each check runs even when an earlier one failed, and the target fails if any did; the top's clock-tree and
+# global-route stages record their clock window check in a report and go on, and the target reads both reports
 SIGNOFF_DIR ?= build/signoff
 BANK_SIGNOFF_JOBS ?= 4
 
@@ -210,6 +211,10 @@ signoff:
 	cat $(SIGNOFF_DIR)/lisr_bank.out; \
 	signoff run signoff/lisr_top.toml --record --out $(SIGNOFF_DIR)/lisr_top -j $(THREADS) || status=1; \
 	scripts/flat_timing.py --top-out $(SIGNOFF_DIR)/lisr_top --bank-out $(SIGNOFF_DIR)/lisr_bank --out $(SIGNOFF_DIR)/flat || status=1; \
+	for stage in cts groute; do \
+	  cat $(TOP_DIR)/reports/clock_window.$$stage.rpt && tail -1 $(TOP_DIR)/reports/clock_window.$$stage.rpt | grep -q '^clock window: met' \
+	    || { echo "clock window of the top's $$stage stage not met"; status=1; }; \
+	done; \
 	scripts/vt_share.py --top $(TOP_DIR)/6_final.v --partition $(BANK_DIR)/6_final.v || status=1; \
 	make check-floorplan check-top-floorplan || status=1; \
 	make scan-bank scan-top || status=1; \

@@ -752,9 +752,13 @@ ICGx3. Then every branch of the top that arrives more than 18 ps before that
 median, a gated branch at its gate's clock pin and an ungated one at its leaf
 buffer, is lifted by BUFx2 delay buffers. A lifted branch can pass its goal by
 most of a delay buffer, so no goal of the useful skew below lies within 30 ps
-of the window's end. The clock-tree stage stops the flow when its estimated
-sinks of both levels leave the window, the partitions' sinks counted from
-their clock pins with the partition's earliest and latest insertion.
+of the window's end. The clock-tree stage checks its estimated sinks of both
+levels against the window, the partitions' sinks counted from their clock pins
+with the partition's earliest and latest insertion, and the global-route stage
+checks them again on its own parasitics against the specification's 100 ps
+of skew and 595 ps of insertion. Each stage writes its verdict to a report and
+the flow goes on, so that a tree that misses reaches sign-off with its
+figures, and ``make signoff`` fails on either report unless it reads met.
 
 Far sinks
 ^^^^^^^^^

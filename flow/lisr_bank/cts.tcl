@@ -53,7 +53,6 @@ estimate_parasitics -placement
 detailed_placement
 
 # far sinks: registers that placement left away from the rest of their leaf
-# at 40 um the seventh pass's tree had six such leaves, of the entry and setup registers, up to 62.5 um long
 split_far_clock_sinks $block 40.0 BUFx4_ASAP7_75t_SL
 detailed_placement
 

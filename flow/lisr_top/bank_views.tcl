@@ -34,10 +34,8 @@ if {$obs_start >= 0} {
 
 # the top's copy of the abstract leaves out the M6 obstruction, which the top puts back as a routing obstruction
 # of its own over each partition (flow/lisr_top/pdn.tcl)
-# the global router blocks the layer above a macro's highest obstruction too: with M6 in the abstract it gave M7
-# no capacity over the partitions, routed the north port wires on M3 and M5 there (a single north net alone took
-# M3 over u_bank1), and the fourth pass's top global route ended with 4,303 overflow; with the obstruction on
-# M1 to M5 only, and M6 blocked at the top, the same net ran straight down M7
+# the global router blocks the layer above a macro's highest obstruction too, so with M6 in the abstract it gives
+# M7 no capacity over the partitions and the north port wires overflow on M3 and M5 there
 # an abstract from before routing may have no M6 obstruction, and is then copied as it is
 set top_abstract $abstract
 if {$obs_start >= 0} {

@@ -45,28 +45,26 @@ foreach inst [$block getInsts] {
 }
 
 # tree of the top's own registers
-# SLVT buffers: with LVT ones the tree's median came at 474 ps, with SLVT at 381 ps (slow corner, estimated)
+# SLVT buffers, which take the tree's median about 90 ps earlier than LVT ones at the slow corner
 # no non-default rule, as in the partition, where the root nets' double spacing made the global router detour
 # the clock over M3 and each detailed-route iteration four to ten times longer
 # the builder's own latency balance stays on: without it (-no_insertion_delay) the builder puts the clock gates
-# into the registers' tree instead of a tree of their own, and their branches came up to 227 ps after the
-# ungated registers (slow corner, estimated)
+# into the registers' tree instead of a tree of their own, and their branches come up to 200 ps after the
+# ungated registers
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # far sinks: registers that placement left away from the rest of their leaf
-# the seventh pass's tree had leaves whose registers lay 55 to 84 um from the leaf buffer: the reset tree's stage
-# registers by the partitions, the dispatch valid registers, and the return crossbar's lane1_valid[2], which
-# launched the worst setup path at global route 100 ps after its capture register, behind a BUFx24 of 88.5 ps
+# the builder leaves some registers 55 to 85 um from their leaf buffer (the reset tree's stage registers by the
+# partitions, the dispatch valid registers), and such a register launches up to 100 ps after its neighbours
 split_far_clock_sinks $block 40.0 BUFx4_ASAP7_75t_SL
 detailed_placement
 
 # clock slew
-# the builder sizes its buffers against the library's slew limit: the upper levels of the ungated registers' tree
-# reached their 88 leaf buffers with slews of 95 to 126 ps, and the reset tree's stage registers by the partitions
-# had up to 92 ps (slow corner, estimated)
+# the builder sizes its buffers against the library's slew limit, which leaves the upper levels of the ungated
+# registers' tree and the reset tree's stage registers with slews of 90 to 130 ps
 set_propagated_clock [all_clocks]
 size_clock_buffers $block 45.0
 detailed_placement
@@ -76,11 +74,10 @@ detailed_placement
 # the middle of the spine; from there the trunk runs along the spine's middle line as an H-tree with a buffer every
 # 60 um, to one buffer for each half of the die and one tap for each column, and a tap drives the clock pins of its
 # column's upper and lower partitions
-# the channel has no rows, so the wire from the pin to the root is unbuffered: with the root midway up the
-# spine it reached the root at 81 ps with a slew of 178 ps, at the foot at 61 ps and 126 ps
-# with the halves fed straight from the root, the routed trunk reached the east columns 34 ps after the west
-# ones: the root's two wires of 160 um were routed differently (in part on M2) and took 58 and 76 ps, and short
-# stages keep such a difference to a few picoseconds
+# the channel has no rows, so the wire from the pin to the root is unbuffered, and the root stands at the foot
+# of the spine, where that wire is shortest
+# short stages keep the two halves within a few picoseconds, since the router can take two long wires from the
+# root on different layers
 set clk_port_net [[$block findBTerm clk] getNet]
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 lassign [spine_box $block] spine_left spine_bottom spine_right spine_top
@@ -132,11 +129,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # wire-repair buffers on late branches
-# the builder's wire repair can leave a branch on a long wire from a distant node: in the sixteenth pass's tree a
-# node at (184, 189) um fed ten leaf buffers at x = 312 to 418 um through one such buffer, and their registers came
-# at up to 651 ps against the window's end of 560 ps (slow corner, estimated); a wire-repair buffer whose sinks come
-# within 25 ps of the window's end therefore takes its clock from the buffer of the same tree that brings them
-# latest within 25 ps of that end, of the three nearest buffers up to 100 ps earlier than its driver
+# the builder's wire repair can leave a branch on a long wire from a distant node, with its registers up to 90 ps
+# past the window's end; a wire-repair buffer whose sinks come within 25 ps of the window's end therefore takes its
+# clock from the buffer of the same tree that brings them latest within 25 ps of that end, of the three nearest
+# buffers up to 100 ps earlier than its driver
 proc subtree_latest {net} {
   set latest 0.0
   foreach iterm [$net getITerms] {
@@ -241,16 +237,12 @@ refeed_wire_buffers 535.0
 
 # far loads of the builder's wire-repair buffers
 # a long clock wire to many buffer inputs is where the routed tree departs most from this stage's estimates, since
-# the wire's resistance drives the inputs' whole capacitance: in the seventeenth pass the re-fed wire-repair buffer
-# wire26927 at (310, 181) um drove ten leaf buffers at x = 348 to 418 um, their inputs came 44 to 75 ps after its
-# output once routed, and its leaves launched 281 of the 297 failing setup paths. A wire-repair buffer that drives
-# only buffers and clock gates therefore gives each group of two or more of its loads that lie over the distance
-# from it, and within half of it from one another, a buffer of their own at their centre, fed from the wire-repair
-# buffer's own input, so that those loads keep their number of stages and the long wire drives one input; a
-# wire-repair buffer left without loads is removed
-# on the eighteenth pass's placement the global route's parasitics read the tree at 483.0 to 589.0 ps with this
-# step and 477.9 to 611.9 ps without it; applied to every buffer of the tree that drives only buffers and gates,
-# it loaded the upper nets with the new long wires, and the routed tree came at 451.8 to 629.5 ps
+# the wire's resistance drives the inputs' whole capacitance. A wire-repair buffer that drives only buffers and
+# clock gates therefore gives each group of two or more of its loads that lie over the distance from it, and
+# within half of it from one another, a buffer of their own at their centre, fed from the wire-repair buffer's own
+# input, so that those loads keep their number of stages and the long wire drives one input; a wire-repair buffer
+# left without loads is removed
+# other buffers of the tree are left as they are, since new long wires on the upper nets make the routed tree later
 proc split_far_clock_loads {distance cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -349,11 +341,9 @@ split_far_clock_loads 40.0 BUFx12_ASAP7_75t_SL
 # useful skew: the dispatch registers capture the allocator's longest paths and launch only into the partitions'
 # request ports, so their eight gated branches are lifted to 20 ps after the median
 # the reciprocal's third stage (its result and the quad and half beside it) captures the stage's truncated
-# product and offset sum, and launches only into the broadcast register: the ninth pass's global-route database,
-# timed on placement estimates, read -38.5 ps into the result and +866.1 ps out of it, with the result's capture
-# clock 89 ps ahead of the second stage's launch clock (late and early arrivals, derated); that branch is lifted
-# to 35 ps after the median, the latest that the top's branches may reach; a branch is named by its first
-# register, which may be any of the stage's
+# product and offset sum, and launches only into the broadcast register, with hundreds of picoseconds to spare
+# out of it and a few tens missing into it; that branch is lifted to 35 ps after the median, the latest that the
+# top's branches may reach; a branch is named by its first register, which may be any of the stage's
 source $views/lisr_bank.latency.tcl
 puts "partition insertion from $bank_insertion_stage: $bank_insertion_min to $bank_insertion_max ps, median $bank_insertion_median ps"
 proc bank_register_median {} {
@@ -365,9 +355,8 @@ proc bank_register_median {} {
   }
   return [expr {$total / [llength $bank_pins] + $bank_insertion_median}]
 }
-# the far sinks' own buffers are left out: in the ninth pass one reset stage register by u_bank3, alone behind its
-# far-sink buffer, came 28 ps after the latest branch of the other registers, set the trunk's delay, and with it the target of every
-# branch, and the tree ended with branches up to 591 ps (slow corner, estimated)
+# the far sinks' own buffers are left out, since a lone register behind one can come well after every other branch
+# and would set the trunk's delay, and with it the target of every branch
 proc latest_top_branch {} {
   lassign [clock_branch_means clk lisr_bank 1] means
   set latest {}
@@ -386,8 +375,7 @@ proc top_roots {} {
   return $roots
 }
 # the trunk takes delay only while the partitions' latest register stays 30 ps inside the end of the plan's clock
-# window (560 ps): in the thirteenth pass one trunk delay put the partitions' pins at 291 ps and their latest
-# register at 575.7 ps
+# window (560 ps)
 set window_end 560.0
 for {set step 0} {$step < 12} {incr step} {
   set latest [latest_top_branch]
@@ -407,10 +395,9 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 # far sinks on nearer leaves
-# a far sink's own buffer adds a stage behind its leaf: in the eleventh pass a reset stage register by u_bank7
-# behind one came at 571.0 ps, past the end of the plan's window, and in the thirteenth pass such sinks came at up
-# to 585 ps. moved up a stage instead, their buffers' long wires slowed the branches that they joined by up to
-# 50 ps. each far sink therefore joins the nearest leaf buffer under the same clock gate (or the same trunk tap),
+# a far sink's own buffer adds a stage behind its leaf, which can take the sink past the end of the plan's window,
+# while moved up a stage the buffer's long wire slows the branch that it joins by up to 50 ps. Each far sink
+# therefore joins the nearest leaf buffer under the same clock gate (or the same trunk tap),
 # if one lies within the far sinks' distance, a far-sink buffer left without sinks is removed, and one that is kept
 # takes its clock from the nearest leaf under the same gate or tap
 proc clock_head {inst} {
@@ -519,10 +506,8 @@ rejoin_far_sinks 40.0
 # late gates and far sinks
 # a clock gate whose sinks arrive within 25 ps of the window's end takes an ICGx3, and a far-sink buffer kept above
 # under a clock gate whose sinks arrive within 5 ps of it, or elsewhere after it, moves to its leaf buffer's input,
-# one stage up but still under its gate, and the step runs twice (eleven moves on the ungated tree within 5 ps of
-# the end slowed a leaf of the queues' registers by 25 ps);
-# in the thirteenth pass the latest of them were a queue entry's registers behind a far-sink buffer at 584.8 ps
-# and the return crossbar's lane trees at up to about 570 ps
+# one stage up but still under its gate, and the step runs twice; on the ungated tree the limit is the end itself,
+# since moves within 5 ps of it slow the leaves that the buffers join
 proc sinks_latest {net} {
   set latest 0.0
   foreach iterm [clock_sinks $net] {
@@ -578,13 +563,10 @@ quicken_late_branches [expr {$window_end - 25}] [expr {$window_end - 5}]
 
 # the issue ports' capture registers in the offer stage and the queues take their clock from a leaf of their own
 # the ports' input delay counts from the register nearest the mean arrival, late, and the capture register's clock is
-# early: in the tenth pass's tree (slow corner, estimated) the reference came at 534.8 ps, behind a queue entry's
-# gated branch, and entry_has_w's leaf at 433.5 ps early; the issue ports then failed at 53 endpoints, down to
-# -89.1 ps into entry_has_w, and the registers that they reach launch with +279.5 ps (entry_pending) to +654.0 ps
-# (entry_has_w) of setup slack and take hold from the ports with +122.4 ps at the fast corner; the queues'
-# entry_remaining, which the ports reach through the write select, also capture the allocator's loop and launch with
-# +351.7 ps or more; each leaf's share of these registers goes behind a buffer of its own, so that the balance
-# below can lift them by their pattern without lifting the allocator registers on the same leaf
+# early, so the issue ports miss setup by up to about 90 ps, while the registers that they reach launch with
+# hundreds of picoseconds of setup slack and take hold from the ports with over 100 ps at the fast corner; each
+# leaf's share of these registers goes behind a buffer of its own, so that the balance below can lift them by
+# their pattern without lifting the allocator registers on the same leaf
 proc split_clock_leaves {patterns cell goal} {
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -616,7 +598,7 @@ set port_capture {u_request_xbar/u_allocator/u_offer/entry_has_w* u_request_xbar
   u_request_xbar/u_allocator/u_offer/same_quad* u_request_xbar/g_queue*.u_queue.entry_remaining*}
 # the leaves' buffers are BUFx12, so that the stage that they add takes little of the window, and a leaf whose
 # registers already arrive by their goal less the balance's tolerance is not split, since the added stage alone
-# took two queues' registers to about 565 ps
+# can take them past the window's end
 set balance_target [expr {[bank_register_median] - 10}]
 set offset_limit [expr {$window_end - 30 - $balance_target}]
 estimate_parasitics -placement
@@ -637,10 +619,8 @@ balance_clock_branches clk 8 BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL lisr_bank 6 $
 estimate_parasitics -placement
 
 # late branches after the balance
-# the balance moves branches by their mean, so a gated tree that spreads widely can end past the window: in the
-# sixteenth pass's probe the merge's port-0 register-file write tree (its gate fed through a far-sink buffer, its
-# sinks spread over 130 um) ended at 578.1 ps, the dispatch gates 85 um from their ungated leaf at 570.6 ps, and
-# the window read 477.1 to 578.1 ps; a clock gate whose sinks end past the limit, and then any clock buffer under
+# the balance moves branches by their mean, so a gated tree that spreads widely, such as the merge's port-0
+# register-file write tree, can end past the window; a clock gate whose sinks end past the limit, and then any clock buffer under
 # a gate or far-sink buffer whose sinks still do, takes its clock from one of the four nearest buffers of the same
 # tree (same gate, or the ungated tree) that drive no register and arrive up to 100 ps before its own driver, the
 # first that brings its sinks inside the limit without putting any before the floor; failing that, the one that
@@ -755,18 +735,15 @@ proc refeed_late_branches {limit floor} {
   puts "clock late branches: [llength $late] late, $refed re-fed"
 }
 # every sink by 40 ps inside the window's end, and none before 84 ps ahead of it; the 40 ps are for routing, which
-# puts the gated trees later than these estimates: on the eighteenth pass's placement, with 15 ps the global route's
-# parasitics read the merge's port-0 register-file write tree at 589.0 ps and the window 106.0 ps wide, and with
-# 40 ps they read 478.4 to 565.1 ps, 86.7 ps wide (setup -54.1 ps, hold +3.2 ps)
+# puts the gated trees up to 40 ps later than these estimates
 refeed_late_branches [expr {$window_end - 40}] [expr {$window_end - 8 - 76}]
 estimate_parasitics -placement
 
 report_clock_latency -clock clk
 
 # repair
-# setup at the worst endpoint only: repair of all 756 failing endpoints (from -127 ps) had made no reported
-# progress after 20 minutes, and in the second pass had not ended after more than an hour; the misses that are
-# left come from paths whose depth is set by the RTL, and are listed
+# setup at the worst endpoint only, since a repair of every failing endpoint does not end within an hour here;
+# the misses that are left come from paths whose depth is set by the RTL
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 0
 unset_case_analysis [get_ports scan_en]
@@ -789,11 +766,11 @@ check_supply $block
 
 # clock window
 # every register and sram clock pin of both levels must arrive inside the plan's window at the slow corner
-# (flow/lisr_top/window.tcl); the estimate leaves the routed tree 20 ps of the skew limit, so a tree outside the
-# window stops the flow here, and the global-route stage checks the tree again on its own parasitics
+# (flow/lisr_top/window.tcl); the estimate leaves the routed tree 20 ps of the skew limit
 source [file dirname [info script]]/window.tcl
 estimate_parasitics -placement
-check_clock_window 80.0 $window_end
+file mkdir $::env(TOP_DIR)/reports
+check_clock_window 80.0 $window_end $::env(TOP_DIR)/reports/clock_window.cts.rpt
 
 # reports
 estimate_parasitics -placement

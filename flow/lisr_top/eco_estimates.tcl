@@ -1,8 +1,8 @@
 # placement estimates of the top's ECO rounds (flow/scripts/eco.tcl), read ahead of the routed extraction
 # every net is estimated with the top's calibrated wire parasitics; the extraction then replaces the routed nets'
 # estimates, so only the nets that a round adds or changes are timed on them
-# the fillers go first: removed after the estimates, inside the round, they left the estimates out of date, and the
-# resizer stopped on them (EST-0104, in a trial on the partition's routed database)
+# the fillers go first, since removed after the estimates they leave the estimates out of date and the resizer
+# stops on them (EST-0104)
 remove_fillers
 source [file dirname [info script]]/wire_rc.tcl
 estimate_parasitics -placement
@@ -10,19 +10,15 @@ estimate_parasitics -placement
 # incremental global route of the round's changed nets
 # the round's global route counts the routed wires as they lie, so the derating of the first global route
 # (flow/lisr_top/layers.tcl), which leaves the detailed router room that the global router does not model, is not
-# applied again. With it, on the sixteenth pass, the changed nets of the crowded spine were routed around it: the
-# guide of the reciprocal's operand select (u_reciprocal/net21393, 29 loads within 54 um) grew from 56 to 128 um
-# of bounding box in the repair round, 38 nets grew by more than 40 um, and after the slew round the select's loads
-# read 921 ps of slew against the 320 ps limit
+# applied again; with it the changed nets of the crowded spine are routed around the spine, with guides twice as
+# long, and their loads' slew goes far over the 320 ps limit
 set_global_routing_layer_adjustment M2-M6 0
 
 # legalisation of the round's own cells
 # flow/scripts/eco.tcl legalises the whole top after its repairs, and every net on a cell that moves loses its
-# wires; on the sixteenth pass the slew round moved or changed 1,084 cells and routed 3,391 nets again, among them
-# the root net of the return crossbar's lane-7 clock (guide from 50 to 104 um), and hold at FF fell from +5.9 ps on
-# the round's estimates to -60.9 ps after its route. Here the cells that the round left as they were (the same cell
-# at the same place, as the round recorded them before its repairs) are locked while the round legalises, so that
-# only the cells that it added or resized move
+# wires, clock nets among them, so that the round's route moves the clock and breaks hold. Here the cells that the
+# round left as they were (the same cell at the same place, as the round recorded them before its repairs) are
+# locked while the round legalises, so that only the cells that it added or resized move
 rename detailed_placement eco_detailed_placement_all
 proc detailed_placement {args} {
   if {![info exists ::before]} {
@@ -45,11 +41,9 @@ proc detailed_placement {args} {
 }
 
 # port buffers
-# the buffers that take the input ports' nets are kept as routed: on the seventeenth pass the repair round resized
-# two of them (BUFx16f at the spine's north edge, 114 um below their ports), their port nets were routed again
-# along the top margin on M6 and down a channel on M3 rather than on the port's own M7 track, and sign-off read
-# 446.0 ps of slew at the input of the one on issue1_data[0], against the 320 ps limit; their neighbours, left as
-# they were, kept the straight M7 route
+# the buffers that take the input ports' nets are kept as routed, since a port net that is routed again can leave
+# the port's own M7 track for a detour along the top margin and down a channel, and its buffer's input then goes
+# over the 320 ps slew limit
 set port_buffers 0
 foreach port [all_inputs -no_clocks] {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]

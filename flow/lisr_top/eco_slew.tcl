@@ -1,6 +1,6 @@
 # setup on the extraction of the repair round's route
-# the repair round repairs setup with its changed nets on estimates; on the seventeenth pass it read +5.1 ps on them
-# and -66.8 ps (TNS -9.0 ns) once they were routed, so the slew round repairs setup again on that route's extraction,
+# the repair round repairs setup with its changed nets on estimates, which read tens of picoseconds better than
+# their route, so the slew round repairs setup again on that route's extraction,
 # as the repair round does (flow/lisr_top/eco_repair.tcl). Its own changes are legalised alone and routed without
 # the first route's derating (flow/lisr_top/eco_estimates.tcl)
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100
@@ -8,8 +8,8 @@ puts "setup after the round's setup repair"
 report_worst_slack -max -digits 1
 
 # hold on the extraction of the repair round's route
-# the repair round mends hold on its estimates, and on the eleventh pass it left the texel buffer's ticket
-# registers at -22.9 ps for their setup slack, so the slew round mends what is left upstream of such endpoints
+# the repair round mends hold on its estimates, and it can leave endpoints without the setup slack for a delay
+# cell (the texel buffer's ticket registers), so the slew round mends what is left upstream of such endpoints
 source [file dirname [info script]]/hold.tcl
 unset_case_analysis [get_ports scan_en]
 puts "hold before the round's hold mend"
@@ -20,16 +20,10 @@ set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # delay cells on failing setup paths
-# the repair round's hold step can put a delay cell where the setup paths run: on the thirteenth pass,
-# repair_timing -hold put a 98.9 ps HB4xp67 (hold30158) at the output of the allocator's cycle[1], ahead of a fan-out
-# buffer of 28 loads, and the worst path of 405 of the 453 endpoints that failed setup at sign-off (-57.8 ps) ran
-# through it (without the cell's delay those paths pass, but the offer stage's paths into the same dispatch registers
-# still read -38.4 ps once it was gone). Every delay cell on a failing setup path becomes a BUFx2 (SLVT), and each register pin
-# whose hold slack falls under 5 ps by the swap gets a delay cell of its own (trial_hold_N): on the thirteenth pass
-# these were the allocator's own[18] (-6.8 ps, with 469.6 ps of setup slack) and own[7].
-# On the thirteenth pass, a setup repair in this round reached -1.2 ps on its estimates and -77.1 ps once its 1,375
-# changed cells were routed (record: Slew round with setup repair); the round then legalised the whole top and
-# routed its changed nets with the first route's derating.
+# the repair round's hold step can put a delay cell where the setup paths run, such as a 100 ps HB4xp67 at the
+# output of the allocator's cycle[1] ahead of a fan-out buffer of 28 loads. Every delay cell on a failing setup
+# path becomes a BUFx2 (SLVT), and each register pin whose hold slack falls under 5 ps by the swap gets a delay cell
+# of its own (trial_hold_N).
 # The edits are made in the database, since the resizer stops on the next command after a swap made outside its own
 # commands (EST-0104, inconsistent parasitics state), and insert_buffer is one. The slack report after the swap is
 # taken with scan_en free
@@ -85,14 +79,10 @@ unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 1
 set_case_analysis 0 [get_ports scan_en]
 # partitions' clock columns
-# each column buffer of the trunk drives the clock pins of two partitions; on the thirteenth pass's routed top the
-# columns reached them at 240.7 to 259.7 ps (SS), and flat timing read the clock sinks of both levels from 468.4 ps
-# (u_bank0's lookup registers) to 572.3 ps (the top's w_error_count[0]), a skew of 103.9 ps against 100 ps. A column
-# that arrives more than the tolerance before the latest takes the slowest threshold voltage of its cell that keeps it
-# at or before the latest: the cells have one footprint, so no cell moves. On that database the first column went
-# from SLVT to RVT (240.7 to 257.0 ps) and the second to LVT (245.3 to 251.4 ps), which puts those partitions' earliest
-# registers after the top's earliest (477.5 ps); the partitions' interface paths had 45 ps of setup and 88 ps of
-# hold at the least.
+# each column buffer of the trunk drives the clock pins of two partitions, and the routed columns reach them up
+# to 20 ps apart, which puts the earliest partition registers ahead of the top's earliest. A column that arrives
+# more than the tolerance before the latest takes the slowest threshold voltage of its cell that keeps it at or
+# before the latest: the cells have one footprint, so no cell moves.
 # The swap is made last, in the database: the resizer stops on a swap made outside its own commands (EST-0104)
 proc partition_clock_pins {} {
   set pins {}

@@ -26,7 +26,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/congesti
 lassign [spine_box $block] - spine_bottom - spine_top
 set overflow [dict create spine 0 elsewhere 0]
 set congested [dict create spine 0 elsewhere 0]
-# the router writes the report only when congestion remains: with none left it wrote no file (fourth pass)
+# the router writes the report only when congestion remains
 if {[file exists $reports/congestion.rpt]} {
   set report [open $reports/congestion.rpt]
   foreach {- amount y1 y2} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\) - \([\d.]+, ([\d.]+)\)} [read $report]] {
@@ -50,10 +50,8 @@ set picture [file normalize $reports/spine_congestion.png]
 gui::show "source [file dirname [info script]]/picture.tcl" false
 
 # repair
-# slew and capacitance only: setup repair on these parasitics, at the worst endpoint alone, took the slack from
-# -72.1 to -63.1 ps in its first 26 moves and had not ended after the fourth pass's global route; over all
-# endpoints, after the tree, it made no reported progress in 20 minutes. Setup and hold are repaired in the
-# repair stage on extracted parasitics
+# slew and capacitance only, since setup repair on these parasitics gains a few picoseconds an hour; setup and
+# hold are repaired in the repair stage on extracted parasitics
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -67,13 +65,11 @@ estimate_parasitics -global_routing
 report_stage
 
 # clock window on the global route's parasitics
-# the clock-tree stage checks the plan's window (80 ps, ending by 560 ps) on placement estimates; in the
-# seventeenth pass its latest sink came at 549.3 ps there and at 594.4 ps once routed, so the tree is checked again
-# here, on the wires that the global route gave it, against the requirements' own limits (Targets: insertion at
-# most 595 ps, skew 100 ps), before detailed routing; on the eighteenth pass's first tree this check read 477.7 to
-# 621.6 ps, and the routed extraction then read 451.8 to 629.5 ps with the same latest sink
+# the clock-tree stage's placement estimates put the latest gated branches tens of picoseconds earlier than the
+# routed tree, while these parasitics come within about 10 ps of it, so the tree is judged again here against the
+# requirements' own limits (Targets: insertion at most 595 ps, skew 100 ps)
 source [file dirname [info script]]/window.tcl
-check_clock_window 100.0 595.0
+check_clock_window 100.0 595.0 $reports/clock_window.groute.rpt
 
 write_guides $::env(TOP_DIR)/5_2_groute.guide
 write_db $::env(TOP_DIR)/5_2_groute.odb

@@ -1,11 +1,11 @@
 # hold misses mended by delay cells at load pins, for the paths from the given startpoints (every path when empty)
 # a failing endpoint whose setup slack is under the reserve is mended farther up its worst hold path, at the
 # latest load pin that has the reserve: the texel buffer's ticket registers take the port bit through an enable
-# mux whose select carries the long path, so their D pins had 9 to 37 ps of setup slack on the eleventh pass's
-# routed top and the mux's data pin had over 300
+# mux whose select carries the long path, so their D pins have a few tens of picoseconds of setup slack and
+# the mux's data pin has over 300
 # the chosen pins of one net within the given distance (um) of their centre share one delay cell at that centre:
-# each texret_data bit reaches the same bit of the texel buffer's four entries a few um apart, and 513 of the 583
-# input-path pins that the tenth pass's routed top had under the margin were those registers' data pins
+# each texret_data bit reaches the same bit of the texel buffer's four entries a few um apart, and most input-path
+# pins under the margin are those registers' data pins
 proc mend_hold_paths {margin max_cells cell setup_reserve from distance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set paths [expr {[llength $from] ? [list -from $from] : {}}]

@@ -21,8 +21,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # m7 over the spine and the partitions
-# the straps run unbroken over the north port band too: where they stopped at the partitions' edge, the router
-# took port wires down the open column above each stub and stepped them aside on the partition's M6 at its end
+# the straps run unbroken over the north port band too, since the router takes port wires down the open column
+# above a stub that stops at a partition's edge and steps them aside on the partition's M6 at its end
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width \
   -spacing [expr {$m7_strap_step - $m7_strap_width}] \
   -pitch [expr {2 * $m7_strap_step}] \
@@ -42,11 +42,10 @@ add_pdn_stripe -grid core -layer M9 -width $top_width \
 
 # vias
 # default via arrays break the deck's cut spacing from V6 up, so V6 and V8 get a wider cut pitch
-# the rail stacks to M7 have two columns of cuts: with one for each 78 nm of the strap's width (seven), each stack's
-# M3 landing spanned 0.5 um, so under every strap M3 was blocked at every second rail over about 14 tracks, and the
-# top's detailed routes of the sixth and seventh passes ended with 84 and 97 M3 shorts on these landings in the
-# spine; with two columns a landing spans about 0.13 um; the stack's single V5 cut (11.8 ohm) is already its
-# largest resistance, so the stack goes from about 20 to 39 ohm
+# the rail stacks to M7 have two columns of cuts, so that each stack's M3 landing spans about 0.13 um; a column for
+# each 78 nm of the strap's width spans 0.5 um and blocks M3 at every second rail under every strap, where the
+# detailed route leaves shorts; the stack's single V5 cut (11.8 ohm) is already its largest resistance, so the
+# stack goes from about 20 to 39 ohm
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}

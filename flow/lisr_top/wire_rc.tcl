@@ -1,5 +1,5 @@
 # wire parasitics of the top's estimates, read by its placement, clock tree and global-route stages
-# the values come from the routed top of the fifth pass against its sign-off extraction
+# the values are fitted to a routed top's sign-off extraction
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # routing layers

@@ -1,12 +1,11 @@
 # timing repair on the routed database
 # the misses left after the global route are repaired on extracted parasitics, and only the nets of changed cells
-# are routed again; every other net keeps its wires, clock nets among them. Routed again from scratch, the top's
-# clock arrivals moved by up to 36 ps and its setup slack by 33.5 ps (fifth layout pass)
+# are routed again; every other net keeps its wires, clock nets among them, since a full reroute moves the top's
+# clock arrivals by tens of picoseconds
 # two rounds: the repair round (ECO_ROUND=repair, from 5_3_route) repairs slew, setup and hold; the slew round
 # (ECO_ROUND=slew, from the repair round's 5_4_eco) repairs slew and capacitance again on the extraction of the
-# repair round's route, since the nets that the repair round routed again had been repaired on estimates: in the
-# seventh pass's partition, sign-off read 555.8 ps at a register's D pin behind an INVx1 whose net was routed
-# again after the last slew repair, and 324.4 ps at five clock gates' SE pins, against the 320 ps limit
+# repair round's route, since the nets that the repair round routed again were repaired on estimates and can
+# exceed the 320 ps slew limit once routed
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/checks.tcl
@@ -43,21 +42,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # hold repair may use the kit's delay cells, which the platform's *xp* pattern bars; repair_timing left -24.1 ps
 # at the srams' data pins (RSZ-0064) with them too, and the pins that it leaves get a chain of HB2xp67 cells
 # (36 ps each at the fast corner) from mend_hold
-# they are allowed only around the hold steps: with them free for the whole round, repair_design put HB1xp67 on
-# 31 long wires of the eleventh pass's top, and one of them took 416 ps once its net was routed
+# they are allowed only around the hold steps, because repair_design otherwise puts HB1xp67 on long wires,
+# where one can take over 400 ps once routed
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 source [file dirname [info script]]/../$design/layers.tcl
 
 # estimates for the round's new nets
 # a net that the round adds or splits has no extracted parasitics: with no estimates in the session, the timer gave
-# it the wire load model (EST-0027), so repair_design saw no wire behind a buffer that it added; on the eleventh
-# pass's top a BUFx2 placed 15 um from its driver and 160 um from its only load took 177.6 ps once routed. A level
-# with a file of placement estimates estimates every net from placement first: the extraction read after it
-# replaces the estimate of every routed net, and the resizer estimates again each net that it changes. On the
-# partition's routed database with its extraction, a trial repair_design with a 20 um wire limit added 4,122
-# buffers and left 4,122 drivers unannotated and 2,293 partly annotated without the estimates, and none with them.
-# Only the top has such a file: the partition's rounds, signed off as they stand, still time their new nets on the
-# wire load model
+# it the wire load model (EST-0027), so repair_design sees no wire behind a buffer that it adds. A level with a
+# file of placement estimates estimates every net from placement first: the extraction read after it replaces
+# the estimate of every routed net, and the resizer estimates again each net that it changes. Only the top has
+# such a file, so the partition's rounds time their new nets on the wire load model
 set level_estimates [file dirname [info script]]/../$design/eco_estimates.tcl
 if {[file exists $level_estimates]} {
   source $level_estimates
@@ -102,8 +97,7 @@ if {$round eq "slew"} {
   puts "slew and capacitance before the round"
   report_check_types -max_slew -max_capacitance -violators
   repair_design -slew_margin 10 -cap_margin 10
-  # the kit's Liberty limit of 320 ps at every corner, with 5% to spare: the flow's timer read the release run's
-  # 81 load pins as sign-off did, within 0.1 ps
+  # the kit's Liberty limit of 320 ps at every corner, with 5% to spare
   mend_load_slew 320 5 BUFx4f_ASAP7_75t_L load_slew_s $reports/$routed_name.load_slew.rpt
   set_case_analysis 0 [get_ports scan_en]
   set level_round [file dirname [info script]]/../$design/eco_slew.tcl
@@ -122,18 +116,16 @@ unset_dont_use $hold_cells
 source [file dirname [info script]]/../$design/eco_repair.tcl
 unset_case_analysis [get_ports scan_en]
 mend_hold 10 6 HB2xp67_ASAP7_75t_R 50
-# the srams' data pins get a wider margin, for the estimates of the changed nets: with 10 ps, one read -14.7 ps
-# once the partition was routed again, while every other endpoint stayed above +5 ps; a margin of 20 ps on every
-# endpoint took 5,590 cells
+# the srams' data pins get a wider margin, for the estimates of the changed nets, which read them up to 25 ps
+# better than their route; the same margin on every endpoint would cost thousands of cells
 mend_hold 25 6 HB2xp67_ASAP7_75t_R 50 {*/u_macro/*}
-# scan inputs of the flops: sign-off read a register-to-SI path in the register file 6 ps under the stage's figure;
-# a margin of 15 ps there took 2,677 cells
+# scan inputs of the flops, which sign-off reads a few picoseconds under the stage's figure
 mend_hold 12 6 HB2xp67_ASAP7_75t_R 50 {*/SI}
 set_case_analysis 0 [get_ports scan_en]
 # paths from the scan input ports: the shift constraints give them no hold budget (0 ps at the clock's mean
 # arrival, against 25 ps in functional mode), and this flow cannot time shift mode itself, since a clock gate
 # whose SE is held at 1 passes no edge in its timer; so they are mended here, with the enable free, to 25 ps more
-# than the other endpoints (sign-off had found scan_in[0] at -6.2 ps and scan_in[3] at -6.6 ps in shift mode)
+# than the other endpoints
 unset_case_analysis [get_ports scan_en]
 mend_hold 35 6 HB2xp67_ASAP7_75t_R 50 * [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]

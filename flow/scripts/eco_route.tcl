@@ -54,11 +54,10 @@ proc release_pin_cells {block pins} {
 }
 
 # every signal net of unchanged cells keeps its wires, unless an earlier session of this stage failed on one
-# where the router ripped up a kept net in a marker's window, it found no access point for that net's pin and
-# stopped (DRT-1231 at a flop's scan input in the partition, 17 minutes into the ninth pass's top); the stage then
-# starts again from its database with the wires of every net on that pin's cell released, up to three cells, and
-# only after that with every signal net released and the clock nets kept: the full release made the ninth pass's
-# top route every net again, about 1.5 hours at 14 threads
+# where the router rips up a kept net in a marker's window, it can find no access point for that net's pin and
+# stop (DRT-1231); the stage then starts again from its database with the wires of every net on that pin's cell
+# released, up to three cells, and only after that with every signal net released and the clock nets kept, since
+# the full release routes the whole top again (about 1.5 hours)
 set release [expr {[info exists ::env(ECO_RELEASE_SIGNALS)] && $::env(ECO_RELEASE_SIGNALS)}]
 set release_pins [expr {[info exists ::env(ECO_RELEASE_PINS)] ? $::env(ECO_RELEASE_PINS) : {}}]
 if {$release} {
@@ -78,7 +77,7 @@ if {$release} {
 if {[catch {detailed_route -output_drc $reports/${report_name}_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
   if {$release || ![string match *DRT-1231* $message]} { error $message }
   # the caught message is the bare id; the pin stands in the router's line of the stage's log, which make writes
-  # to logs/<output>.log (the ninth pass's slew round stopped here on reading the id alone)
+  # to logs/<output>.log
   set log $dir/logs/$output.log
   set pin {}
   if {[file exists $log]} {

@@ -1,8 +1,6 @@
 # slew at the load pins of extracted nets, which repair_design leaves
-# on the release run's routed top the timer read 81 load pins over the 320 ps limit (up to 372 ps at the fast
-# corner, u_return_xbar/_7587_/B1) on nets of 20 to 41 loads whose drivers switch in about 120 ps: the wire's
-# resistance takes the slew up along the net; repair_design on the same extraction reported 7 nets and changed
-# none (0 resized, 0 buffers), and sign-off's electrical check read the same 81 pins
+# on nets of 20 to 40 loads whose drivers switch in about 120 ps, the wire's resistance takes the slew at the
+# far loads over the 320 ps limit, while repair_design, which judges the driver's pin, changes nothing
 # each such net's loads are split in two halves along the longer side of their bounding box, and the half whose
 # centre lies farther from the driver gets a buffer of its own; the nearer half stays on the driver; a net of one
 # load gives that load a buffer; the buffer stands at the far half's centre when the half spreads wider than its

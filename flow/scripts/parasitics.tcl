@@ -1,8 +1,7 @@
 # extracted parasitics, read back into each corner
 # the timer's view of parasitics that extract_parasitics leaves in the session is far lighter than the same
-# parasitics read from SPEF into each corner, which is how the sign-off command reads them: on the routed top,
-# the mean clock arrival at the slow corner read 335.1 ps in the session and 493.5 ps from SPEF, worst setup
-# +81.7 against -103.9 ps and hold -55.5 against -30.2 ps (fourth layout pass). The port budgets count from the
+# parasitics read from SPEF into each corner, which is how the sign-off command reads them: on the routed top the
+# session reads the clock arrivals over 150 ps early and setup over 180 ps optimistic. The port budgets count from the
 # register nearest the mean arrival, which the constraints choose when they are read, so the constraints are
 # read after this
 proc load_extracted_parasitics {spef} {
