@@ -182,7 +182,7 @@ module lisr_tb;
   logic [147:0] expect_load [MAX_EXPECT];
   logic [147:0] expect_line [4][MAX_EXPECT];
   bit           expect_used [4][MAX_EXPECT];
-  logic [335:0] texreq_line [MAX_TEXREQ];
+  logic [336:0] texreq_line [MAX_TEXREQ];
   bit           texreq_used [MAX_TEXREQ];
 
   int setup_count = 0;
@@ -993,12 +993,16 @@ module lisr_tb;
     return -1;
   endfunction
 
+  // a line with bit 336 set is a sample whose coordinates are not defined, known by its texture and mask
   function automatic int find_texreq(logic [335:0] word);
     logic [335:0] key;
     key = word;
     key[324:320] = '0;
     for (int i = texreq_first_open; i < texreq_count; i++) begin
-      if (!texreq_used[i] && texreq_line[i] == key) begin
+      if (!texreq_used[i] && texreq_line[i][336] && texreq_line[i][335:325] == key[335:325]) begin
+        return i;
+      end
+      if (!texreq_used[i] && !texreq_line[i][336] && texreq_line[i][335:0] == key) begin
         return i;
       end
     end
@@ -2545,6 +2549,12 @@ module lisr_tb;
         load_case("wrules");
         run_traffic();
         check_case_counters("wrules");
+
+        // samples of quads with no w, which only a core reset gives back
+        core_reset();
+        load_case("wrules_sample");
+        run_traffic();
+        check_case_counters("wrules_sample");
       end
       "special": begin
         load_case("special");
@@ -2553,6 +2563,9 @@ module lisr_tb;
         load_case("special_sample");
         run_traffic();
         check_case_counters("special_sample");
+        load_case("special_align");
+        run_traffic();
+        check_case_counters("special_align");
       end
       "errors": test_errors();
       "reset_core": test_reset_core();

@@ -2,6 +2,7 @@ import os
 import random
 import struct
 import sys
+from dataclasses import dataclass, replace
 
 CASES = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(CASES, "..", "..", "model"))
@@ -15,6 +16,27 @@ REUSE_DISTANCE = 40
 
 def fp32(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+@dataclass
+class UncheckedTextureRequest:
+    texture: int
+    mask: int
+
+    # bit 336 tells the testbench to match the texture index and mask alone
+    def word(self):
+        return 1 << 336 | self.mask << 332 | self.texture << 325
+
+
+def issue(core, port, word):
+    # the model gives no texture request for a sample whose quad has no w. at the ports such a sample counts and
+    # writes as a two-component attribute request would, so the model is given one
+    request = Request.from_word(word)
+    if request.op and request.quad not in core.has_w:
+        core.issue(port, replace(request, op=0, count=1).word())
+        core.texture_requests.append(UncheckedTextureRequest(request.texture, request.mask))
+        return
+    core.issue(port, word)
 
 
 class Case:
@@ -110,7 +132,7 @@ def run(case):
             for port in range(4):
                 if index < len(lines[port]):
                     before = len(core.writes[port])
-                    core.issue(port, lines[port][index])
+                    issue(core, port, lines[port][index])
                     if Request.from_word(lines[port][index]).op:
                         texel_registers[port].update(write.register for write in core.writes[port][before:])
     return core, texel_registers
@@ -420,6 +442,23 @@ def wrules():
     return case
 
 
+def wrules_sample():
+    # after a core reset, each sub-core samples a quad that has no w and one that has, and sends an attribute
+    # of a third quad that has no w
+    case = Case("wrules_sample", 16)
+    for port in range(4):
+        base, tag = case.primitive(0)
+        where = {"quad_x": case.random.randrange(16), "quad_y": case.random.randrange(16),
+                 "mask": case.random.randint(1, 15)}
+        case.request(port, 0, op=1, quad=8 * port + 6, slot=base + 1, dest=96, tag=tag, texture=8 * port,
+                     **where)
+        case.request(port, 0, position=1, quad=8 * port, slot=base, count=7, dest=0, tag=tag, **where)
+        case.request(port, 0, op=1, quad=8 * port, slot=base + 3, dest=98, tag=tag, texture=8 * port + 1,
+                     **where)
+        case.request(port, 0, quad=8 * port + 5, slot=base + 5, count=0, dest=8, tag=tag)
+    return case
+
+
 def flat_group(case, port, quad, position, entries, quad_x=None, quad_y=None):
     # a lone position, then eight attributes that start one bank after it, so every bank reads one
     base = case.take_slots(9)
@@ -712,6 +751,6 @@ def texel_returns():
 
 
 if __name__ == "__main__":
-    for build in (workload, latency, sample, burst, setup, setup_traffic, wrules, errors, ring, reset_pre,
-                  reset_post, credits, starvation, starvation_pair, attributes, texel_returns):
+    for build in (workload, latency, sample, burst, setup, setup_traffic, wrules, wrules_sample, errors, ring,
+                  reset_pre, reset_post, credits, starvation, starvation_pair, attributes, texel_returns):
         save(build())

@@ -248,5 +248,73 @@ def special_sample():
     return case
 
 
+# attribute planes in which the first addend of ax + by, or of v + c, is 2^128 to 2^152 times the second
+ALIGN_PLANES = [
+    # ax over by
+    (fp32(1.3 * 2.0 ** 60), fp32(1.7 * 2.0 ** -80), MINUS_ZERO),
+    (fp32(-1.1 * 2.0 ** 60), fp32(1.9 * 2.0 ** -80), MINUS_ZERO),
+    (fp32(5.0), fp32(1.25 * 2.0 ** -126), MINUS_ZERO),
+    (fp32(1.6 * 2.0 ** 24), fp32(-1.5 * 2.0 ** -126), MINUS_ZERO),
+
+    # v over c
+    (fp32(1.4 * 2.0 ** 61), 0, fp32(1.3 * 2.0 ** -80)),
+    (0, fp32(-1.2 * 2.0 ** 41), fp32(1.7 * 2.0 ** -95)),
+    (fp32(1.1 * 2.0 ** 10), fp32(1.2 * 2.0 ** 10), fp32(-1.9 * 2.0 ** -121)),
+    (fp32(1.3 * 2.0 ** 60), fp32(1.7 * 2.0 ** -80), fp32(1.3 * 2.0 ** -79)),
+]
+
+# s and t planes with b = -a, read at the origin quad, so that s0 = c is far below s1 = a and s2 = b and
+# both differences take the larger value first
+ALIGN_SAMPLE_PLANES = [
+    ((fp32(1024.0), fp32(-1024.0), fp32(2.0 ** -125)),
+     (fp32(1.5 * 2.0 ** 14), fp32(-1.5 * 2.0 ** 14), fp32(1.25 * 2.0 ** -120))),
+    ((fp32(-3000.0), fp32(3000.0), fp32(-1.5 * 2.0 ** -122)),
+     (fp32(-20000.0), fp32(20000.0), fp32(-1.1 * 2.0 ** -115))),
+]
+
+# interpolated values take registers 0 to 111, positions 112 and up, texel writes 120 and up
+ALIGN_REGISTERS = 112
+
+
+def special_align():
+    case = Case("special_align", 12)
+    blocks = []
+    for plane in ALIGN_PLANES:
+        tag = case.random.getrandbits(16)
+        base = case.take_slots(8)
+        for index in range(8):
+            case.setups.append((0, base + index, make_entry(*plane, tag)))
+        blocks.append((base, tag))
+
+    # every block at the origin quad and at one other place, with w = 1
+    for port in range(4):
+        places = [{"quad_x": 0, "quad_y": 0},
+                  {"quad_x": case.random.randrange(1, 16), "quad_y": case.random.randrange(1, 16)}]
+        for number, where in enumerate(places):
+            quad = 8 * port + number
+            tag = case.random.getrandbits(16)
+            slot = case.take_slots(1)
+            case.setups.append((0, slot, make_entry(*constant(ONE), tag)))
+            case.request(port, 0, position=1, quad=quad, slot=slot, count=0, dest=ALIGN_REGISTERS + number, tag=tag,
+                         **where)
+            for index, (base, tag) in enumerate(blocks):
+                dest = 8 * ((len(blocks) * number + index) % (ALIGN_REGISTERS // 8))
+                case.request(port, 0, quad=quad, slot=base, count=7, dest=dest, tag=tag, **where)
+
+        for index, (s_plane, t_plane) in enumerate(ALIGN_SAMPLE_PLANES):
+            quad = 8 * port + 2 + index
+            where = {"quad_x": 0, "quad_y": 0, "mask": case.random.randint(1, 15)}
+            tag = case.random.getrandbits(16)
+            slot = case.take_slots(3)
+            for offset, plane in enumerate((constant(ONE), s_plane, t_plane)):
+                case.setups.append((0, slot + offset, make_entry(*plane, tag)))
+            case.request(port, 0, position=1, quad=quad, slot=slot, count=0, dest=ALIGN_REGISTERS + 2 + index, tag=tag,
+                         **where)
+            case.request(port, 0, op=1, quad=quad, slot=slot + 1, dest=120 + 2 * index, tag=tag,
+                         texture=case.random.randrange(128), **where)
+    return case
+
+
 save(special())
 save(special_sample())
+save(special_align())
