@@ -722,10 +722,11 @@ The slew misses are two port nets that the repair round routed again down a
 channel on M3. The flow's ECO rounds now keep the input ports' buffers as
 routed, and its clock-tree stage splits the far loads of the tree builder's
 wire-repair buffers, ``wire26927`` among them; neither has reached a finished
-layout. A trial of the stage to the global route, with late gated branches
-re-fed 40 ps inside the window's end, read 478.4 to 565.1 ps on the global
-route's parasitics (record: Eighteenth layout pass: far
-clock loads split, stopped after routing).
+layout. Built from empty folders at the default thread count, the flow's
+tree read 478.4 to 565.1 ps on the global route's parasitics, inside the
+requirements' limits, and its routed top reached the repair round before the
+run stopped (record: Nineteenth layout pass: make signoff from empty build
+folders).
 
 .. list-table:: Open items
    :header-rows: 1

@@ -718,3 +718,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Eighteenth layout pass: far clock loads split, stopped after routing
+   * - ``build/lisr_top``: ``make signoff`` from empty build folders, clock window checks that report and go on (commit 7a5a3a5, THREADS=8)
+     - top
+     - repair round's route, stopped at the end of the session
+     - -73.0 on the flow's routed extraction before repair (-54.1 at global route, -2.7 on the repair round's estimates)
+     - -3,276 at global route
+     - -8.7 on the flow's routed extraction before repair (+10.0 on the repair round's estimates)
+     - none at global route, 0 router markers
+     - not run
+     - not recorded
+     - Nineteenth layout pass: make signoff from empty build folders

@@ -38,26 +38,22 @@ not. Each run and its figures is described in its record in `runs/`, and
   pass: ECO rounds that legalise only their own cells). Its misses stand in
   `signoff/pending` and below; they all come from its clock tree, apart from
   two port nets that its repair round routed again.
-- The flow at this commit differs from that pass's in four places, none of
-  which has reached a finished layout: the ECO rounds keep the buffers on the
-  input ports as routed (the slew misses' remedy); the clock-tree stage gives
-  far loads of the tree builder's wire-repair buffers (`wire26927` among
-  them) buffers of their own, and re-feeds late gated branches 40 ps inside
-  the plan's window instead of 8 ps; and the global-route stage checks the
-  clock window of both levels on its own parasitics against the
-  requirements' limits, before detailed routing. The eighteenth pass (record: Eighteenth layout pass: far clock
-  loads split, stopped after routing) built the top with a clock-tree step
-  that split far buffer loads; its routed clock came at 451.8 to 629.5 ps,
-  worse than the seventeenth pass. Trials from the same placement to the
-  global route then limited the split to the tree builder's wire-repair
-  buffers, which gave the best tree of three (483.0 to 589.0 ps on the
-  global route's parasitics, against 477.9 to 611.9 ps with the seventeenth
-  pass's stage). Its latest sinks were on the merge's port-0 register-file
-  write tree, which the clock-tree stage's estimates put 40 to 90 ps earlier
-  than the global route and the routed extraction do. The stage now re-feeds
-  late gated branches 40 ps inside the plan's window's end, and a trial of
-  it passes the global-route check: 478.4 to 565.1 ps, 86.7 ps wide,
-  setup -54.1 ps, hold +3.2 ps. No top has been routed with it.
+- The flow at this commit has not finished a top layout. Its ECO rounds
+  keep the buffers on the input ports as routed, and its clock-tree stage
+  gives far loads of the tree builder's wire-repair buffers buffers of their
+  own and re-feeds late gated branches 40 ps inside the plan's window. The
+  clock-tree and global-route stages check the clock window of both levels
+  and write the verdict to `reports/clock_window.cts.rpt` and
+  `reports/clock_window.groute.rpt`. The flow goes on either way, and
+  `make signoff` fails unless both read met.
+- `make signoff` from empty build folders at this commit (THREADS=8, run of
+  31 December; record: Nineteenth layout pass) gave the partition SIGNOFF
+  PASS with the figures above. The top's clock window read 473.9 to
+  548.6 ps on the clock-tree stage's estimates and 478.4 to 565.1 ps on the
+  global route's parasitics (86.7 ps wide), both met. Setup read -54.1 ps
+  at the global route and -73.0 ps on the routed extraction, with 0 router
+  markers. The run stopped in the repair round's route, so the top has no
+  sign-off at this commit.
 - No ECO script or metal patch outside the flow exists to keep: every ECO on
   the tops so far was a stage of the flow (the repair and slew rounds).
 
@@ -97,11 +93,11 @@ Open, in `signoff/pending` (the seventeenth pass's top):
 
 Also open: the release run resumed from build folders that the committed flow
 had built, and each stage is redone only when its sources' content changes.
-From empty build folders, the eighteenth pass took 53 minutes for the
-partition to GDS (THREADS=8). The top took 27 minutes for placement,
-39 for its clock tree, 10 for its global route and 44 for its detailed route
-(THREADS=12). No top has been built from empty folders to sign-off in one
-session. The flow files repeat a
+From empty build folders at THREADS=8 (run of 31 December), the partition
+took 53 minutes to GDS. The top took 23 minutes for placement, 134 for its
+clock tree (with the partition's sign-off run and a CI run beside it), 10
+for its global route and 65 for its detailed route. No top has been built
+from empty folders to sign-off in one session. The flow files repeat a
 few blocks between the two levels (place, clock tree, floorplan and power
 grid headers), left unfolded because each fold redoes both levels from
 synthesis. 189 cells without loads, left by module-wise synthesis, stay in
