@@ -9,23 +9,19 @@ outline and its supply pins on M9. The partition's views are handed over as
 well, since the top's timing and layout rest on them.
 
 The design is not signed off. The views and the figures in the sections below
-come from the final databases of the seventeenth pass's top and the
-thirteenth pass's partition, unless a figure names another run. The flow at
-this commit has not built a final top; its clock tree has been taken only as
-far as the global route (record: Eighteenth layout
-pass: far clock loads split, stopped after routing). The partition's are
-those of the thirteenth layout pass (record: Thirteenth layout pass: the top with the
-allocator's bank order), which signed off the partition: SIGNOFF PASS. The
-partition's RTL has not changed since. The top's are those of the
-seventeenth pass (record: Seventeenth layout pass: ECO rounds that legalise
-only their own cells), built from today's RTL (the allocator's position and
-sample tokens given after the pick, commit 94647f5). That top misses setup at
-the slow corner, one output port budget, the port skew of three port
-registers and the slew limit at two port buffers' inputs (see Estimates and
-open items). Figures that name the fourteenth pass come from an earlier top,
-built from the RTL before that commit, and were not measured again. Every
-figure that involves the SRAMs rests on the abstract ``fakeram_256x64``
-model and is an estimate (see Estimates and open items).
+come from the final databases of the nineteenth layout pass, unless a figure
+names another run: ``make signoff`` from empty build folders with the flow at
+this commit (record: Nineteenth layout pass: make signoff from empty build
+folders). Its partition is built from the same RTL and flow as the
+thirteenth pass's and reads the same figures, SIGNOFF PASS (record:
+Thirteenth layout pass: the top with the allocator's bank order). Its top is
+built from today's RTL (the allocator's position and sample tokens given
+after the pick, commit 94647f5). That top misses setup at the slow corner,
+one output port budget and the slew limit at one port buffer's input (see
+Estimates and open items). Figures that name an earlier pass come from an
+earlier top and were not measured again. Every figure that involves the SRAMs
+rests on the abstract ``fakeram_256x64`` model and is an estimate (see
+Estimates and open items).
 
 Views
 -----
@@ -40,11 +36,11 @@ database is missing. ``make signoff`` runs it after the sign-off runs and the
 project's own checks. Each level's folder also keeps the sessions' logs and
 the constraints that its timing models were written from
 (``lisr_bank.views.sdc``, ``lisr_top.views.sdc``). Each timing model is
-written in a session with its corner alone. On the final databases (the
-seventeenth pass's top, the thirteenth pass's partition) ``make views`` wrote
-all 27 views and read VIEWS PASS in 12.8 minutes; the top's fast model gives
-``texreq_valid`` 473 to 597 ps of clock-to-output against 708 to 1,003 ps in
-its slow one.
+written in a session with its corner alone. On the final databases of the
+nineteenth pass ``make views`` wrote all 27 views and read VIEWS PASS. On the
+seventeenth pass's views, the top's fast model gave ``texreq_valid`` 473 to
+597 ps of clock-to-output against 708 to 1,003 ps in its slow one; these were
+not read again.
 
 .. list-table:: Hand-off views in ``build/views``
    :header-rows: 1
@@ -423,8 +419,8 @@ both levels.
 
 The figures below were measured by flat timing of both routed levels
 (``scripts/flat_timing.py``, parasitics of each level from its sign-off
-extraction) on the seventeenth pass (record: Seventeenth layout pass: ECO
-rounds that legalise only their own cells). Insertion is the late arrival
+extraction) on the nineteenth pass (record: Nineteenth layout pass: make
+signoff from empty build folders). Insertion is the late arrival
 and includes the trunk.
 
 .. list-table:: ``clk`` insertion by placement (ps)
@@ -438,76 +434,73 @@ and includes the trunk.
      - FF latest
    * - ``u_bank0``
      - 5,517
-     - 479.6
-     - 544.4
-     - 317.8
-     - 364.8
+     - 477.2
+     - 542.1
+     - 315.1
+     - 362.1
    * - ``u_bank1``
      - 5,517
-     - 485.1
-     - 549.9
-     - 321.8
-     - 368.9
+     - 481.9
+     - 546.7
+     - 318.7
+     - 365.7
    * - ``u_bank2``
      - 5,517
-     - 515.9
-     - 580.7
-     - 357.5
-     - 404.6
+     - 487.1
+     - 551.9
+     - 330.6
+     - 377.6
    * - ``u_bank3``
      - 5,517
-     - 510.3
-     - 575.1
-     - 349.2
-     - 396.2
+     - 481.9
+     - 546.7
+     - 326.4
+     - 373.5
    * - ``u_bank4``
      - 5,517
      - 479.8
-     - 544.7
-     - 318.0
-     - 365.0
+     - 544.6
+     - 317.4
+     - 364.4
    * - ``u_bank5``
      - 5,517
-     - 485.0
-     - 549.8
-     - 321.8
-     - 368.8
+     - 481.8
+     - 546.6
+     - 318.7
+     - 365.7
    * - ``u_bank6``
      - 5,517
-     - 520.3
-     - 585.1
-     - 361.6
-     - 408.6
+     - 491.5
+     - 556.4
+     - 334.7
+     - 381.7
    * - ``u_bank7``
      - 5,517
-     - 510.2
-     - 575.1
-     - 349.1
-     - 396.1
+     - 481.7
+     - 546.5
+     - 326.3
+     - 373.3
    * - top's own registers
      - 8,648
-     - 482.5
-     - 594.4
-     - 316.0
-     - 416.1
+     - 468.1
+     - 557.6
+     - 306.2
+     - 380.0
    * - all
      - 52,784
-     - 479.6
-     - 594.4
-     - 316.0
-     - 416.1
+     - 468.1
+     - 557.6
+     - 306.2
+     - 381.7
 
-The skew is 114.8 ps at SS, over the 100 ps limit, and 100.1 ps at FF, both
-from the late analysis (104.2 ps and 88.1 ps from the early one). Insertion
-stays within 595 ps, by 0.6 ps at SS. The latest sink is the top's
-``u_reset_tree.g_bank[3].u_stage``, on the clock branch behind the
-wire-repair buffer ``wire26927`` (see Estimates and open items). The slew
-round moves the trunk's column buffers for ``u_bank0``, ``u_bank4``,
-``u_bank1`` and ``u_bank5`` to RVT and for ``u_bank3`` and ``u_bank7`` to
-LVT, the slowest flavour that keeps each column at or before the latest
-(289.0 ps at SS on the flow's extraction): their partitions' clock pins come
-at 250.1, 256.1 and 281.9 ps, and those of ``u_bank2`` and ``u_bank6`` (SLVT)
-at 285.9 to 289.0 ps. A
+The skew is 89.5 ps at SS and 75.5 ps at FF, within the 100 ps limit, both
+from the late analysis (76.9 ps and 65.7 ps from the early one), and
+insertion stays within 595 ps by 37.4 ps at SS. The latest sink is the top's
+``u_merge/g_port[0].rfwrite[47]``, on the merge's register-file write tree,
+and the earliest are the top's own registers. The slew round sets the trunk's
+column buffers to the slowest flavour that keeps each column at or before the
+latest; their flavours and arrivals were read on the seventeenth pass and not
+again. A
 partition's sinks are its 5,515 flip-flops and two SRAMs, and each
 partition's latest sink is ``u_setup.q[84]``, which has a clock buffer of its
 own. Within the partition alone, its sign-off run reads a mean clock arrival
@@ -516,8 +509,9 @@ skew.
 
 ``ring_clk`` (10 ns, asynchronous to ``clk``) enters on the south edge and
 reaches only the top's ring node, its control registers and the ring side
-of the crossings, 155 flip-flops in all. Flat timing reads their mean
-insertion as 183.0 ps at SS and 116.4 ps at FF (late analysis). In the shift mode both
+of the crossings, 155 flip-flops in all. On the seventeenth pass, flat timing
+read their mean insertion as 183.0 ps at SS and 116.4 ps at FF (late
+analysis). In the shift mode both
 clocks run at 10 ns.
 
 Resets
@@ -593,7 +587,7 @@ SDFHx1 has only an inverted output, so a chain of odd length delivers its
 input inverted. The longest chain shifts in 2,162 cycles, 21.6 us at 100 MHz.
 The chains hold 52,923 flip-flops in all. ``make scan-top`` and ``make
 scan-bank`` shifted a pattern through every chain of the final databases
-(the seventeenth pass's top, the thirteenth pass's partition) and passed. The partition's chains were stitched by clock gate and location in
+(the nineteenth pass's top and partition) and passed. The partition's chains were stitched by clock gate and location in
 its placement stage (record Scan shift through the placed partition).
 
 Power
@@ -631,16 +625,18 @@ its M6 strap pins.
      - 0.35% (2.5 mV)
      - 0.5%
    * - top
-     - the plan's bumps on its M9 straps (fourteenth pass)
+     - the plan's bumps on its M9 straps
      - 1.52% (10.7 mV)
-     - 1.38% (9.6 mV)
+     - 1.40% (9.8 mV)
      - 2.5%
 
 Power was estimated by the sign-off command at the typical corner, 0.7 V,
 with the activity of the testbench's sustained workload run
 (``test=workload``, 1,700.1 ns at the 1.176 ns clock), in the sign-off runs
 of the final databases. It adds 2.5 mW to the
-Liberty power of each SRAM, as the specification counts it.
+Liberty power of each SRAM, as the specification counts it. The nineteenth
+pass's top reads 152.43 mW in all; the split of the top's row below was read
+on an earlier pass's run (152.41 mW) and not again.
 
 .. list-table:: Power estimate (mW)
    :header-rows: 1
@@ -709,24 +705,20 @@ IR drop, and DRC and LVS inside the macros' outlines.
 
 Not run on these views: timing of the top with the partitions' timing models
 against flat timing, and an LVS of the hand-off GDS apart from the sign-off
-run's. The views were written from the final databases of the seventeenth
-pass's top and the thirteenth pass's partition.
+run's. The views were written from the final databases of the nineteenth
+pass.
 
-These items are open in the seventeenth pass's sign-off run of the top and
-stand in the pending list with the figures below. The setup, port-budget,
-port-skew and flat-timing misses come from the clock tree: the failing paths
-start at registers behind one wire-repair buffer (``wire26927``), whose ten
-east leaf buffers take their clock 44 to 75 ps after it, and the latest
-registers sit on that branch and on the merge's register-file write tree.
-The slew misses are two port nets that the repair round routed again down a
-channel on M3. The flow's ECO rounds now keep the input ports' buffers as
-routed, and its clock-tree stage splits the far loads of the tree builder's
-wire-repair buffers, ``wire26927`` among them; neither has reached a finished
-layout. Built from empty folders at the default thread count, the flow's
-tree read 478.4 to 565.1 ps on the global route's parasitics, inside the
-requirements' limits, and its routed top reached the repair round before the
-run stopped (record: Nineteenth layout pass: make signoff from empty build
-folders).
+These items are open in the nineteenth pass's sign-off run of the top and
+stand in the pending list with the figures below. The setup misses lie in
+two places: the reciprocal's tables, where the stage-2 registers are clocked
+behind their gate 83.6 ps after the stage-3 gate clocks the registers that
+capture them, and the paths from the merge's ``hold_req`` into the allocator
+and the request crossbar, whose clocks differ by less than the miss. The
+``setup_ready`` budget is missed on wire delay from one reset-tree register.
+The slew miss is one port net that the global route took down a channel on
+M5 and back, where its neighbours run straight down M7 (why the router
+chose the detour was not traced); the ECO rounds keep port nets as routed, and the slew round cannot
+mend a net that a port drives.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -734,22 +726,16 @@ folders).
    * - item
      - figure
    * - top setup, slow corner
-     - -33.8 ps at 204 of 19,803 endpoints (TNS -2.77 ns), from registers
-       behind ``wire26927``, among them the merge's ``hold_req`` into the
-       allocator's ``sample_open`` and ``attribute_open``
+     - -30.5 ps at 65 of 19,803 endpoints (TNS -0.51 ns): nine in the
+       reciprocal's tables (worst ``u_reciprocal/u_lower/result[19]``), 52
+       from the merge's ``hold_req[3]`` and ``hold_req[2]`` (worst
+       -18.8 ps), four more within 6.7 ps
    * - top output port budget, slow corner
-     - -0.6 ps on ``setup_ready``, from ``u_reset_tree.u_core_stage`` on the
-       same clock branch
-   * - top port skew, slow corner
-     - 61.2 ps against 58.8 ps at three of 3,399 port registers, the latest
-       ``u_merge/g_port[0].rfwrite[55]`` at 557.9 ps
+     - -12.7 ps on ``setup_ready``, from ``u_reset_tree.u_core_stage``
    * - top slew
-     - ``wire14969/A`` (``issue1_data[0]``) at 446.0 ps at SS, 412.1 ps at
-       TT and 397.0 ps at FF; ``wire14964/A`` (``issue1_data[21]``) at
-       371.0 ps at SS and 330.3 ps at TT; both modes; limit 320 ps
+     - ``input24591/A`` (``issue1_data[9]``) at 380.2 ps at SS, 340.6 ps at
+       TT and 320.1 ps at FF; both modes; limit 320 ps
    * - flat timing, both levels
-     - setup -33.8 ps at SS in the functional mode, the top's miss above;
-       hold -2.9 ps at SS in both modes (``texret_data[144]`` into the texel
-       buffer's ``g_texel[1].data[144]``, captured 102 ps after the register
-       that its input budget counts from); clock skew 114.8 ps at SS and
-       100.1 ps at FF against 100 ps; the fast corner passes
+     - setup -33.5 ps at SS in the functional mode (TNS -0.58 ns), the
+       top's miss above; hold, the fast corner, the shift mode and the clock
+       tree pass

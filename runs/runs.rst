@@ -718,13 +718,13 @@ before the clock tree. Area is the placed standard-cell and macro area.
      - not run
      - not recorded
      - Eighteenth layout pass: far clock loads split, stopped after routing
-   * - ``build/lisr_top``: ``make signoff`` from empty build folders, clock window checks that report and go on (commit 7a5a3a5, THREADS=8)
+   * - ``build/lisr_top``: ``make signoff`` from empty build folders, clock window checks that report and go on (commit 7a5a3a5, THREADS=8), resumed from the repair round's route in a second session
      - top
-     - repair round's route, stopped at the end of the session
-     - -73.0 on the flow's routed extraction before repair (-54.1 at global route, -2.7 on the repair round's estimates)
-     - -3,276 at global route
-     - -8.7 on the flow's routed extraction before repair (+10.0 on the repair round's estimates)
+     - sign-off: SIGNOFF FAIL (setup, one output budget and one port buffer's slew open; the port skew row left with nothing under it)
+     - -30.5 in the top's sign-off run (-54.1 at global route, -73.0 on the routed extraction before repair, -35.0 after the repair round's route)
+     - -514 in the top's sign-off run (-3,276 at global route)
+     - +8.1 in the top's sign-off run
      - none at global route, 0 router markers
-     - not run
-     - not recorded
+     - pass (the kit's deck on 304 of 1,519 windows)
+     - 11,367 (top's own cells, sign-off run)
      - Nineteenth layout pass: make signoff from empty build folders
